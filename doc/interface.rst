@@ -102,7 +102,7 @@ Every accepted request gets exactly one response, unless a core reset discards i
 Hit latency
 ~~~~~~~~~~~
 
-Cycle 0 is the cycle of the accepting edge. A request that hits, and a request that is answered with an error for its offset, is answered with ``rsp<p>_valid`` high in cycle 5 + w, where w is the number of cycles that the request waited for its bank. w is 0 when no other port addresses the same bank. w is at most 4, so the latency is at most 9 cycles, the same bound for every bank.
+Cycle 0 is the cycle of the accepting edge. A request that hits, and a request that is answered with an error for its offset, is answered with ``rsp<p>_valid`` high in cycle 5 + w, where w is the number of cycles that the request waited for its bank. w is 0 when no other port addresses the same bank and the bank takes no forced bubble for its own work. w is at most 4, so the latency is at most 9 cycles, the same bound for every bank.
 
 A request hits when its line is valid in the cache, no miss of that line is pending and no request to that line is waiting in the bank. Every other request is a miss, and its response comes later, by tag and in any order relative to other responses of the port.
 
@@ -213,7 +213,7 @@ The AXI4 master belongs to the core clock domain. Every read is a two-beat burst
      - 2
      - SLVERR or DECERR fails the write-back
 
-The slave may reorder read data between IDs and interleave their beats. Reads with the same ID return in issue order. Up to 32 write-backs and up to 4 reads for each bank may be outstanding. ``axi_awvalid`` may be raised before or after ``axi_wvalid``, and the slave may accept either first.
+The slave may reorder read data between IDs and interleave their beats. Reads with the same ID return in issue order. Up to 32 write-backs, one descriptor fetch and one read for each pending miss of a bank (six for each bank) may be outstanding. ``axi_awvalid`` may be raised before or after ``axi_wvalid``, and the slave may accept either first.
 
 South AHB-Lite slave
 --------------------
@@ -297,13 +297,13 @@ Registers
      - 2 ``inject_tag_parity``
      - RW
      - 0
-     - The next tag word written in any bank is stored with its parity bits inverted. Clears itself after that write.
+     - Tag words written while this bit is set are stored with their parity bits inverted. The bit clears itself one or two cycles after the first such write, so more than one tag word can be affected.
    * -
      -
      - 3 ``inject_base_parity``
      - RW
      - 0
-     - The next chunk base written by a load is stored with its parity bit inverted. Clears itself after that write.
+     - The next chunk base written by a load is stored with its parity bits inverted. Clears itself after that write.
    * - 0x04
      - ``STATUS``
      - 0 ``open``

@@ -1,0 +1,811 @@
+Isopod-HMB design plan
+======================
+
+Isopod-HMB is the host memory buffer cache of our DRAM-less NVMe SSD controller. The controller keeps its translation tables in a buffer in host memory, and this block holds 32 KiB of that buffer on chip, in front of the flash back end. The command front end sends 16-byte reads and writes by host-buffer offset on four request ports on the west edge. Each answer leaves on the response port of the same number on the east edge. Misses and write-backs go to host memory over an AXI4 master on the north edge, and firmware reaches the registers over an AHB-Lite slave on the south edge.
+
+The block is one flat ASAP7 macro, ``isopod_hmb``, clocked at 900 MHz, with 19 SRAM macros and about 55,000 cells by the budget below. Its central promise is the hit latency. A hit leaves the east edge at most 9 cycles after it enters the west edge, in every bank, because the back end schedules flash commands on that figure. Misses return later, by tag. What is seen at the ports and registers, including the ordering rules, is in the interface specification. This plan describes how the block meets it.
+
+We follow the Cache Controller of "CXL AnySSD: A Composable CXL SSD Using a CXL Type-2 Device and Any SSDs" for the hashed set lookup, the miss status registers, the pseudo-LRU victim choice and the rule that a dirty victim leaves before its refill (Section IV-D, Memory-Semantic Access Handling, and Section V, Implementation, paragraphs Cache and Cache Controller). We leave out its Bloom filter ahead of the tag lookup. It saves a DRAM access there (Section VI-D, Design Space Exploration), while our tags are on chip and read in one cycle.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Capacity
+     - 32 KiB in four banks of 8 KiB
+   * - Organisation
+     - 4 ways, 64-byte lines, 32 sets per bank
+   * - Access
+     - one aligned 16-byte word
+   * - Hit latency
+     - 5 + w cycles, w at most 4
+   * - ``MSHRS_PER_BANK``
+     - 6 planned, 4 to 8 allowed
+   * - Park queue depth
+     - ``MSHRS_PER_BANK`` + 7 per bank (13 at six)
+   * - Core clock ``core_clk``
+     - 900 MHz (1111 ps)
+   * - Fabric clock ``fabric_clk``
+     - 300 MHz (3333 ps), asynchronous to the core clock
+   * - Sustained load
+     - at least 2.4 accesses per cycle, about 2.62 at saturation
+
+Address use
+-----------
+
+An access is one aligned 16-byte word, so a write replaces a whole word and needs no byte mask. The 28-bit offset is used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset bits
+     - Use
+   * - 27:6
+     - Line address (22 bits), stored whole in the tag
+   * - 12:8 XOR 17:13
+     - Set within the bank (5 bits, 32 sets)
+   * - 7:6
+     - Bank
+   * - 5:4
+     - Word within the line
+   * - 3:0
+     - Ignored
+
+Consecutive lines go to consecutive banks, so a sequential stream spreads over all four.
+
+Without the hash the set would be ``offset[12:8]``, and every pair of lines 8 KiB apart would share a set in one bank. Tables in the host buffer are often laid out at power-of-two strides, and five such lines would already thrash a 4-way set. The XOR folds ``offset[17:13]`` into the index, and 32 lines at an 8 KiB stride then fall into 32 different sets. Only strides that are multiples of 256 KiB still collide. The reference folds a high address field into its set index in the same way, to spread sequential regions across sets (Section V, Cache Controller). The cost is five XOR gates in XQ.
+
+A tag entry is the whole 22-bit line address with an even parity bit, 23 bits, and each 46-bit tag word holds two ways. Telling the lines of one set apart would need only ``offset[27:13]`` (15 bits), but the kit's 32x46 macro has the width anyway. Storing the whole line address has two uses:
+
+- a victim's address for its write-back is read straight from the tag, without undoing the hash,
+- a tag word read from a wrong row can never match, so an addressing fault shows as a miss and not as a false hit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Kit macro
+     - Count
+     - Size (um)
+     - Area each (um2)
+     - Organisation
+   * - Data
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.00
+     - 1,404.5
+     - Two per bank, ways 0-1 and 2-3. Address {way[0], set, word}.
+   * - Tag
+     - ``fakeram_32x46``
+     - 8
+     - 6.08 x 11.20
+     - 68.1
+     - Two per bank, ways 0-1 and 2-3. Address set.
+   * - Chunk base
+     - ``fakeram7_64x28``
+     - 2
+     - 14.63 x 6.00
+     - 87.8
+     - Bits 63:12 of each chunk base, 26 bits in each macro with parity, addressed by chunk number
+   * - Write-back buffer
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.80
+     - 1,556.1
+     - 32 lines of two 256-bit entries
+
+The macros take 8 x 1,404.5 + 8 x 68.1 + 2 x 87.8 + 1,556.1 = 13,512 um2.
+
+- Every macro is single-ported and sits behind a wrapper (``hmb_data_ram``, ``hmb_tag_ram``, ``hmb_base_ram``, ``hmb_wb_ram``) with ports ``clk``, ``enable``, ``write``, ``address``, ``write_data`` and ``read_data``. Read data is valid after the edge that samples a read and holds until the next enabled read. After a write it is undefined and is never used.
+- The kit's simulation models either OR a write into the array or are empty. Each macro therefore has our own behavioural model under the kit's name and pins, used in simulation only.
+- All signal pins of a macro are on M4 along its west edge in R0, and the macros block M1 to M4. A macro cannot be turned by 90 degrees, because its M4 pins would then run across the layer's horizontal direction. Only mirroring is used.
+- The kit has typical-only views (0.7 V, 25 C) with a 218 ps access and 50 ps setup and hold. We apply a 10% derate on them at every corner, so every figure that passes through a macro is an estimate (see Estimates).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+     - Place
+   * - West column
+     - ``hmb_west``
+     - Four port slots of one request each, one round-robin arbiter per bank, request crossbar, response mask, ready flops and reservations
+     - West column
+   * - Bank (x4)
+     - ``hmb_bank``
+     - Lookup pipeline (XQ, TC, DA, DR), two data and two tag macros, valid, dirty and tree pseudo-LRU flops (128 + 128 + 96 bits), MSHR file, park queue, one-line fill buffer
+     - Channel of its macro pair, spreading into the bands above and below
+   * - East column
+     - ``hmb_east``
+     - Response select and the east output registers
+     - East column
+   * - Host port
+     - ``hmb_host_port``
+     - AXI4 master, fill distribution, write-back buffer with its line match, read-after-write-back hold
+     - North band
+   * - Translator
+     - ``hmb_translator``
+     - Descriptor fetch, 64 start pages in flops, parallel range match, base macros, address add
+     - North band, west end
+   * - Control
+     - ``hmb_control``
+     - Registers, counters, enable, load, flush and disable sequence, core side of the register crossing
+     - South band, west end
+   * - AHB slave
+     - ``hmb_ahb_slave``
+     - AHB-Lite slave and the fabric side of the register crossing
+     - South band, west end
+   * - Wrappers
+     - ``hmb_clock_gate``, ``hmb_sync``, ``hmb_reset_sync`` and the four SRAM wrappers
+     - The only modules that name kit cells or macros
+     - With their users
+
+An MSHR holds the line address, the victim way, the victim's line address and dirty flag, the write-back buffer line, its state and four read slots (port, tag, word). A park entry holds a whole request (port, write flag, tag, ``offset[27:4]`` and write data) with its valid, ready and failed flags and its place in the line's order.
+
+``MSHRS_PER_BANK`` is a parameter of ``isopod_hmb`` and is passed to ``hmb_bank`` and ``hmb_host_port``. Every unit takes ``test_en`` (``scan_en``) for its clock gates.
+
+West column and bank
+~~~~~~~~~~~~~~~~~~~~
+
+One set of these signals runs to each bank. Direction is seen from the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``xq_grant``
+     - in
+     - A slot request is looked up by this bank in this XQ cycle
+   * - ``xq_port[1:0]``, ``xq_write``, ``xq_tag[3:0]``, ``xq_offset[27:4]``, ``xq_wdata[127:0]``
+     - in
+     - The granted request, combinational from the west column in XQ
+   * - ``xq_resp_allow``
+     - in
+     - With ``xq_grant`` low, the bank's responding work for ``resp_port`` may take this XQ cycle
+   * - ``resp_want``
+     - out, flop
+     - A park retry or a merged-read answer is ready for ``resp_port``
+   * - ``resp_port[1:0]``
+     - out, flop
+     - Its port
+   * - ``resp_urgent``
+     - out, flop
+     - That work has waited 8 cycles or more
+   * - ``bubble_want``
+     - out, flop
+     - Other bank work has waited 8 cycles or more, and the bank asks for a cycle without a slot grant
+   * - ``throttle``
+     - out, flop
+     - The next-state count of TC leaves fewer than 7 free park entries
+
+The west column also gives ``west_idle`` (all four slots empty) to the control unit.
+
+Bank and east column
+~~~~~~~~~~~~~~~~~~~~
+
+In DR each bank drives ``out_valid``, ``out_port[1:0]``, ``out_write``, ``out_error``, ``out_tag[3:0]`` and ``out_rdata[127:0]`` combinationally to the east column. For each east port p the east column registers the one bank whose ``out_valid`` is high with ``out_port`` equal to p, by an AND-OR select. The response mask guarantees that at most one bank matches. ``rsp<p>_rdata`` is zero unless it carries read data, and ``rsp<p>_valid`` is a reset flop.
+
+Bank and host port
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (bank)
+     - Meaning
+   * - ``fill_req_valid``, ``fill_req_ready``
+     - out, in
+     - Fill request handshake. The bank keeps the MSHR numbers of its fills in issue order, and its fills return in that order.
+   * - ``fill_req_line[21:0]``
+     - out
+     - Line address
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - Fill beat handshake, exactly two beats per fill, bytes 0 to 31 first. ``fill_ready`` is a flop (fill buffer free).
+   * - ``fill_data[255:0]``, ``fill_last``
+     - in
+     - Beat data and second beat
+   * - ``fill_error``
+     - in
+     - The fill failed (AXI error, failed write-back ahead of it, base parity). On either beat it stops the install, and the waiting requests of the line get ``rsp_error``.
+   * - ``wb_alloc_valid``, ``wb_alloc_ready``
+     - out, in
+     - Reserve a write-back buffer line for a dirty victim before its read-out. The host port records the line at this handshake, and its line match covers the line from then on.
+   * - ``wb_alloc_line[21:0]``
+     - out
+     - Victim line address
+   * - ``wb_alloc_index[4:0]``
+     - in
+     - Buffer line given, valid in the handshake cycle
+   * - ``wb_word_valid``, ``wb_word_index[4:0]``, ``wb_word_sel[1:0]``, ``wb_word_data[127:0]``
+     - out
+     - One victim word, sent only against a credit. Words of a line go in the order 0, 1, 2, 3.
+   * - ``wb_credit``
+     - in
+     - Pulse returning one word credit. The bank starts with 2 and issues a victim word read only while it holds a credit not yet spent.
+
+Host port and translator
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (host port)
+     - Meaning
+   * - ``xlat_req_valid``, ``xlat_req_ready``, ``xlat_req_line[21:0]``
+     - out, in, out
+     - Translate a line address for a fill or a write-back
+   * - ``xlat_rsp_valid``, ``xlat_rsp_addr[63:6]``
+     - in
+     - Result, in request order, a few cycles later. The host port keeps no more requests outstanding than it can take at once.
+   * - ``xlat_rsp_error``
+     - in
+     - Base parity failure. The host port fails the fill, or drops the write-back and reports ``writeback_error``.
+   * - ``fetch_req_valid``, ``fetch_req_ready``, ``fetch_req_addr[63:6]``
+     - in, out, in
+     - Descriptor fetch, one AXI read of two beats with ID 4
+   * - ``fetch_valid``, ``fetch_data[255:0]``, ``fetch_last``, ``fetch_error``
+     - out
+     - Fetch beats, with no backpressure
+
+Control
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``ports_open``
+     - control, west
+     - The west ports may accept
+   * - ``west_idle``
+     - west, control
+     - All slots empty
+   * - ``flush_req``
+     - control, banks
+     - Level, raised once the ports are closed and the slots empty
+   * - ``flush_ack``
+     - banks, control
+     - Level while ``flush_req``, once the bank has no MSHR, no parked request, nothing in the pipeline and every read-out sent
+   * - ``host_idle``
+     - host port, control
+     - No AXI transfer outstanding, write-back buffer empty, nothing queued
+   * - ``mapped_pages[16:0]``
+     - translator, banks and control
+     - Total pages of the loaded list
+   * - ``load_start`` with ``list_addr[63:6]`` and ``list_count[6:0]``
+     - control, translator
+     - Pulse that starts a load
+   * - ``load_busy``, ``load_done``, ``load_error``
+     - translator, control
+     - Level, pulse, pulse
+   * - ``inject_tag_parity``, ``tag_parity_injected[3:0]``
+     - control, banks, and back
+     - While high, a tag word written is stored with both parity bits inverted. The writing bank pulses back and control clears the bit.
+   * - ``inject_base_parity``, ``base_parity_injected``
+     - control, translator, and back
+     - The same for the next chunk base written
+   * - ``count_hit``, ``count_miss``
+     - banks, control
+     - Pulse at the first lookup of a slot request. Retries and errors count in neither.
+   * - ``parity_error``
+     - banks and translator, control
+     - Pulse
+   * - ``fill_error``, ``writeback_error``
+     - host port, control
+     - Pulse
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The AHB slave and the control unit talk over a four-phase request and acknowledge handshake.
+
+- The fabric side drives ``cross_req`` (a flop reset by the fabric reset) and holds ``cross_write``, ``cross_addr[4:0]`` (word address) and ``cross_wdata[31:0]``. The held flops have no reset and load only when a new transfer starts outside reset.
+- The core side synchronises ``cross_req`` with ``hmb_sync``, makes the access once for each rising request, and drives the held ``cross_rdata[31:0]`` (no reset) and ``cross_ack`` (reset by the core reset). The fabric side synchronises ``cross_ack``.
+- The synchronised core reset goes to the fabric side, which answers ERROR while the core domain is in reset. The synchronised fabric reset goes to the core side, which drops a handshake in progress.
+
+Hit pipeline
+------------
+
+Cycle 0 is the cycle that ends with the accepting edge at the west pins. The slot then waits w cycles for its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+     - Place
+   * - 0
+     - capture
+     - ``req<p>_valid`` and ``req<p>_ready`` high, slot register loads
+     - West column
+   * - 1 to w
+     - wait
+     - Slot requests its bank
+     - West column
+   * - w + 1
+     - XQ
+     - Arbitration, request crossbar, wire to the bank, set hash, tag macro address
+     - West column to bank
+   * - w + 2
+     - TC
+     - Tag read (218 ps), parity, 4-way compare, way select, line state, MSHR and park match, outcome, every state update
+     - Bank
+   * - w + 3
+     - DA
+     - Data macro address and write data
+     - Bank
+   * - w + 4
+     - DR
+     - Data read (218 ps), macro select, wire to the east column, east output register
+     - Bank to east column
+   * - w + 5
+     - out
+     - ``rsp<p>_valid`` at the east pins
+     - East edge
+
+A slot grant in XQ cycle t appears at the east pins in cycle t + 4, in every bank. An uncontended hit takes 5 cycles.
+
+The bound on w follows from the arbiter.
+
+- The arbiter of a bank is round-robin over the slots that hold a request for it, so each of the other three slots is granted at most once ahead of a waiting slot. That is at most 3 cycles.
+- A bank may also take a forced bubble, a cycle without a slot grant, for its own work. A bubble is taken only if the bank took none in the previous 4 cycles, so there is at most one bubble in any five consecutive cycles, and at most one within the wait.
+- Nothing else can delay a grant. Slot requests come before bank work, and a bank never refuses a lookup.
+
+So w is at most 3 + 1 = 4, and every hit leaves within 4 + 5 = 9 cycles.
+
+Bank outcomes
+-------------
+
+Every lookup ends in TC with exactly one outcome. The tests are made in this order, and the first that applies decides.
+
+#. Error for an offset out of range, whose page ``offset[27:12]`` is at or beyond ``mapped_pages``. The request is answered with ``rsp_error`` at the hit time and nothing changes. A retry of a request whose fill failed is answered the same way.
+#. Error for tag parity, when a valid way of the set fails its parity check. The request is answered with ``rsp_error`` at the hit time, every failing valid way is invalidated without a write-back (its address cannot be trusted) and ``parity_error`` is pulsed.
+#. Park behind the line. A new request to a line that has parked requests parks behind them. This test comes before hit and merge so that a read never passes an earlier write of its own port. Retries skip it, since they are the parked requests.
+#. Hit. The data macro is read or written in DA, pseudo-LRU is updated and a write sets dirty. The response leaves at the hit time.
+#. Merge. A read to a line with a pending MSHR that has a free read slot and whose fill has not yet arrived takes that slot.
+#. Allocate. A miss finds a free MSHR and a way of the set that no other MSHR has reserved. The victim's valid bit clears at once. A read takes the first read slot of the new MSHR. A write allocates and parks in the same cycle, because an MSHR holds no write data.
+#. Park in every other case. That is a write to a pending line, a read to a pending line whose read slots are full or whose fill has arrived, and a miss with no free MSHR or with every way of the set reserved.
+
+A parked request becomes ready to retry as follows.
+
+- A request parked on a line with an MSHR, its own included, waits for that MSHR to retire.
+- A request parked for want of a free MSHR or an unreserved way waits for any MSHR of the bank to retire.
+- A request parked only behind other parked requests of a line that has no MSHR is ready at once.
+
+Parked requests of one line retry in arrival order. A retry is looked up like a new request and may hit, merge, allocate or park again in its own entry.
+
+Every change to the line state, the MSHRs and the park queue is decided in TC, and the next lookup sees it. The MSHR and park tables are written at the end of TC. The valid, dirty and pseudo-LRU row is written at the end of DA, which keeps the row decode out of TC, and is forwarded to the TC of the next lookup of the same set. As a result, requests of one port to one line take effect in acceptance order, and requests from different ports to one word take effect in their bank lookup order, as the interface specification states.
+
+Bank work and the response mask
+-------------------------------
+
+Besides lookups of slot requests, a bank has work of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Uses
+     - Responds
+   * - Park retry
+     - XQ cycle, then TC, DA and DR like a lookup
+     - yes
+   * - Merged-read answer from the fill buffer
+     - XQ cycle, then DA and DR
+     - yes
+   * - Tag install read and tag install write
+     - XQ cycle (tag macro)
+     - no
+   * - Retire of a failed fill, flush step
+     - XQ cycle
+     - no
+   * - Fill word write, victim word read
+     - A DA cycle in which the lookup leaves the data macros free
+     - no
+
+An XQ cycle of a bank goes to a slot grant first, then to responding work if the mask allows it, then to other work. Merged answers go before retries, because they free the fill buffer.
+
+Every responding operation takes exactly one XQ cycle and loads its east register exactly three cycles later. Two responses can therefore meet at one east port only if they were issued in the same XQ cycle. The west column computes ``xq_resp_allow`` for each bank from registered state. Responding work for port p may issue only in a cycle in which slot p has no grant in any bank, and in which no bank ahead of it issues for p (the bank holding a reservation of p first, then the lower bank number). The east ports therefore need no queue.
+
+Two starvation cases are closed by forced bubbles and reservations.
+
+- Non-responding work that has waited 8 cycles raises ``bubble_want``. The bank's next permitted bubble leaves an XQ cycle free for it.
+- Responding work that has waited 8 cycles raises ``resp_urgent`` and reserves its port p. The ready flop of port p goes low and stays low. Once slot p is empty, the bank takes its next permitted bubble. In that cycle no bank has a grant for p and the reserving bank comes first, so the mask is sure to allow the work. The reservation ends when the bank drops ``resp_urgent``. One bank at a time reserves a port, the lowest bank number first.
+
+The reservation is needed because a bubble and a one-cycle drop of ready can otherwise miss each other for ever. With port 0 hitting bank 1 every cycle, port 1 hitting bank 0 every cycle and a merged answer for port 0 waiting in bank 0, bank 0's bubbles fall in cycles in which port 0 has a grant in bank 1. Holding ready low until the slot drains removes that grant.
+
+Responding work waits at most 8 cycles before it turns urgent, 4 more for slot p to drain (w is at most 4), and 5 more for the bank's next permitted bubble, plus a cycle for each registered flag on the way. If several banks reserve the same port, their reservations run one after another.
+
+Miss handling
+-------------
+
+#. Allocation, in TC. The MSHR records the line, the victim way and, for a dirty victim, the victim's line address. The victim is chosen by tree pseudo-LRU among the ways that no other MSHR of the set has reserved, invalid ways first (the reference also chooses victims by pseudo-LRU, Section IV-D, Cache eviction).
+#. Write-back reservation. A dirty victim reserves a write-back buffer line with its line address before any of its words are read. If all 32 lines are busy the MSHR waits.
+#. Victim read-out. The four victim words are read from the data macro and sent to the write-back buffer against credits. Only then does the MSHR request its fill, so a dirty victim always leaves before its refill. The write-back itself need not complete first, unlike in the reference (Section IV-D, Cache eviction), because the hold rules below keep the order that matters.
+#. Victim-line hold. The bank holds the fill request of any line that equals the victim line of another MSHR of the same bank whose read-out has not yet completed. Without it, a read of a dirty victim V that is still waiting for a buffer line would miss, allocate and fetch the host's old copy of V.
+#. Write-back buffer hold. The host port holds a fill whose line equals a line in the write-back buffer until that line's B response. If the B response is an error, the held fill fails without an AXI read. So no host read of a line overtakes a pending write-back of that line.
+#. Translation and fill. The translator finds the chunk and adds the base. The fill is one AXI read of two 256-bit beats with the bank number as its ID. Reads of one ID return in issue order, so one bank's data can neither interleave nor reorder, and beats of different banks go to different fill buffers. The host port keeps at most four reads of each bank outstanding, the figure that the interface specification gives the slave.
+#. Install. The beats fill the bank's one-line buffer. The bank writes the four words into the data macro, answers the merged reads from the buffer, and then installs the tag. The tag macro has no bit mask and each word holds two ways, so the install reads the tag word and writes it back with the new way. With one fill buffer per bank, two installs of one bank never overlap. The write cycle sets valid and retires the MSHR, and the parked requests of the line then retry and hit in order.
+#. Failure. An error on either beat, or a base parity failure, fails the fill. The line is not installed, merged reads and parked requests of the line get ``rsp_error`` and ``fill_error`` is reported. A write-back answered with an error sets ``writeback_error``, and a fill held behind it fails the same way.
+
+The reference stalls a miss until an MSHR is free (Section IV-D, Cache misses). Here such a request parks instead, and the hits behind it keep their latency.
+
+Park queue and throttle
+-----------------------
+
+The park queue of each bank holds ``MSHRS_PER_BANK`` + 7 entries, 13 at six MSHRs. The ready flops of all four west ports go low while any bank's ``throttle`` is high, that is, while the next-state count of its TC leaves fewer than 7 free entries. A bank never refuses a lookup, so the queue must have room for every request that can still arrive once the throttle rises.
+
+- TC in cycle t computes the count and ``throttle`` is high in t + 1. The ready flops are low from t + 2, so ports can still accept at the ends of cycles t and t + 1.
+- After TC of cycle t, the requests that can still reach this bank's TC are the one in its XQ in cycle t, the one it grants in cycle t + 1, and the four slots as they stand after the acceptances at the end of t + 1. That makes six.
+- Only a request that parks takes an entry, and a retry that parks again keeps its own. A throttle at 6 free entries or fewer therefore never lets the queue overflow, while a throttle at 5 could meet six requests with five entries.
+
+The depth sets how many write misses a bank can carry. Every write miss parks, so with ``MSHRS_PER_BANK`` + 7 entries a bank can hold one parked write for each of its MSHRs and still have 7 free. With six MSHRs, six write misses per bank are outstanding before the ports close. A depth of 8 would close every port at the second parked request in any bank.
+
+Translator
+----------
+
+The translator maps a line address to a host address. The chunks lie end to end in the offset space, so chunk i starts at the sum of the sizes of chunks 0 to i - 1.
+
+- Start pages of the 64 chunks are held in flops, 16 bits each. Since the total is at most 65,536 pages, a start page is at most 65,535.
+- A translation compares the page ``offset[27:12]`` with all start pages at once. The compare vector is a run of ones, and its last one marks the chunk.
+- The chunk number addresses both base macros. Each holds 26 bits of the base (bits 63:12) with two parity bits, one for each 13-bit half.
+- The host address is ``base(i) + offset - start(i) x 4096``, line aligned. A base that fails parity gives ``xlat_rsp_error`` and no AXI transfer is made with it.
+
+A translation takes a few cycles and is needed only for fills and write-backs, so it lies off the hit path. The out-of-range check of a lookup needs only ``mapped_pages``, a flop in the translator.
+
+On a load the translator reads ``LIST_COUNT`` descriptors from the list address in 64-byte reads of four descriptors, with ID 4. It writes each base to its macros and the running total to the start page flops, one descriptor a cycle. A load stops with ``load_error``, and the ports stay closed, when a read returns an error, ``LIST_COUNT`` is 0 or above 64, a descriptor has 0 pages or the total passes 65,536 pages.
+
+Registers, flush and disable
+----------------------------
+
+The register map is given in the interface specification. All configuration and counters live in the core domain, and each AHB access crosses by the handshake above, with wait states on the AHB side.
+
+- Enable. A 0-to-1 write of ``enable`` while ``disabled`` is set starts a load. The ports open when it completes.
+- Counters. ``HIT_COUNT`` and ``MISS_COUNT`` count slot requests at their first lookup. Errors count in neither, and a retry is never counted again.
+- Parity injection. ``inject_tag_parity`` and ``inject_base_parity`` make the parity outcomes testable from the AHB port. They clear themselves once a bank or the translator reports the write.
+
+A flush runs in this order.
+
+#. Control drops ``ports_open`` and waits for ``west_idle``.
+#. Control raises ``flush_req``. Each bank finishes its MSHRs and empties its park queue, then walks its sets. Every valid dirty line is written back through an MSHR like a victim, and every line is invalidated. A dirty line that fails tag parity is dropped without a write-back.
+#. Each bank raises ``flush_ack`` when it is empty and clean. Control then waits for ``host_idle``, which includes the B response of every write-back.
+#. Control sets ``flush_done`` and opens the ports again.
+
+``flush_done`` is set only after the last B response, so ``writeback_error`` is final when ``flush_done`` is seen. A write of 0 to ``enable`` runs the same sequence and then sets ``disabled`` instead of opening the ports. A later enable therefore starts from an empty cache with the list that is programmed then.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchroniser in its own domain. Each is also sent, synchronised, to the other side of the register crossing. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - Core reset alone
+     - Clears the cache, MSHRs, park queues, configuration and counters. Outstanding requests are dropped without responses, and every AXI transfer is abandoned, so the AXI slave must be reset with the core domain. The west ports stay closed until the next load. The AHB slave answers ERROR until the release reaches the fabric domain.
+   * - Fabric reset alone
+     - Resets only the AHB slave and its side of the crossing. The cache keeps running and the configuration is kept. The held crossing flops have no reset, so a register write in flight takes effect whole or not at all.
+   * - First cycle after a reset
+     - An AHB transfer presented then waits in its address phase until the slave leaves reset. After a core reset it completes with ERROR or normally, never as a partial write.
+
+In ``shift`` mode ``test_mode`` makes each reset synchroniser pass its pin, so the tester controls reset directly.
+
+Clocks, scan and modes
+----------------------
+
+``core_clk`` clocks everything except the AHB slave and the fabric side of the crossing, which run on ``fabric_clk``. The two clocks are asynchronous, and they meet only in the register crossing and the reset copies.
+
+- Crossing paths are bounded by ``set_max_delay`` of one core period, ignoring clock latency, with no hold check, rather than cut by clock groups. The held buses are stable for at least two cycles of the receiving clock before they are used, so one core period leaves margin.
+- Clock gates (``hmb_clock_gate`` on ICGx1, with its test enable on ``scan_en``) sit on every register group with a load enable: slots, park entries, MSHRs, fill buffers, chunk table entries, counters and pipeline data. Groups under about 8 bits are not gated.
+- The SRAM clock pins hang on the ungated register tree, so a macro and the registers that feed it see the same insertion.
+- Wide data registers whose valid bit guards them (slot and park data, fill buffer, crossing data) have no reset, to save area.
+
+Scan is inserted by our own script after synthesis. It builds 16 chains balanced within 10%, ordered by placement, about 1,270 flops each at the flop count below, so a load takes about 12.7 us at 100 MHz. A lockup latch sits where a chain passes from one clock to the other, since the two trees are not balanced against each other. No chain ends on the first stage of a synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``core_clk`` 1111 ps, ``fabric_clk`` 3333 ps
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - Both clock ports carry the 100 MHz shift clock (10 ns)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Floorplan
+---------
+
+Every request enters on the west edge and every response leaves on the east edge, so each hit path crosses the die once from west to east. The floorplan puts the banks in a row along that direction, so that the four banks see about the same wire length. The long wire falls in XQ for the eastern banks and in DR for the western ones.
+
+Outline
+~~~~~~~
+
+The starting utilization of 52% counts macros and cells together. With 13,512 um2 of macros and a cell estimate of 8,700 um2:
+
+- (13,512 + 8,700) / 0.52 = 42,715 um2 of core,
+- at 1.5:1 the height is sqrt(42,715 / 1.5) = 168.8 um and the width 253.1 um,
+- so the first-cut core is 253 x 169 um, long side west to east.
+
+The outline is fixed at RTL freeze from the area of the first synthesis at 52%. The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The sizes below are the first cut, and a larger outline adds to the north band and the east column.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - South band
+     - 253 x 30
+     - Request buses from the west column to the bank channels, park queues under their bank pairs, control and AHB slave at the west end
+   * - Macro row
+     - 84 tall, from y = 30 to 114
+     - Eight data macros in four pairs, bank 0 in the west to bank 3 in the east
+   * - Bank channel (x4)
+     - about 20 x 84
+     - Between the two macros of a pair. Two tag macros, the lookup pipeline, line state and MSHRs.
+   * - West column
+     - about 15 wide
+     - Port slots, arbiters, crossbar, response mask, ready flops
+   * - East column
+     - about 18 wide
+     - Response select and east output registers
+   * - North band
+     - 253 x 55
+     - Host port under the AXI pins, write-back buffer macro, translator with its two base macros at the west end, fill buffers above their bank pairs
+
+The sizes follow from the macros.
+
+- Across the row: 15 (west column) + 4 x (16.72 + 20 + 16.72) (pairs with channels) + 3 x 2 (seams between pairs) + 18 (east column) = 252.8 um. Adjacent pairs meet back to back, where the macros have no pins.
+- Up the die: 30 (south band) + 84 (row) + 55 (north band) = 169 um.
+- The north band must be at least 51 um. The write-back macro is 46.8 um tall, cannot be turned, and needs a few microns of halo to the row. This is why the row sits south of the middle.
+- In each pair the west macro is mirrored (MY), so that both pin edges face the bank's channel. The channel width of about 20 um holds the 6.08 um tag macros and the bank logic beside the 2 x 84 um of data macro pins.
+- The cells fill about 8,700 / (42,715 - 13,512) = 30% of the free area. A bank's logic does not fit its channel alone, so the park queue spreads into the south band below its pair, where the requests arrive, and the fill buffer into the north band above it, where the fills arrive.
+
+Pins
+~~~~
+
+- West edge, north to south: ``req0`` to ``req3``.
+- East edge, north to south: ``rsp0`` to ``rsp3``.
+- North edge, west to east: AXI channels AR, R, AW, W, B. The translator at the west end feeds AR, and the write-back macro sits under W.
+- South edge: AHB in the west next to the control unit, clocks and resets in the middle, so the tree root is central, and scan in the east.
+
+West and east pins are on M4 and north and south pins on M5, each on the layer that runs across its edge. The integration notes give the order within each group.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - V, H
+     - Cell rails and local routing
+   * - M3, M4
+     - V, H
+     - Local routing, blocked over the macros (macro pins on M4). M4 carries west and east pins.
+   * - M5
+     - V
+     - Power straps (also over the macros, onto their M4 power pins), vertical signals, north and south pins
+   * - M6
+     - H
+     - Power straps, the response buses over the macro row, long buses in the bands
+   * - M7
+     - V
+     - Top signal layer, vertical links between the bands and the channels
+   * - M8, M9
+     - H, V
+     - Power straps only. They are the block's supply pins.
+
+The three wide flows are kept apart.
+
+- Requests run in the south band. Each bank gets a 160-wire bus (grant, port, write, tag, ``offset[27:4]``, write data), so 640 wires leave the west column. The band offers 30 / 0.048 + 30 / 0.064 = 1,094 horizontal tracks on M4 and M6, about 1,000 after the straps. The load falls by 160 at each bank, so the south-west corner is the one to watch in the congestion map.
+- Responses run over the macro row on M6, the only horizontal layer there that the macros leave free (M5 and M7 run north to south). Banks 0 to 2 need 3 x 137 = 411 wires, against 84 / 0.064 = 1,312 M6 tracks, about 1,100 after the straps.
+- Fill data (256 bits to every bank) and victim words (a 128-bit bus from each bank) run in the north band on M4 and M6.
+
+Timing budgets
+--------------
+
+The core period is 1111 ps. Less the 30 ps setup uncertainty and the 5% OCV derate, a register-to-register path has about (1111 - 30) / 1.05 = 1,030 ps.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside the block
+   * - ``req<p>_*`` inputs
+     - 445 ps
+     - 1111 - 445 - 30 = 636 ps to the slot registers at the west edge
+   * - ``req<p>_ready``
+     - 445 ps
+     - 636 ps less the insertion delay of the ready flop beyond the reference arrival
+   * - ``rsp<p>_*``
+     - 445 ps
+     - 636 ps less the insertion delay of the east output registers beyond the reference arrival. They sit at the east edge.
+   * - ``axi_*``
+     - 610 ps
+     - 1111 - 610 - 30 = 471 ps, registered on both sides under the north pins
+   * - ``ahb_*``
+     - 1.5 ns
+     - 3333 - 1500 - 100 = 1,733 ps
+
+Ready is the only output with logic behind its register. It is ``req<p>_ready`` = ready flop AND (slot empty OR slot granted this cycle). The grant comes from the arbiter, whose inputs (slot valid and bank, bubble, mask and throttle state) are all registered in the west column a cycle ahead. The path is about seven gate levels with no long wire. The budgets assume that the top level delivers the neighbours' clocks at that mean arrival. Against the clock at the block's pin, the whole insertion delay would come off the 636 ps of the ready path.
+
+Hit path stages
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fixed part (derated)
+     - Logic
+     - Wire
+     - Left for the wire or the logic
+   * - XQ
+     - Tag macro setup, 55 ps
+     - Arbiter, crossbar, hash, about 350 ps
+     - Up to about 200 um (eastern banks)
+     - About 575 ps for the wire
+   * - TC
+     - Tag access, 218 + 10% = 240 ps
+     - Parity, compare and way select about 250 ps, then outcome and next state
+     - Within the channel
+     - About 490 ps for outcome and state update
+   * - DA
+     - Data macro setup, 55 ps
+     - Address and write data select
+     - Within the channel
+     - Large
+   * - DR
+     - Data access, 240 ps
+     - Macro select and east select, about 150 ps
+     - Up to about 200 um (western banks)
+     - About 590 ps for the wire
+
+Each row takes about 50 ps for clock-to-output and setup of the flops. The MSHR and park matches start from the request's line address, which is in a flop at the start of TC, so they run beside the tag read and do not add to it. The tag read and the compare are fixed to one cycle in TC. Its deepest path runs from the tag macro output through the compare and the outcome into the throttle count.
+
+Hold
+~~~~
+
+Hold is checked at the fast corner with 8 ps uncertainty. The SRAM hold of 50 ps, derated to 55 ps, is the main cost. A register that feeds a macro pin has a clock-to-output of about 38 ps at the fast corner, so each such pin needs about 25 ps more, that is, about two delay cells. The register-fed macro input pins number 8 x 138 (data) + 8 x 53 (tag) + 2 x 36 (base) + 264 (write-back buffer) = 1,864, so hold repair adds about 3,700 cells after placement.
+
+Power and IR drop
+-----------------
+
+The SRAM power figures of the specification are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - ``fakeram_256x128``
+     - 8
+     - 2.5
+     - 20.0
+   * - ``fakeram_32x46``
+     - 8
+     - 0.6
+     - 4.8
+   * - ``fakeram7_64x28``
+     - 2
+     - 0.4
+     - 0.8
+   * - ``fakeram7_64x256``
+     - 1
+     - 2.0
+     - 2.0
+   * - Total
+     -
+     -
+     - 27.6
+
+The clock and the logic at the workload's activity come on top. The flop clock pins alone add about 8.6 mW at 16,500 flops, about 10.6 mW at the recomputed count, before gating. The IR check therefore uses the power of the workload run and not the SRAM figures alone.
+
+The static drop limit is 2.5% of 0.63 V, 15.75 mV, on VDD and on VSS each. The SRAMs and the flop clock pins alone take about 38 mW, or about 61 mA, so the grid from the M9 pins to the worst cell must stay near 0.26 ohm on each rail. The data macros draw 20 mW along one row, and the M5 straps over them land on their M4 power pins directly.
+
+Throughput
+----------
+
+Each port has one slot, and each bank looks up one request per cycle. A slot whose bank is busy blocks its port, as in an input-queued switch with one buffer per input. For four ports over four banks with uniformly random bank choice, saturation is 0.655 accesses per bank per cycle, so about 2.62 accesses per cycle. That is 9% above the 2.4 target.
+
+- A slot is refilled in the cycle it is granted, because ready includes the slot's own grant. Without that, throughput falls to 1.82.
+- Forced bubbles come only from misses. A workload whose footprint fits the cache stops missing once warm and keeps the full 2.62.
+- At saturation 4 - 2.62 = 1.38 XQ cycles per cycle are idle over the four banks, so bank work normally finds a free cycle long before it forces a bubble.
+
+Cell and flop budget
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Basis
+     - Flops
+   * - Park queues
+     - 4 banks x 13 entries x about 165 bits
+     - 8,580
+   * - MSHRs
+     - 4 x 6 x about 95 bits (line, victim way and line, buffer line, state, four read slots)
+     - 2,280
+   * - Fill buffers
+     - 4 x 512
+     - 2,050
+   * - Bank pipelines
+     - 4 x about 450
+     - 1,800
+   * - Line state
+     - 4 x (128 + 128 + 96)
+     - 1,410
+   * - Translator
+     - 64 x 16 start pages and the fetch
+     - 1,300
+   * - Host port
+     -
+     - 1,400
+   * - Port slots and east registers
+     - 4 x about 160 and 4 x 135
+     - 1,200
+   * - Registers and crossing
+     -
+     - 300
+   * - Total
+     -
+     - about 20,300
+
+A park entry is about 165 bits, 159 of them the request and the rest its flags and order. The park queues grew from 8 to 13 entries and the MSHRs gained the victim's line address, which adds about 3,800 flops to the first plan.
+
+At about 0.365 um2 for a scan flop, the flops take about 7,400 um2, and the logic adds about 3,000 um2, so the cells come to about 10,400 um2. That is about 55,000 cells before hold repair and about 59,000 after, against the requirement's estimate of 50,000 and the specification's ceiling of 100,000.
+
+Miss registers per bank
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``MSHRS_PER_BANK`` is 6 as planned, and 4 to 8 are allowed. Miss throughput scales with it, as the reference shows for its own MSHR count (Section VI-D, Number of MSHRs). A step of one MSHR per bank also moves the park depth by one, so it changes about 4 x (95 + 165) = 1,040 flops. With at most four reads of a bank on AXI, the MSHRs beyond four hold misses that wait for a victim read-out, a hold or a read slot, so the gain above four depends on the host latency.
+
+The cell area of one step, and with it the final value of ``MSHRS_PER_BANK``, is pending the first synthesis. Until that figure is in, we plan with six. The value must be settled before RTL freeze, because the outline is fixed then.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only, and we derate them by 10% at every corner. These figures therefore rest on estimates:
+
+- the TC and DR paths and the XQ and DA setup at the macro pins, and so the worst hit-path slack of every bank,
+- hold at the macro inputs and the repair it needs,
+- SRAM power, and the IR drop that includes it.
+
+Everything reported from these carries the mark of an estimate.
