@@ -1,0 +1,147 @@
+  // AHB-LITE MASTER
+
+  bit     ahb_busy;
+  longint fabric_cycle;
+  bit     ahb_previous_error_wait;           // the last edge saw the first cycle of an ERROR
+  int     fabric_reset_edges;                // edges seen with the fabric reset low
+
+  function void ahb_init();
+    vif.ahb_hsel   = 1'b0;
+    vif.ahb_haddr  = '0;
+    vif.ahb_htrans = IDLE;
+    vif.ahb_hwrite = 1'b0;
+    vif.ahb_hsize  = 3'd2;
+    vif.ahb_hwdata = '0;
+    ahb_busy   = 1'b0;
+    fabric_cycle = 0;
+    ahb_previous_error_wait = 1'b0;
+    fabric_reset_edges = 0;
+  endfunction
+
+  // The master is in the fabric domain and goes idle with its reset
+  function void ahb_idle();
+    vif.ahb_hsel   = 1'b0;
+    vif.ahb_htrans = IDLE;
+  endfunction
+
+  // The bus is driven shortly after an edge, once the bench has sampled it
+  task ahb_drive(bit select, bit [7:0] address, bit [1:0] trans, bit write, bit [2:0] size, bit [31:0] wdata);
+    #0.2;
+    vif.ahb_hsel   = select;
+    vif.ahb_haddr  = address;
+    vif.ahb_htrans = trans;
+    vif.ahb_hwrite = write;
+    vif.ahb_hsize  = size;
+    vif.ahb_hwdata = wdata;
+  endtask
+
+  // Response shape and reset behaviour of the slave, at each fabric edge
+  function void fabric_edge(block_outputs sampled);
+    fabric_out = sampled;
+    fabric_cycle++;
+    if (!vif.fabric_rst_n && fabric_reset_edges > 0 && fabric_out.ahb_hreadyout)
+      fail_repeated("HREADYOUT in reset", "AHB HREADYOUT high while the fabric domain is in reset");
+    if (fabric_out.ahb_hresp && fabric_out.ahb_hreadyout && !ahb_previous_error_wait && vif.fabric_rst_n && fabric_reset_edges == 0)
+      fail_repeated("ERROR shape", "AHB ERROR without its first, waiting cycle");
+    if (ahb_previous_error_wait && vif.fabric_rst_n && !(fabric_out.ahb_hresp))
+      fail_repeated("ERROR shape", "AHB ERROR response dropped HRESP in its second cycle");
+    ahb_previous_error_wait = fabric_out.ahb_hresp && !fabric_out.ahb_hreadyout;
+    fabric_reset_edges = vif.fabric_rst_n ? 0 : fabric_reset_edges + 1;
+    -> fabric_tick;
+  endfunction
+
+  // One transfer; 'aborted' when the fabric reset cuts it
+  task ahb_transfer(input bit write, input bit [7:0] address, input bit [31:0] wdata, input bit [2:0] size,
+                    input bit [1:0] trans, output bit [31:0] rdata, output bit error, output bit aborted);
+    int waits;
+    while (ahb_busy)
+      @(fabric_tick);
+    ahb_busy = 1'b1;
+    rdata = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+
+    @(fabric_tick);
+    ahb_drive(1'b1, address, trans, write, size, rng.next32());
+
+    // Address phase ends at the first edge with HREADY high, which is the slave's own
+    waits = 0;
+    do begin
+      @(fabric_tick);
+      waits++;
+      if (!vif.fabric_rst_n) begin
+        aborted = 1'b1;
+        ahb_busy = 1'b0;
+        return;
+      end
+    end while (!fabric_out.ahb_hreadyout && waits < 400);
+    if (waits >= 400) begin
+      fail($sformatf("AHB address phase of %h never accepted", address));
+      ahb_busy = 1'b0;
+      return;
+    end
+
+    ahb_drive(1'b0, 8'(rng.next32()), IDLE, 1'(rng.range(0, 1)), 3'(rng.range(0, 7)), wdata);
+
+    // Data phase ends at the first edge with HREADYOUT high
+    waits = 0;
+    do begin
+      @(fabric_tick);
+      waits++;
+      if (!vif.fabric_rst_n) begin
+        aborted = 1'b1;
+        ahb_busy = 1'b0;
+        return;
+      end
+    end while (!fabric_out.ahb_hreadyout && waits < 400);
+    if (waits >= 400)
+      fail($sformatf("AHB transfer to %h never completed", address));
+    if ((trans == IDLE || trans == BUSY) && (waits != 1 || fabric_out.ahb_hresp))
+      fail($sformatf("AHB %s transfer answered after %0d cycles with HRESP %0d, expected OKAY at once",
+                     trans == IDLE ? "IDLE" : "BUSY", waits, fabric_out.ahb_hresp));
+    rdata = fabric_out.ahb_hrdata;
+    error = fabric_out.ahb_hresp;
+    if (trace)
+      note($sformatf("AHB %s %h data %h%s", write ? "write" : "read", address, write ? wdata : rdata, error ? " ERROR" : ""));
+    ahb_busy = 1'b0;
+  endtask
+
+  task reg_write(bit [7:0] address, bit [31:0] value);
+    bit [31:0] rdata;
+    bit        error;
+    bit        aborted;
+    ahb_transfer(1'b1, address, value, 3'd2, NONSEQ, rdata, error, aborted);
+    if (error)
+      fail($sformatf("AHB write of %h to %h answered ERROR", value, address));
+    if (aborted)
+      fail($sformatf("AHB write to %h cut by a fabric reset", address));
+  endtask
+
+  task reg_read(bit [7:0] address, output bit [31:0] value);
+    bit error;
+    bit aborted;
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, NONSEQ, value, error, aborted);
+    if (error)
+      fail($sformatf("AHB read of %h answered ERROR", address));
+    if (aborted)
+      fail($sformatf("AHB read of %h cut by a fabric reset", address));
+  endtask
+
+  task reg_expect(bit [7:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  // Polls STATUS until (STATUS & mask) == value
+  task wait_status(bit [31:0] mask, bit [31:0] value, int polls, output bit [31:0] status);
+    int count;
+    count = 0;
+    do begin
+      reg_read(STATUS, status);
+      count++;
+    end while ((status & mask) != (value & mask) && count < polls);
+    if ((status & mask) != (value & mask))
+      fail($sformatf("STATUS stays %h, waiting for %h under mask %h", status, value, mask));
+  endtask
