@@ -213,7 +213,7 @@ The AXI4 master belongs to the core clock domain. Every read is a two-beat burst
      - 2
      - SLVERR or DECERR fails the write-back
 
-The slave may reorder read data between IDs and interleave their beats. Reads with the same ID return in issue order. Up to 32 write-backs, one descriptor fetch and one read for each pending miss of a bank (six for each bank) may be outstanding. ``axi_awvalid`` may be raised before or after ``axi_wvalid``, and the slave may accept either first.
+The slave may reorder read data between IDs and interleave their beats. Reads with the same ID return in issue order. Up to 32 write-backs, one descriptor fetch and one read for each pending miss of a bank may be outstanding. A bank holds ``MSHRS_PER_BANK`` pending misses, which is 4 in this build, so at most four reads of one bank are outstanding. ``axi_awvalid`` may be raised before or after ``axi_wvalid``, and the slave may accept either first.
 
 South AHB-Lite slave
 --------------------

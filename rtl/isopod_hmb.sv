@@ -1,6 +1,6 @@
 // Top level of Isopod-HMB, the host memory buffer cache.
 module isopod_hmb #(
-  parameter int MSHRS_PER_BANK = 6
+  parameter int MSHRS_PER_BANK = 4
 ) (
   // Clocks and resets
   input  logic           core_clk,

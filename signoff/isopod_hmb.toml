@@ -1,4 +1,4 @@
-include = "signoff/isopod_hmb.limits.toml"
+include = ["signoff/isopod_hmb.limits.toml", "signoff/isopod_hmb.impl.toml"]
 design = "design.json"
 
 # Behavioural models of the kit's SRAMs, which store writes exactly

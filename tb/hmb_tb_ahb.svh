@@ -50,24 +50,34 @@
     -> fabric_tick;
   endfunction
 
+  // Wait for the next fabric edge. Verilator 5.046 can return from @(event) at
+  // once when the event fired before the wait began, so the edge count is checked.
+  task fabric_wait();
+    longint start;
+    start = fabric_cycle;
+    do
+      @(fabric_tick);
+    while (fabric_cycle == start);
+  endtask
+
   // One transfer; 'aborted' when the fabric reset cuts it
   task ahb_transfer(input bit write, input bit [7:0] address, input bit [31:0] wdata, input bit [2:0] size,
                     input bit [1:0] trans, output bit [31:0] rdata, output bit error, output bit aborted);
     int waits;
     while (ahb_busy)
-      @(fabric_tick);
+      fabric_wait();
     ahb_busy = 1'b1;
     rdata = '0;
     error = 1'b0;
     aborted = 1'b0;
 
-    @(fabric_tick);
+    fabric_wait();
     ahb_drive(1'b1, address, trans, write, size, rng.next32());
 
     // Address phase ends at the first edge with HREADY high, which is the slave's own
     waits = 0;
     do begin
-      @(fabric_tick);
+      fabric_wait();
       waits++;
       if (!vif.fabric_rst_n) begin
         aborted = 1'b1;
@@ -86,7 +96,7 @@
     // Data phase ends at the first edge with HREADYOUT high
     waits = 0;
     do begin
-      @(fabric_tick);
+      fabric_wait();
       waits++;
       if (!vif.fabric_rst_n) begin
         aborted = 1'b1;

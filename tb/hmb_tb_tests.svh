@@ -31,7 +31,7 @@
     drive_enable = 1'b0;
     ports_closed = 1'b1;
     predict_enable = 1'b1;
-    repeat (6) @(fabric_tick);
+    repeat (6) fabric_wait();
     #0.9;
     vif.fabric_rst_n = 1'b1;
     cycles(7);
@@ -895,10 +895,10 @@
     drive_enable = 1'b0;
     ports_closed = 1'b1;
     predict_enable = 1'b1;
-    repeat (8) @(fabric_tick);
+    repeat (8) fabric_wait();
     #1.1;
     vif.fabric_rst_n = 1'b1;
-    repeat (4) @(fabric_tick);
+    repeat (4) fabric_wait();
     ahb_transfer(1'b0, STATUS, 32'h0, 3'd2, NONSEQ, rdata, error, aborted);
     if (!error)
       fail("AHB read during core reset answered OKAY");
@@ -923,12 +923,12 @@
           fail("AHB read cut by a core reset");
       end
       begin
-        repeat (2) @(fabric_tick);
+        repeat (2) fabric_wait();
         #0.7;
         core_reset_assert();
       end
     join
-    repeat (2) @(fabric_tick);
+    repeat (2) fabric_wait();
     ahb_transfer(1'b0, CONTROL, 32'h0, 3'd2, NONSEQ, rdata, error, aborted);
     if (!error)
       fail("AHB read during core reset answered OKAY");
@@ -968,10 +968,10 @@
         ahb_transfer(1'b1, CONTROL, 32'h9, 3'd2, NONSEQ, rdata, error, aborted);
       end
       begin
-        repeat (2) @(fabric_tick);
+        repeat (2) fabric_wait();
         #0.8;
         vif.fabric_rst_n = 1'b0;
-        repeat (3) @(fabric_tick);
+        repeat (3) fabric_wait();
         #1.2;
         vif.fabric_rst_n = 1'b1;
       end
@@ -991,10 +991,10 @@
     fork
       ahb_transfer(1'b1, LIST_ADDR_HI, 32'hC3C3_0F0F, 3'd2, NONSEQ, rdata, error, aborted);
       begin
-        repeat (3) @(fabric_tick);
+        repeat (3) fabric_wait();
         #0.5;
         vif.fabric_rst_n = 1'b0;
-        repeat (2) @(fabric_tick);
+        repeat (2) fabric_wait();
         #2.0;
         vif.fabric_rst_n = 1'b1;
       end
@@ -1316,10 +1316,10 @@
           fork
             ahb_transfer(1'b1, LIST_ADDR_HI, ~value, 3'd2, NONSEQ, rdata, error, aborted);
             begin
-              repeat (rng.range(1, 4)) @(fabric_tick);
+              repeat (rng.range(1, 4)) fabric_wait();
               #(rng.range(1, 30) * 0.1);
               vif.fabric_rst_n = 1'b0;
-              repeat (rng.range(1, 4)) @(fabric_tick);
+              repeat (rng.range(1, 4)) fabric_wait();
               #(rng.range(1, 30) * 0.1);
               vif.fabric_rst_n = 1'b1;
             end
