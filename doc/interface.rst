@@ -450,7 +450,7 @@ Errors
    * - Fill answered with SLVERR or DECERR
      - Every request waiting for that line gets ``rsp<p>_error``. The line is not installed. ``fill_error`` is set.
    * - Write-back answered with SLVERR or DECERR
-     - ``writeback_error`` is set. The host copy of the line is lost. A fill of the same line that was held behind the write-back fails as above.
+     - ``writeback_error`` is set. The host copy of the line is lost. A fill of the same line that was held behind the write-back fails as above. A fill of that line that reaches the host port after the error response reads the host's old copy and returns it without an error.
    * - Tag parity failure in a valid way of the looked-up set
      - The request gets ``rsp<p>_error`` at the hit latency. The failing way is invalidated without a write-back, because its address cannot be trusted, so its dirty data is lost. ``parity_error`` is set.
    * - Chunk base parity failure at a fill or a write-back
