@@ -1,0 +1,98 @@
+include flow/config.mk
+export FLOW_DIR THREADS CORE_SIZE RTL_FILES
+
+SYNTH_INPUTS = flow/synth.tcl flow/settings.tcl $(RTL_FILES)
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/settings.tcl flow/libraries.tcl \
+  constraints/isopod_hmb_func.sdc $(FLOW_DIR)/synth.v
+PDN_INPUTS = flow/pdn.tcl flow/settings.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb
+PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/report.tcl flow/settings.tcl flow/libraries.tcl \
+  constraints/isopod_hmb_func.sdc $(FLOW_DIR)/pdn.odb
+CONGESTION_INPUTS = flow/congestion.tcl flow/settings.tcl $(FLOW_DIR)/place.odb
+IMAGE_INPUTS = flow/image.tcl flow/image.py flow/report.tcl $(FLOW_DIR)/place.odb
+
+.DELETE_ON_ERROR:
+.PRECIOUS: $(FLOW_DIR)/%.hash
+
+.PHONY: synth floorplan pdn place congestion image ci ci-flow check check-fails early model clean-flow FORCE
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+congestion: $(FLOW_DIR)/place_congestion.rpt
+image: $(FLOW_DIR)/place.png
+ci-flow: place check check-fails
+
+# What CI runs on every landing
+ci: ci-flow early
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# STAGE STAMPS
+# A stage reruns when the content of its inputs changes, not their dates:
+# each stamp holds a hash of its inputs and is rewritten only when it differs.
+$(FLOW_DIR)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(CORE_SIZE)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/synth.hash: $(SYNTH_INPUTS)
+$(FLOW_DIR)/floorplan.hash: $(FLOORPLAN_INPUTS)
+$(FLOW_DIR)/pdn.hash: $(PDN_INPUTS)
+$(FLOW_DIR)/place.hash: $(PLACE_INPUTS)
+$(FLOW_DIR)/congestion.hash: $(CONGESTION_INPUTS)
+$(FLOW_DIR)/image.hash: $(IMAGE_INPUTS)
+
+# STAGES
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
+	@date +%s > $(FLOW_DIR)/synth.start
+	$(YOSYS) -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	@grep -E "cells$$|Chip area|sequential" $(FLOW_DIR)/synth_stat.txt; cat $(FLOW_DIR)/synth_flops.txt
+	@echo "synth $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/synth.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	@date +%s > $(FLOW_DIR)/floorplan.start
+	$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+	@echo "floorplan $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/floorplan.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
+	@date +%s > $(FLOW_DIR)/pdn.start
+	$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl > /dev/null
+	@echo "pdn $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/pdn.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
+	@date +%s > $(FLOW_DIR)/place.start
+	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
+	@! grep -E "STA-(0366|0471)|not found" $(FLOW_DIR)/place.log || { echo "constraints name objects that do not exist"; exit 1; }
+	@echo "place $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/place.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/place_congestion.rpt: $(FLOW_DIR)/congestion.hash
+	@date +%s > $(FLOW_DIR)/congestion.start
+	$(OPENROAD) -log $(FLOW_DIR)/congestion.log flow/congestion.tcl > /dev/null
+	@touch $@
+	@echo "congestion $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/congestion.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/image.hash
+	$(OPENROAD) -log $(FLOW_DIR)/image.log flow/image.tcl > /dev/null
+	$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/place_boxes.tsv $@
+
+# CHECKS
+# The placed design and the flow settings against the floorplan and scan targets
+check: $(FLOW_DIR)/place.odb
+	$(OPENROAD) checks/floorplan_check.tcl
+
+# The same check must fail on a settings file that breaks the targets
+check-fails: $(FLOW_DIR)/place.odb
+	@if CHECK_SETTINGS=checks/bad_settings.tcl $(OPENROAD) checks/floorplan_check.tcl; then \
+	  echo "floorplan check passed a bad input"; exit 1; \
+	else \
+	  echo "floorplan check failed on the bad input, as it must"; \
+	fi
+
+early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
+
+model:
+	$(MAKE) -C protocol
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,44 @@
+source flow/settings.tcl
+source flow/report.tcl
+read_db $flow_dir/pdn.odb
+source flow/libraries.tcl
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+global_connect
+
+# TIMING SETUP
+read_sdc constraints/isopod_hmb_func.sdc
+foreach check {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks} {
+  if {![check_setup -verbose $check]} {
+    error "check_setup $check found constraint faults"
+  }
+}
+# The flow leaves scan_en free so that its net is buffered like any other.
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use $dont_use_pnr
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Synthesis buffers are rebuilt from the placement
+remove_buffers
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $flow_dir/place.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage place

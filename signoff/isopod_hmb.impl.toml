@@ -1,0 +1,111 @@
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/isopod_hmb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isopod_hmb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched after synthesis; scan_en and test_mode are 0 in functional mode"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "host addresses are 64-byte aligned, so their low six bits are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_awlen", "axi_awid", "axi_arid[3]"]
+reason = "every burst has two beats, every write uses ID 5 and read IDs run from 0 to 4, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_offset[0]", "req0_offset[1]", "req0_offset[2]", "req0_offset[3]", "req1_offset[0]", "req1_offset[1]", "req1_offset[2]", "req1_offset[3]", "req2_offset[0]", "req2_offset[1]", "req2_offset[2]", "req2_offset[3]", "req3_offset[0]", "req3_offset[1]", "req3_offset[2]", "req3_offset[3]"]
+reason = "an access is one aligned 16-byte word, so offset bits 3:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY both get OKAY, so only htrans[1] is read"
+
+# Shift mode keeps the functional port budgets, drivers and loads.
+[[timing.port]]
+name = "req*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rsp*"
+modes = ["shift"]
+output_ns = [0.0, 0.445]
+load_ff = 4
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan chain ends get 40% of the period outside in either mode.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 5
+
+# Clocks, resets and test controls are driven like every other input.
+[[timing.port]]
+name = "core_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
