@@ -13,7 +13,8 @@ module hmb_bank #(
   input  logic [3:0]   xq_tag,
   input  logic [27:4]  xq_offset,
   input  logic [127:0] xq_wdata,
-  input  logic         xq_resp_allow,
+  input  logic         xq_range_error,
+  input  logic [3:0]   xq_resp_allow,    // per port
   output logic         resp_want,
   output logic [1:0]   resp_port,
   output logic         resp_urgent,
@@ -50,7 +51,6 @@ module hmb_bank #(
   // Control
   input  logic         flush_req,
   output logic         flush_ack,
-  input  logic [16:0]  mapped_pages,
   input  logic         inject_tag_parity,
   output logic         tag_parity_injected,
   output logic         count_hit,
@@ -136,8 +136,10 @@ module hmb_bank #(
   logic          tc_write;
   logic [27:4]   tc_offset;
   logic [4:0]    tc_set;
+  logic [4:0]    tc_row_set;      // copy of tc_set for the line state read
   logic [3:0]    tc_index;
   logic          tc_failed;
+  logic          tc_range_error;
   logic [127:0]  tc_wdata;
 
   // DA stage
@@ -204,7 +206,6 @@ module hmb_bank #(
   logic [MSHRS-1:0]           mshr_busy;
   logic [MSHRS-1:0]           mshr_match;
   logic [MSHRS-1:0]           mshr_mergeable;
-  logic [MSHRS-1:0][1:0]      mshr_free_slot;
   logic [3:0]                 mshr_reserved;
   logic [2:0]                 mshr_free_index;
   logic                       mshr_free_valid;
@@ -304,7 +305,7 @@ module hmb_bank #(
   logic          xq_load_wdata;
   logic [127:0]  xq_op_wdata;
 
-  assign issue_resp = !xq_grant && xq_resp_allow && resp_want && (resp_urgent || !bubble_want);
+  assign issue_resp = !xq_grant && xq_resp_allow[resp_port] && resp_want && (resp_urgent || !bubble_want);
   assign issue_work = !xq_grant && !issue_resp && want_bank_work && !tc_bank_work;
   assign xq_valid   = xq_grant || issue_resp || issue_work;
 
@@ -436,6 +437,14 @@ module hmb_bank #(
     tc_set    <= xq_set;
     tc_index  <= xq_index;
     tc_failed <= xq_failed;
+    // A retry passed the range check at its first lookup
+    tc_range_error <= xq_grant && xq_range_error;
+  end
+
+  // The line state read has its own copy of the set, loaded in every cycle
+  // so that it is not merged with tc_set. The row is used only with tc_valid.
+  always_ff @(posedge clk) begin
+    tc_row_set <= xq_set;
   end
 
   hmb_clock_gate u_tc_wdata_gate (
@@ -478,7 +487,7 @@ module hmb_bank #(
   assign hit_way     = {hit_ways[3] | hit_ways[2], hit_ways[3] | hit_ways[1]};
   assign bad_ways    = row_valid & tag_bad;
   assign parity_fail = |bad_ways;
-  assign range_error = {1'b0, tc_offset[27:12]} >= mapped_pages;
+  assign range_error = tc_range_error;
 
   // TC: MSHR, PARK AND VICTIM
   logic              tc_lookup;
@@ -487,8 +496,6 @@ module hmb_bank #(
   logic              park_block;
   logic              mshr_hit;
   logic              merge_ok;
-  logic [2:0]        match_index;
-  logic [1:0]        merge_slot;
   logic [3:0]        usable_ways;
   logic              victim_ok;
   logic [1:0]        victim_way;
@@ -502,15 +509,6 @@ module hmb_bank #(
   assign mshr_hit    = |mshr_match;
   assign merge_ok    = !tc_write && |(mshr_match & mshr_mergeable);
 
-  always_comb begin
-    match_index = '0;
-    for (int i = 0; i < MSHRS; i++) begin
-      if (mshr_match[i])
-        match_index = 3'(i);
-    end
-  end
-
-  assign merge_slot   = mshr_free_slot[match_index];
   assign usable_ways  = ~mshr_reserved;
   assign victim_ok    = |usable_ways;
   assign victim_way   = victim_pick(row_valid, usable_ways, row_lru);
@@ -578,8 +576,6 @@ module hmb_bank #(
   logic [2:0]        retire_index;
   logic [MSHRS-1:0]  retire_mask;
   logic              slot_write;
-  logic [2:0]        slot_index;
-  logic [1:0]        slot_number;
   logic [MSHRS-1:0]  park_wait;
   logic              park_wait_line;
   logic              fill_release;
@@ -598,8 +594,6 @@ module hmb_bank #(
   end
 
   assign slot_write  = outcome_merge || (outcome_alloc && !tc_write);
-  assign slot_index  = mshr_hit ? match_index : mshr_free_index;
-  assign slot_number = mshr_hit ? merge_slot : 2'd0;
 
   // A parked request waits for the MSHR of its line, for the MSHR it
   // allocates in the same cycle (a write miss), or for any retire when no
@@ -682,7 +676,7 @@ module hmb_bank #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_en      (test_en),
-    .read_set     (tc_set),
+    .read_set     (tc_row_set),
     .read_valid   (row_valid),
     .read_dirty   (row_dirty),
     .read_lru     (row_lru),
@@ -711,7 +705,6 @@ module hmb_bank #(
     .busy              (mshr_busy),
     .line_match        (mshr_match),
     .mergeable         (mshr_mergeable),
-    .free_slot         (mshr_free_slot),
     .reserved_ways     (mshr_reserved),
     .free_index        (mshr_free_index),
     .free_valid        (mshr_free_valid),
@@ -726,8 +719,6 @@ module hmb_bank #(
     .alloc_flush       (tc_flush),
     .slot_write        (slot_write),
     .slot_load         (early_merge || (early_alloc && !tc_write)),
-    .slot_index        (slot_index),
-    .slot_number       (slot_number),
     .slot_port         (tc_port),
     .slot_tag          (tc_tag),
     .slot_word         (tc_word),
@@ -781,8 +772,8 @@ module hmb_bank #(
     .insert_wdata   (tc_wdata),
     .park_wait      (park_wait),
     .park_wait_line (park_wait_line),
+    .retry          (tc_lookup && tc_kind == OP_RETRY),
     .retry_leave    (tc_lookup && tc_kind == OP_RETRY && !outcome_park),
-    .retry_keep     (tc_lookup && tc_kind == OP_RETRY && outcome_park),
     .retry_index    (tc_index),
     .retire_mask    (retire_mask),
     .retire_fail    (tc_retire && tc_failed),

@@ -222,6 +222,10 @@ module hmb_control (
   logic        miss_clk;
   logic [31:0] hit_count_q;
   logic [31:0] miss_count_q;
+  logic [31:8] hit_upper_plus_q;
+  logic [31:8] miss_upper_plus_q;
+  logic [8:0]  hit_lower_sum;
+  logic [8:0]  miss_lower_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,20 +255,38 @@ module hmb_control (
   );
 
   // A write clears the count but keeps the pulses of the same cycle.
+  // The low byte has its own adder, and a carry out of it loads the upper
+  // bits from a registered increment. The next carry comes at least 63
+  // counting cycles after the upper bits change, so that increment is ready.
+  assign hit_lower_sum  = {1'b0, hit_count_q[7:0]} + 9'(hit_increment);
+  assign miss_lower_sum = {1'b0, miss_count_q[7:0]} + 9'(miss_increment);
+
   always_ff @(posedge hit_clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_count_q <= '0;
+    end else if (write_hit_count) begin
+      hit_count_q <= 32'(hit_increment);
     end else begin
-      hit_count_q <= (write_hit_count ? 32'd0 : hit_count_q) + 32'(hit_increment);
+      hit_count_q <= {hit_lower_sum[8] ? hit_upper_plus_q : hit_count_q[31:8], hit_lower_sum[7:0]};
     end
+  end
+
+  always_ff @(posedge hit_clk) begin
+    hit_upper_plus_q <= hit_count_q[31:8] + 24'd1;
   end
 
   always_ff @(posedge miss_clk or negedge rst_n) begin
     if (!rst_n) begin
       miss_count_q <= '0;
+    end else if (write_miss_count) begin
+      miss_count_q <= 32'(miss_increment);
     end else begin
-      miss_count_q <= (write_miss_count ? 32'd0 : miss_count_q) + 32'(miss_increment);
+      miss_count_q <= {miss_lower_sum[8] ? miss_upper_plus_q : miss_count_q[31:8], miss_lower_sum[7:0]};
     end
+  end
+
+  always_ff @(posedge miss_clk) begin
+    miss_upper_plus_q <= miss_count_q[31:8] + 24'd1;
   end
 
   // SEQUENCE

@@ -185,6 +185,7 @@ module hmb_host_port #(
   logic [3:0][3:0]   fill_count_q;
   logic [3:0][3:0]   fill_count_next;
   logic [3:0]        fill_req_ready_q;
+  logic [3:0]        fill_req_ready_next;
   logic [3:0]        fill_accept;
 
   assign fill_accept    = fill_req_valid & fill_req_ready_q;
@@ -212,29 +213,46 @@ module hmb_host_port #(
   // One new fill per cycle is compared with every busy write-back line. The
   // bank allocates a victim's buffer line before it can request that line
   // again, so a later allocation never matches a fill already checked.
-  logic [1:0]        check_bank;
+  // The lowest bank in FILL_NEW is checked. Its one-hot select is registered
+  // from the next state, so the compare starts at flops.
+  logic [3:0]        check_select_q;
+  logic [3:0]        new_next;
+  logic [21:0]       check_line;
   logic [31:0]       check_match;
   logic              check_hit;
   logic [4:0]        check_index;
   logic              check_released;
 
   always_comb begin
-    check_bank = '0;
-    for (int b = 3; b >= 0; b--) begin
-      if (fill_state_q[b] == FILL_NEW)
-        check_bank = 2'(b);
-    end
+    for (int b = 0; b < 4; b++)
+      new_next[b] = (fill_state_q[b] == FILL_EMPTY && fill_accept[b])
+                    || (fill_state_q[b] == FILL_NEW && !check_select_q[b]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      check_select_q <= '0;
+    else
+      check_select_q <= new_next & (~new_next + 4'd1);
+  end
+
+  always_comb begin
+    check_line = '0;
+    for (int b = 0; b < 4; b++)
+      check_line = check_line | ({22{check_select_q[b]}} & fill_line_q[b]);
   end
 
   always_comb begin
     check_index = '0;
     for (int i = 0; i < 32; i++) begin
-      check_match[i] = line_busy[i] && line_address[i] == fill_line_q[check_bank];
+      check_match[i] = line_busy[i] && line_address[i] == check_line;
       if (check_match[i])
         check_index = check_index | 5'(i);
     end
+    // A line is busy in at most one buffer line, so the release is matched
+    // against the one-hot compare rather than the encoded index.
     check_hit      = |check_match;
-    check_released = release_valid && release_index == check_index;
+    check_released = release_valid && |(check_match & (32'd1 << release_index));
   end
 
   // TRANSLATION REQUESTS
@@ -458,7 +476,7 @@ module hmb_host_port #(
             fill_state_next[b] = FILL_NEW;
         end
         FILL_NEW: begin
-          if (check_bank == 2'(b)) begin
+          if (check_select_q[b]) begin
             if (!check_hit)
               fill_state_next[b] = FILL_READY;
             else if (!check_released)
@@ -493,6 +511,25 @@ module hmb_host_port #(
     end
   end
 
+  // Ready is the next cycle's FILL_EMPTY with room for one more read, spelled
+  // out from this unit's flops so that the hold check is not in front of it.
+  // The bank's request and fill-ready flops come in at the last gates.
+  logic [3:0] fill_goes_empty;
+  logic [3:0] fill_room;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      case (fill_state_q[b])
+        FILL_NEW, FILL_HELD, FILL_READY: fill_goes_empty[b] = 1'b0;
+        FILL_XLAT:                       fill_goes_empty[b] = order_push[b];
+        default:                         fill_goes_empty[b] = 1'b1;
+      endcase
+      fill_room[b] = 32'(fill_count_q[b]) < FILL_LIMIT
+                     || (32'(fill_count_q[b]) == FILL_LIMIT && beat_take[b] && beat_q[b]);
+      fill_req_ready_next[b] = fill_goes_empty[b] && fill_room[b] && !fill_accept[b];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_state_q     <= {4{FILL_EMPTY}};
@@ -504,8 +541,8 @@ module hmb_host_port #(
       for (int b = 0; b < 4; b++) begin
         fill_state_q[b]     <= fill_state_next[b];
         fill_count_q[b]     <= fill_count_next[b];
-        fill_req_ready_q[b] <= fill_state_next[b] == FILL_EMPTY && 32'(fill_count_next[b]) < FILL_LIMIT;
-        if (fill_state_q[b] == FILL_NEW && check_bank == 2'(b))
+        fill_req_ready_q[b] <= fill_req_ready_next[b];
+        if (fill_state_q[b] == FILL_NEW && check_select_q[b])
           fill_hold_q[b] <= check_index;
         if (beat_take[b])
           beat_q[b] <= !beat_q[b];

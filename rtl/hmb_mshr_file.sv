@@ -12,7 +12,6 @@ module hmb_mshr_file #(
   output logic [ENTRIES-1:0]           busy,
   output logic [ENTRIES-1:0]           line_match,
   output logic [ENTRIES-1:0]           mergeable,
-  output logic [ENTRIES-1:0][1:0]      free_slot,
   output logic [3:0]                   reserved_ways,
   output logic [2:0]                   free_index,
   output logic                         free_valid,
@@ -31,8 +30,6 @@ module hmb_mshr_file #(
   // Read slot write, TC (allocating read or merge)
   input  logic                         slot_write,
   input  logic                         slot_load,
-  input  logic [2:0]                   slot_index,
-  input  logic [1:0]                   slot_number,
   input  logic [1:0]                   slot_port,
   input  logic [3:0]                   slot_tag,
   input  logic [1:0]                   slot_word,
@@ -111,6 +108,7 @@ module hmb_mshr_file #(
 
   // LOOKUP COMPARE
   logic [3:0] slots;
+  logic [ENTRIES-1:0][1:0] free_slot;
 
   always_comb begin
     reserved_ways = '0;
@@ -144,6 +142,20 @@ module hmb_mshr_file #(
     end
   end
 
+  // READ SLOT SELECT
+  // A merge goes to the matching entry, at most one, and a new read to slot 0
+  // of the free entry. Each entry decodes its own select from its match bit,
+  // so no entry number is encoded in front of the slot registers.
+  logic [ENTRIES-1:0]      slot_entry;
+  logic [ENTRIES-1:0][1:0] slot_number;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      slot_entry[i]  = line_match[i] || (~|line_match && free_index == 3'(i));
+      slot_number[i] = line_match[i] ? free_slot[i] : 2'd0;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       alloc_onehot[i] = alloc && free_index == 3'(i);
@@ -160,8 +172,8 @@ module hmb_mshr_file #(
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       slot_valid_next[i] = alloc_onehot[i] ? 4'b0000 : entry_slot_valid[i];
-      if (slot_write && slot_index == 3'(i))
-        slot_valid_next[i] = slot_valid_next[i] | (4'b0001 << slot_number);
+      if (slot_write && slot_entry[i])
+        slot_valid_next[i] = slot_valid_next[i] | (4'b0001 << slot_number[i]);
       if (answer && answer_index == 3'(i))
         slot_valid_next[i] = slot_valid_next[i] & ~(4'b0001 << answer_slot);
     end
@@ -177,17 +189,24 @@ module hmb_mshr_file #(
       entry_slot_valid <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        hold_q[i] <= hold_q[i] & ~readout_done;
+        // A fill of a line whose dirty copy is still being read out waits.
+        // Every free entry loads the hold of the current lookup, because a
+        // free entry's hold is never read and the allocation comes too late.
+        if (!busy[i])
+          hold_q[i] <= alloc_flush ? '0 : victim_match & ~readout_done;
+        else
+          hold_q[i] <= hold_q[i] & ~readout_done;
+
+        // Only an entry in WB_ALLOC takes a buffer line
+        if (wb_alloc_fire && wb_alloc_entry == 3'(i))
+          buffer_q[i] <= wb_alloc_index;
 
         if (retire && retire_index == 3'(i)) begin
           state_q[i] <= FREE;
         end else if (alloc_onehot[i]) begin
           state_q[i] <= alloc_dirty ? WB_ALLOC : FILL_REQ;
-          // A fill of a line whose dirty copy is still being read out waits
-          hold_q[i] <= alloc_flush ? '0 : victim_match & ~readout_done;
         end else if (wb_alloc_fire && wb_alloc_entry == 3'(i)) begin
-          state_q[i]  <= READOUT;
-          buffer_q[i] <= wb_alloc_index;
+          state_q[i] <= READOUT;
         end else if (readout_done[i]) begin
           state_q[i] <= flush_q[i] ? DONE : FILL_REQ;
         end else if (fill_req_fire && fill_req_entry == 3'(i)) begin
@@ -235,14 +254,14 @@ module hmb_mshr_file #(
 
     hmb_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (slot_load && slot_index == 3'(i)),
+      .enable      (slot_load && slot_entry[i]),
       .test_enable (test_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       for (int s = 0; s < 4; s++) begin
-        if (slot_number == 2'(s)) begin
+        if (slot_number[i] == 2'(s)) begin
           port[s] <= slot_port;
           tag[s]  <= slot_tag;
           word[s] <= slot_word;

@@ -27,8 +27,8 @@ module hmb_park_queue #(
   input  logic             park_wait_line,
 
   // Retried entry, TC
+  input  logic             retry,
   input  logic             retry_leave,
-  input  logic             retry_keep,
   input  logic [3:0]       retry_index,
 
   // MSHR retire, TC
@@ -120,6 +120,10 @@ module hmb_park_queue #(
   end
 
   // ENTRY CONTROL
+  // Only valid_q and next_valid_q wait for the outcome. The other fields of
+  // a free entry load from every lookup, and a retried entry takes its new
+  // wait whether it stays or leaves, because a free entry's fields and an
+  // unlinked entry's next index are never read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q      <= '0;
@@ -131,31 +135,35 @@ module hmb_park_queue #(
       next_index_q <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (insert_onehot[i]) begin
-          valid_q[i]      <= 1'b1;
-          head_q[i]       <= ~|same_line;
-          failed_q[i]     <= 1'b0;
-          wait_q[i]       <= park_wait;
-          wait_line_q[i]  <= park_wait_line;
-          next_valid_q[i] <= 1'b0;
-        end else if (retry_leave && retry_onehot[i]) begin
+        if (insert_onehot[i])
+          valid_q[i] <= 1'b1;
+        else if (retry_leave && retry_onehot[i])
           valid_q[i] <= 1'b0;
-        end else if (retry_keep && retry_onehot[i]) begin
+
+        if (!valid_q[i] || (retry && retry_onehot[i])) begin
           wait_q[i]      <= park_wait;
           wait_line_q[i] <= park_wait_line;
         end else if (|(wait_q[i] & retire_mask)) begin
           wait_q[i] <= '0;
-          if (retire_fail && wait_line_q[i])
-            failed_q[i] <= 1'b1;
         end
 
+        if (!valid_q[i])
+          failed_q[i] <= 1'b0;
+        else if (!(retry && retry_onehot[i]) && |(wait_q[i] & retire_mask) && retire_fail && wait_line_q[i])
+          failed_q[i] <= 1'b1;
+
+        if (!valid_q[i])
+          head_q[i] <= ~|same_line;
         if (wake_head[i])
           head_q[i] <= 1'b1;
 
-        if (insert && tail[i]) begin
+        if (!valid_q[i])
+          next_valid_q[i] <= 1'b0;
+        else if (insert && tail[i])
           next_valid_q[i] <= 1'b1;
+
+        if (!next_valid_q[i])
           next_index_q[i] <= free_index;
-        end
       end
     end
   end

@@ -11,6 +11,7 @@ module hmb_port_slot (
   input  logic [3:0]   req_tag,
   input  logic [27:4]  req_offset,
   input  logic [127:0] req_wdata,
+  input  logic [16:0]  mapped_pages,
 
   // Decisions for the next cycle
   input  logic         ready_next,
@@ -25,10 +26,14 @@ module hmb_port_slot (
   output logic         slot_write,
   output logic [3:0]   slot_tag,
   output logic [27:4]  slot_offset,
-  output logic [127:0] slot_wdata
+  output logic [127:0] slot_wdata,
+  output logic         slot_range_error
 );
 
   logic ready_q;
+  logic range_above_q;
+  logic range_equal_q;
+  logic range_low_q;
   logic win_q;
   logic bubble_q;
   logic load;
@@ -66,6 +71,10 @@ module hmb_port_slot (
   end
 
   // REQUEST DATA
+  // The page range check is split into byte compares on the port inputs, so
+  // the bank's tag check sees a registered bit. The page count changes only
+  // while every slot and bank is empty. A count of 65,536 pages maps every
+  // offset.
   hmb_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (load),
@@ -74,10 +83,15 @@ module hmb_port_slot (
   );
 
   always_ff @(posedge gated_clk) begin
-    slot_write  <= req_write;
-    slot_tag    <= req_tag;
-    slot_offset <= req_offset;
-    slot_wdata  <= req_wdata;
+    slot_write       <= req_write;
+    slot_tag         <= req_tag;
+    slot_offset      <= req_offset;
+    slot_wdata       <= req_wdata;
+    range_above_q    <= !mapped_pages[16] && req_offset[27:20] > mapped_pages[15:8];
+    range_equal_q    <= !mapped_pages[16] && req_offset[27:20] == mapped_pages[15:8];
+    range_low_q      <= req_offset[19:12] >= mapped_pages[7:0];
   end
+
+  assign slot_range_error = range_above_q || (range_equal_q && range_low_q);
 
 endmodule

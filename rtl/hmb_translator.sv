@@ -62,6 +62,7 @@ module hmb_translator (
   logic        load_done_q;
   logic        load_error_q;
   logic [63:6] read_addr_q;
+  logic        read_advance_q;
   logic        start_take;
   logic        fetch_take;
   logic        queue_empty;
@@ -81,7 +82,7 @@ module hmb_translator (
   // One 64-byte read at a time, issued once the previous one has been
   // consumed, so the three-entry descriptor queue never overflows.
   assign fetch_req_valid = state_q == LOAD_RUN && !failed_q && reads_left_q != 6'd0
-                           && !outstanding_q && queue_empty;
+                           && !outstanding_q && queue_empty && !read_advance_q;
   assign fetch_req_addr  = read_addr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,17 +137,78 @@ module hmb_translator (
     end
   end
 
-  logic read_addr_clk;
+  // The address steps after a fetch is taken, from a 6-bit adder and an
+  // increment of the upper bits that is built in two registered halves after
+  // every change. The step waits until both halves are in, and a new fetch
+  // waits for the step, which in practice lands while the fetch is still
+  // outstanding. No long carry chain sits in one cycle.
+  logic         read_addr_clk;
+  logic         read_low_clk;
+  logic         read_high_clk;
+  logic         read_step;
+  logic         read_changed_q;
+  logic         read_settle_q;
+  logic [6:0]   read_lower_sum;
+  logic [37:12] read_plus_low_q;
+  logic         read_carry_low_q;
+  logic [63:38] read_plus_high_q;
+
+  assign read_step = read_advance_q && !read_changed_q && !read_settle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_advance_q <= 1'b0;
+      read_changed_q <= 1'b0;
+      read_settle_q  <= 1'b0;
+    end else begin
+      if (fetch_take)
+        read_advance_q <= 1'b1;
+      else if (read_step || start_take)
+        read_advance_q <= 1'b0;
+      read_changed_q <= start_take || read_step;
+      read_settle_q  <= read_changed_q;
+    end
+  end
+
+  assign read_lower_sum = {1'b0, read_addr_q[11:6]} + 7'd1;
 
   hmb_clock_gate u_read_addr_gate (
     .clk         (clk),
-    .enable      (start_take || fetch_take),
+    .enable      (start_take || read_step),
     .test_enable (test_en),
     .gated_clk   (read_addr_clk)
   );
 
   always_ff @(posedge read_addr_clk) begin
-    read_addr_q <= start_take ? list_addr : read_addr_q + 58'd1;
+    if (start_take)
+      read_addr_q <= list_addr;
+    else if (read_lower_sum[6])
+      read_addr_q <= {read_plus_high_q, read_plus_low_q, read_lower_sum[5:0]};
+    else
+      read_addr_q <= {read_addr_q[63:12], read_lower_sum[5:0]};
+  end
+
+  hmb_clock_gate u_read_low_gate (
+    .clk         (clk),
+    .enable      (read_changed_q),
+    .test_enable (test_en),
+    .gated_clk   (read_low_clk)
+  );
+
+  always_ff @(posedge read_low_clk) begin
+    read_plus_low_q  <= read_addr_q[37:12] + 26'd1;
+    read_carry_low_q <= &read_addr_q[37:12];
+  end
+
+  hmb_clock_gate u_read_high_gate (
+    .clk         (clk),
+    .enable      (read_settle_q),
+    .test_enable (test_en),
+    .gated_clk   (read_high_clk)
+  );
+
+  always_ff @(posedge read_high_clk) begin
+    read_plus_high_q <= read_addr_q[63:38] + 26'(read_carry_low_q);
   end
 
   assign load_busy    = state_q != LOAD_IDLE;
@@ -233,6 +295,40 @@ module hmb_translator (
   assign head_bad    = head[69] || head[68:52] == 17'd0 || head_sum > PAGE_LIMIT;
   assign table_write = queue_pop && !failed_q && !head_bad;
 
+  // TABLE WRITE STAGE
+  // A checked descriptor is written one cycle later from registers, so the
+  // check does not drive the chunk table and the base macros. The last write
+  // lands in the cycle of finish_ok, before any translation can start.
+  logic        write_valid_q;
+  logic [5:0]  write_index_q;
+  logic [15:0] write_start_q;
+  logic [27:0] write_low_q;
+  logic [27:0] write_high_q;
+  logic [27:0] low_write;
+  logic [27:0] high_write;
+  logic        write_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_valid_q <= 1'b0;
+    else
+      write_valid_q <= table_write;
+  end
+
+  hmb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (table_write),
+    .test_enable (test_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index_q <= done_q[5:0];
+    write_start_q <= total_q[15:0];
+    write_low_q   <= low_write;
+    write_high_q  <= high_write;
+  end
+
   // CHUNK TABLE
   logic [63:0] chunk_valid_q;
   logic [15:0] start_q [64];
@@ -242,8 +338,8 @@ module hmb_translator (
       chunk_valid_q <= '0;
     else if (start_take)
       chunk_valid_q <= '0;
-    else if (table_write)
-      chunk_valid_q[done_q[5:0]] <= 1'b1;
+    else if (write_valid_q)
+      chunk_valid_q[write_index_q] <= 1'b1;
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_chunk
@@ -252,13 +348,13 @@ module hmb_translator (
 
     hmb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (table_write && done_q[5:0] == 6'(i)),
+      .enable      (write_valid_q && write_index_q == 6'(i)),
       .test_enable (test_en),
       .gated_clk   (start_clk)
     );
 
     always_ff @(posedge start_clk) begin
-      page_q <= total_q[15:0];
+      page_q <= write_start_q;
     end
 
     assign start_q[i] = page_q;
@@ -273,8 +369,6 @@ module hmb_translator (
   logic [1:0]  inject_mask;
   logic        base_enable;
   logic [5:0]  base_address;
-  logic [27:0] low_write;
-  logic [27:0] high_write;
   logic [27:0] low_read;
   logic [27:0] high_read;
   logic        s2_valid_q;
@@ -300,24 +394,24 @@ module hmb_translator (
 
   assign low_write    = {parity_pair(head[25:0]) ^ inject_mask, head[25:0]};
   assign high_write   = {parity_pair(head[51:26]) ^ inject_mask, head[51:26]};
-  assign base_enable  = table_write || s2_valid_q;
-  assign base_address = table_write ? done_q[5:0] : s2_index;
+  assign base_enable  = write_valid_q || s2_valid_q;
+  assign base_address = write_valid_q ? write_index_q : s2_index;
 
   hmb_base_ram u_low_ram (
     .clk        (clk),
     .enable     (base_enable),
-    .write      (table_write),
+    .write      (write_valid_q),
     .address    (base_address),
-    .write_data (low_write),
+    .write_data (write_low_q),
     .read_data  (low_read)
   );
 
   hmb_base_ram u_high_ram (
     .clk        (clk),
     .enable     (base_enable),
-    .write      (table_write),
+    .write      (write_valid_q),
     .address    (base_address),
-    .write_data (high_write),
+    .write_data (write_high_q),
     .read_data  (high_read)
   );
 
@@ -337,7 +431,12 @@ module hmb_translator (
   logic        s3_bad;
   logic        rsp_valid_q;
   logic        rsp_error_q;
-  logic [63:6] rsp_addr_q;
+  logic [63:46] rsp_high_q;
+  logic [45:28] rsp_middle_q;
+  logic [27:6]  rsp_low_q;
+  logic         rsp_carry_q;
+  logic         rsp_middle_ones_q;
+  logic [16:0]  s3_low_sum;
   logic        xlat_take;
   logic [63:0] compare;
 
@@ -427,7 +526,12 @@ module hmb_translator (
   assign s3_bad  = (parity_pair(low_read[25:0]) != low_read[27:26])
                    || (parity_pair(high_read[25:0]) != high_read[27:26]);
 
+  // Only the 16-bit add follows the macro read. The carry into the upper base
+  // bits is added behind the result registers in two 18-bit halves, with the
+  // all-ones test of the middle half made before the registers.
   logic rsp_clk;
+
+  assign s3_low_sum = {1'b0, s3_base[15:0]} + {1'b0, s3_delta_q};
 
   hmb_clock_gate u_rsp_gate (
     .clk         (clk),
@@ -437,11 +541,16 @@ module hmb_translator (
   );
 
   always_ff @(posedge rsp_clk) begin
-    rsp_addr_q <= {s3_base + {36'd0, s3_delta_q}, s3_low_q};
+    rsp_high_q        <= s3_base[51:34];
+    rsp_middle_q      <= s3_base[33:16];
+    rsp_low_q         <= {s3_low_sum[15:0], s3_low_q};
+    rsp_carry_q       <= s3_low_sum[16];
+    rsp_middle_ones_q <= &s3_base[33:16];
   end
 
   assign xlat_rsp_valid = rsp_valid_q;
-  assign xlat_rsp_addr  = rsp_addr_q;
+  assign xlat_rsp_addr  = {rsp_high_q + 18'(rsp_carry_q && rsp_middle_ones_q),
+                           rsp_middle_q + 18'(rsp_carry_q), rsp_low_q};
   assign xlat_rsp_error = rsp_error_q;
   assign parity_error   = rsp_error_q;
 

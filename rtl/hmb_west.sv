@@ -14,6 +14,7 @@ module hmb_west (
 
   // Control
   input  logic              ports_open,
+  input  logic [16:0]       mapped_pages,
   output logic              west_idle,
 
   // Banks, XQ stage
@@ -23,7 +24,8 @@ module hmb_west (
   output logic [3:0][3:0]   xq_tag,
   output logic [3:0][27:4]  xq_offset,
   output logic [3:0][127:0] xq_wdata,
-  output logic [3:0]        xq_resp_allow,
+  output logic [3:0]        xq_range_error,
+  output logic [3:0][3:0]   xq_resp_allow,    // [bank][port]
 
   // Banks, registered requests
   input  logic [3:0]        resp_want,
@@ -40,6 +42,7 @@ module hmb_west (
   logic [3:0][3:0]   slot_tag;
   logic [3:0][27:4]  slot_offset;
   logic [3:0][127:0] slot_wdata;
+  logic [3:0]        slot_range_error;
   logic [3:0]        slot_granted;
   logic [3:0]        slot_valid_next;
   logic [3:0]        win_next;
@@ -65,26 +68,28 @@ module hmb_west (
   // PORT SLOTS
   for (genvar p = 0; p < 4; p++) begin : g_slot
     hmb_port_slot u_slot (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .test_en        (test_en),
-      .req_valid      (req_valid[p]),
-      .req_ready      (req_ready[p]),
-      .req_write      (req_write[p]),
-      .req_tag        (req_tag[p]),
-      .req_offset     (req_offset[p]),
-      .req_wdata      (req_wdata[p]),
-      .ready_next     (ready_next[p]),
-      .win_next       (win_next[p]),
-      .bubble_next    (slot_bubble_next[p]),
-      .granted        (slot_granted[p]),
-      .slot_valid     (slot_valid[p]),
-      .slot_bank      (slot_bank[p]),
-      .slot_bank_next (slot_bank_next[p]),
-      .slot_write     (slot_write[p]),
-      .slot_tag       (slot_tag[p]),
-      .slot_offset    (slot_offset[p]),
-      .slot_wdata     (slot_wdata[p])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .test_en          (test_en),
+      .req_valid        (req_valid[p]),
+      .req_ready        (req_ready[p]),
+      .req_write        (req_write[p]),
+      .req_tag          (req_tag[p]),
+      .req_offset       (req_offset[p]),
+      .req_wdata        (req_wdata[p]),
+      .mapped_pages     (mapped_pages),
+      .ready_next       (ready_next[p]),
+      .win_next         (win_next[p]),
+      .bubble_next      (slot_bubble_next[p]),
+      .granted          (slot_granted[p]),
+      .slot_valid       (slot_valid[p]),
+      .slot_bank        (slot_bank[p]),
+      .slot_bank_next   (slot_bank_next[p]),
+      .slot_write       (slot_write[p]),
+      .slot_tag         (slot_tag[p]),
+      .slot_offset      (slot_offset[p]),
+      .slot_wdata       (slot_wdata[p]),
+      .slot_range_error (slot_range_error[p])
     );
 
     assign slot_valid_next[p]  = |slot_bank_next[p];
@@ -119,9 +124,10 @@ module hmb_west (
   // front of the long wire starts at a flop. In a bubble xq_grant is low and
   // the bank ignores the fields.
   for (genvar b = 0; b < 4; b++) begin : g_crossbar
-    assign xq_grant[b]  = |grant[b];
-    assign xq_port[b]   = {select[b][3] | select[b][2], select[b][3] | select[b][1]};
-    assign xq_write[b]  = |(select[b] & slot_write);
+    assign xq_grant[b]       = |grant[b];
+    assign xq_port[b]        = {select[b][3] | select[b][2], select[b][3] | select[b][1]};
+    assign xq_write[b]       = |(select[b] & slot_write);
+    assign xq_range_error[b] = |(select[b] & slot_range_error);
     assign xq_tag[b]    = ({4{select[b][0]}} & slot_tag[0])
                         | ({4{select[b][1]}} & slot_tag[1])
                         | ({4{select[b][2]}} & slot_tag[2])
@@ -140,7 +146,9 @@ module hmb_west (
   // One bank per port is designated a cycle ahead: the reservation owner, or
   // else the lowest bank number that wants the port. The designated bank may
   // answer when it still wants that port and slot p is not granted anywhere,
-  // so two answers or an answer and a hit never meet at one east port.
+  // so two answers or an answer and a hit never meet at one east port. Each
+  // bank gets the permission per port and applies its own want, so the
+  // permission does not wait for the bank's flops.
   for (genvar b = 0; b < 4; b++) begin : g_want
     for (genvar p = 0; p < 4; p++) begin : g_port
       assign want_for_port[b][p]  = resp_want[b] & (resp_port[b] == 2'(p));
@@ -156,12 +164,9 @@ module hmb_west (
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_allow
-    logic [3:0] allowed_port;
-
     for (genvar p = 0; p < 4; p++) begin : g_port
-      assign allowed_port[p] = designate_q[p][b] & ~slot_granted[p];
+      assign xq_resp_allow[b][p] = designate_q[p][b] & ~slot_granted[p];
     end
-    assign xq_resp_allow[b] = |(want_for_port[b] & allowed_port);
   end
 
   // RESERVATIONS

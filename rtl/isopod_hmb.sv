@@ -165,7 +165,8 @@ module isopod_hmb #(
   logic [3:0][3:0]   xq_tag;
   logic [3:0][27:4]  xq_offset;
   logic [3:0][127:0] xq_wdata;
-  logic [3:0]        xq_resp_allow;
+  logic [3:0]        xq_range_error;
+  logic [3:0][3:0]   xq_resp_allow;
   logic [3:0]        resp_want;
   logic [3:0][1:0]   resp_port;
   logic [3:0]        resp_urgent;
@@ -246,29 +247,31 @@ module isopod_hmb #(
 
   // WEST COLUMN
   hmb_west u_west (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .test_en       (scan_en),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
-    .req_write     (req_write),
-    .req_tag       (req_tag),
-    .req_offset    (req_offset),
-    .req_wdata     (req_wdata),
-    .ports_open    (ports_open),
-    .west_idle     (west_idle),
-    .xq_grant      (xq_grant),
-    .xq_port       (xq_port),
-    .xq_write      (xq_write),
-    .xq_tag        (xq_tag),
-    .xq_offset     (xq_offset),
-    .xq_wdata      (xq_wdata),
-    .xq_resp_allow (xq_resp_allow),
-    .resp_want     (resp_want),
-    .resp_port     (resp_port),
-    .resp_urgent   (resp_urgent),
-    .bubble_want   (bubble_want),
-    .throttle      (throttle)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .test_en        (scan_en),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_write      (req_write),
+    .req_tag        (req_tag),
+    .req_offset     (req_offset),
+    .req_wdata      (req_wdata),
+    .ports_open     (ports_open),
+    .mapped_pages   (mapped_pages),
+    .west_idle      (west_idle),
+    .xq_grant       (xq_grant),
+    .xq_port        (xq_port),
+    .xq_write       (xq_write),
+    .xq_tag         (xq_tag),
+    .xq_offset      (xq_offset),
+    .xq_wdata       (xq_wdata),
+    .xq_range_error (xq_range_error),
+    .xq_resp_allow  (xq_resp_allow),
+    .resp_want      (resp_want),
+    .resp_port      (resp_port),
+    .resp_urgent    (resp_urgent),
+    .bubble_want    (bubble_want),
+    .throttle       (throttle)
   );
 
   // BANKS
@@ -285,6 +288,7 @@ module isopod_hmb #(
       .xq_tag              (xq_tag[b]),
       .xq_offset           (xq_offset[b]),
       .xq_wdata            (xq_wdata[b]),
+      .xq_range_error      (xq_range_error[b]),
       .xq_resp_allow       (xq_resp_allow[b]),
       .resp_want           (resp_want[b]),
       .resp_port           (resp_port[b]),
@@ -316,7 +320,6 @@ module isopod_hmb #(
       .wb_credit           (wb_credit[b]),
       .flush_req           (flush_req),
       .flush_ack           (flush_ack[b]),
-      .mapped_pages        (mapped_pages),
       .inject_tag_parity   (inject_tag_parity),
       .tag_parity_injected (tag_parity_injected[b]),
       .count_hit           (count_hit[b]),
