@@ -169,9 +169,12 @@ One set of these signals runs to each bank. Direction is seen from the bank.
    * - ``xq_port[1:0]``, ``xq_write``, ``xq_tag[3:0]``, ``xq_offset[27:4]``, ``xq_wdata[127:0]``
      - in
      - The granted request, combinational from the west column in XQ
-   * - ``xq_resp_allow``
+   * - ``xq_range_error``
      - in
-     - With ``xq_grant`` low, the bank's responding work for ``resp_port`` may take this XQ cycle
+     - The granted request's page is at or beyond ``mapped_pages``. The port slot compares when it loads and registers the result, so TC sees one bit.
+   * - ``xq_resp_allow[3:0]``
+     - in
+     - One bit for each port. With ``xq_grant`` low, the bank's responding work for port p may take this XQ cycle if bit p is set. The bank selects the bit with its own ``resp_port``, so the permission does not loop through the bank's flops.
    * - ``resp_want``
      - out, flop
      - A park retry or a merged-read answer is ready for ``resp_port``
@@ -285,7 +288,7 @@ Control
      - host port, control
      - No AXI transfer outstanding, write-back buffer empty, nothing queued
    * - ``mapped_pages[16:0]``
-     - translator, banks and control
+     - translator, west column and control
      - Total pages of the loaded list
    * - ``load_start`` with ``list_addr[63:6]`` and ``list_count[6:0]``
      - control, translator
@@ -467,7 +470,7 @@ The translator maps a line address to a host address. The chunks lie end to end 
 - The chunk number addresses both base macros. Each holds 26 bits of the base (bits 63:12) with two parity bits, one for each 13-bit half.
 - The host address is ``base(i) + offset - start(i) x 4096``, line aligned. A base that fails parity gives ``xlat_rsp_error`` and no AXI transfer is made with it.
 
-A translation takes a few cycles and is needed only for fills and write-backs, so it lies off the hit path. The out-of-range check of a lookup needs only ``mapped_pages``, a flop in the translator.
+A translation takes a few cycles and is needed only for fills and write-backs, so it lies off the hit path. The out-of-range check of a lookup needs only ``mapped_pages``, a flop in the translator. Each port slot compares the page of a request with it when the slot loads, because ``mapped_pages`` changes only while every slot and bank is empty.
 
 On a load the translator reads ``LIST_COUNT`` descriptors from the list address in 64-byte reads of four descriptors, with ID 4. It writes each base to its macros and the running total to the start page flops, one descriptor a cycle. A load stops with ``load_error``, and the ports stay closed, when a read returns an error, ``LIST_COUNT`` is 0 or above 64, a descriptor has 0 pages or the total passes 65,536 pages.
 
