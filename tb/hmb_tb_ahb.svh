@@ -4,6 +4,7 @@
   longint fabric_cycle;
   bit     ahb_previous_error_wait;           // the last edge saw the first cycle of an ERROR
   int     fabric_reset_edges;                // edges seen with the fabric reset low
+  int     fabric_release_edges;              // edges seen with the pin high since it rose
 
   function void ahb_init();
     vif.ahb_hsel   = 1'b0;
@@ -16,6 +17,7 @@
     fabric_cycle = 0;
     ahb_previous_error_wait = 1'b0;
     fabric_reset_edges = 0;
+    fabric_release_edges = 3;
   endfunction
 
   // The master is in the fabric domain and goes idle with its reset
@@ -46,6 +48,18 @@
     if (ahb_previous_error_wait && vif.fabric_rst_n && !(fabric_out.ahb_hresp))
       fail_repeated("ERROR shape", "AHB ERROR response dropped HRESP in its second cycle");
     ahb_previous_error_wait = fabric_out.ahb_hresp && !fabric_out.ahb_hreadyout;
+
+    // The slave leaves reset on the second edge after the pin rises, so HREADYOUT
+    // is still low as sampled there and high, with the slave idle, at the third
+    if (!vif.fabric_rst_n)
+      fabric_release_edges = 0;
+    else if (fabric_release_edges < 3) begin
+      fabric_release_edges++;
+      if (fabric_release_edges < 3 && fabric_out.ahb_hreadyout)
+        fail_repeated("fabric reset release", $sformatf("AHB HREADYOUT high at fabric edge %0d after the reset pin rose", fabric_release_edges));
+      if (fabric_release_edges == 3 && !fabric_out.ahb_hreadyout)
+        fail_repeated("fabric reset release", "AHB HREADYOUT still low at the third fabric edge after the reset pin rose");
+    end
     fabric_reset_edges = vif.fabric_rst_n ? 0 : fabric_reset_edges + 1;
     -> fabric_tick;
   endfunction

@@ -86,6 +86,7 @@ package hmb_tb_pkg;
   localparam bit [63:0] MAIN_LIST  = 64'h0000_0041_2340_0000;
   localparam bit [63:0] OTHER_LIST = 64'h0000_0052_0000_1000;
   localparam bit [63:0] SPARE_LIST = 64'h0000_0000_0700_0040;
+  localparam bit [63:0] EDGE_LIST  = 64'h0000_003F_FFFF_FE00;  // crosses a page and carries into bit 38
 
   // RECORDS
   typedef struct {

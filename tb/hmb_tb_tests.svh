@@ -376,13 +376,18 @@
           for (int i = 0; i < 4; i++)
             void'(enqueue((s + i) % 4, 1'b1, line_offset(b, s, i, i)));
     drain();
+
+    // A set that held an older line may give a clean victim, so a second round
+    // of reads follows when the buffer is not yet full
     b_hold = 1'b1;
-    for (int b = 0; b < 4; b++)
-      for (int s = 0; s < 11; s++)
-        if (b != 2 && !(b == 3 && s == 10))
-          void'(enqueue(s % 4, 1'b0, line_offset(b, s, 4, 0)));
-    for (int wait_cycles = 0; wait_cycles < 3000 && writes_outstanding < 32; wait_cycles++)
-      cycles(1);
+    for (int round = 4; round < 6 && writes_outstanding < 32; round++) begin
+      for (int b = 0; b < 4; b++)
+        for (int s = 0; s < 11; s++)
+          if (b != 2 && !(b == 3 && s == 10))
+            void'(enqueue(s % 4, 1'b0, line_offset(b, s, round, 0)));
+      for (int wait_cycles = 0; wait_cycles < 1500 && writes_outstanding < 32; wait_cycles++)
+        cycles(1);
+    end
     note($sformatf("%0d write-backs wait for their response", writes_outstanding));
     if (writes_outstanding < 32)
       fail("32 dirty victims did not fill the write-back buffer");
@@ -717,7 +722,7 @@
       bases[i] = 64'h0000_0100_0000_0000 + 64'(i) * 64'h1_0000_0000;
       pages[i] = 1024;
     end
-    prepare_list(SPARE_LIST, bases, pages, 64);
+    prepare_list(EDGE_LIST, bases, pages, 64);
     enable_block();
     access(0, 1'b0, 28'hFFF_FFC0, result);
     access(1, 1'b1, 28'hFFF_FFD0, result);
@@ -725,6 +730,14 @@
     access(3, 1'b0, 28'h800_0000, result);
     access(0, 1'b0, 28'h03F_FFF0, result);
     access(1, 1'b0, 28'h040_0000, result);
+
+    // One line in every chunk, read and written back through every bank
+    for (int i = 0; i < 64; i++)
+      void'(enqueue(i % 4, i % 3 == 0, {6'(i), 22'(rng.range(0, 65535) * 64)}));
+    drain();
+    for (int i = 0; i < 64; i++)
+      void'(enqueue((i + 1) % 4, 1'b0, {6'(i), 16'(rng.range(0, 65535)), 6'h00}));
+    drain();
     disable_block();
     prepare_list(MAIN_LIST, main_bases, main_pages, 8);
     enable_block();
@@ -750,26 +763,106 @@
       fail("a line whose fill failed was installed");
     clear_status();
 
-    // Write-back error with the refill of the same line held behind it
+    // Four misses per bank with their fills held, the first two to fail. Reads
+    // from every port merge into each line, then reads of other lines and writes
+    // to the pending lines wait, the last four sent from all ports at once.
+    // Only the requests for the failing lines may end in error.
     r_latency_min = 4;
     r_latency_max = 20;
-    target = line_offset(2, 6, 0, 0);
-    access(0, 1'b1, target, result);
-    access(0, 1'b1, target + 28'h10, result);
-    b_latency_line[host_line_of(target)] = 300;
-    fail_writeback[host_line_of(target)] = 1;
-    since = cycle;
-    evict(target, 1, 3, used);
-    serials.delete();
-    serials.push_back(enqueue(1, 1'b0, target));
-    serials.push_back(enqueue(2, 1'b0, target + 28'h10));
-    foreach (serials[i])
-      expect_result(serials[i], 1'b1, -1, "read of a line whose write-back fails after its refill was held");
-    reg_expect(STATUS, STATUS_WRITEBACK_ERROR | STATUS_FILL_ERROR, STATUS_WRITEBACK_ERROR | STATUS_FILL_ERROR);
-    access(1, 1'b0, target, result);
-    if (result.error)
-      fail("read after a failed write-back answered with an error");
-    clear_status();
+    for (int round = 0; round < 16; round++) begin
+      bit [27:0] pending_lines[4];
+      int        failing[$];
+      int        bank;
+      int        writer[2];
+      int        writer_pairs[4][2];
+      writer_pairs = '{'{0, 2}, '{0, 1}, '{1, 3}, '{2, 3}};
+      bank = round % 4;
+      writer = writer_pairs[round / 4];
+      for (int i = 0; i < 4; i++)
+        pending_lines[i] = line_offset(bank, 20 + i, 30 + round, 0);
+      fail_fill[host_line_of(pending_lines[0])] = 1;
+      fail_fill[host_line_of(pending_lines[1])] = 1;
+      r_hold[bank] = 1'b1;
+      failing.delete();
+      for (int i = 0; i < 4; i++)
+        for (int p = 0; p < 4; p++) begin
+          int serial;
+          serial = enqueue(p, 1'b0, pending_lines[i] + 28'(16 * ((p + i) % 4)));
+          if (i < 2)
+            failing.push_back(serial);
+        end
+      cycles(40);
+
+      // Two parked writes to each failing line, the second chained behind the
+      // first. They park before any other write, so the throttle cannot hold
+      // one of them in its slot until after the failure.
+      for (int p = 0; p < 4; p++)
+        if (p == writer[0] || p == writer[1])
+          failing.push_back(enqueue(p, 1'b1, pending_lines[p == writer[1]] + 28'(16 * p)));
+        else
+          void'(enqueue(p, 1'b0, line_offset(bank, 26 + p, 30 + round, p)));
+      cycles(4);
+      failing.push_back(enqueue(writer[1], 1'b1, pending_lines[0] + 28'(16 * ((writer[1] + 1) % 4))));
+      failing.push_back(enqueue(writer[0], 1'b1, pending_lines[1] + 28'(16 * ((writer[0] + 1) % 4))));
+      cycles(8);
+      for (int k = 0; k < 4; k++) begin
+        if (k < 2)
+          void'(enqueue(k, 1'b0, line_offset(bank, 24 + k, 30 + round, k)));
+        else
+          void'(enqueue(k, 1'b1, pending_lines[k] + 28'(16 * k)));
+        cycles(4);
+      end
+      cycles(100);
+
+      // Reads of the good lines keep coming while their fills arrive
+      begin
+        bit [27:0] good_lines[$];
+        good_lines.push_back(pending_lines[2]);
+        good_lines.push_back(pending_lines[3]);
+        for (int p = 0; p < 4; p++)
+          stream_lines_of(p, good_lines, 0, 30);
+      end
+      r_hold[bank] = 1'b0;
+      cycles(80);
+      streams_off();
+      foreach (failing[i])
+        expect_result(failing[i], 1'b1, -1, $sformatf("request %0d to a line of bank %0d whose held fill fails", i, bank));
+      drain();
+      reg_expect(STATUS, STATUS_FILL_ERROR, STATUS_FILL_ERROR | STATUS_WRITEBACK_ERROR | STATUS_PARITY_ERROR);
+      clear_status();
+    end
+
+    // Write-back error with the refill of the same line held behind it
+    // in every bank, with slow write-backs of other lines still outstanding
+    r_latency_min = 4;
+    r_latency_max = 20;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        b_latency_line[host_line_of(line_offset(b, 13, 4 * b + i, 0))] = 700;
+        access(i, 1'b1, line_offset(b, 13, 4 * b + i, i), result);
+      end
+      target = line_offset(b, 6, 0, 0);
+      access(0, 1'b1, target, result);
+      access(0, 1'b1, target + 28'h10, result);
+      b_latency_line[host_line_of(target)] = 300;
+      fail_writeback[host_line_of(target)] = 1;
+      since = cycle;
+      for (int i = 0; i < 4; i++)
+        access((i + 1) % 4, 1'b0, line_offset(b, 13, 20 + 4 * b + i, 0), result);
+      evict(target, 1 + 10 * b, 3, used);
+      note($sformatf("bank %0d: %0d write-backs outstanding when the refill is requested", b, writes_outstanding));
+      serials.delete();
+      serials.push_back(enqueue(1, 1'b0, target));
+      serials.push_back(enqueue(2, 1'b0, target + 28'h10));
+      foreach (serials[i])
+        expect_result(serials[i], 1'b1, -1, $sformatf("read of a line of bank %0d whose write-back fails after its refill was held", b));
+      reg_expect(STATUS, STATUS_WRITEBACK_ERROR | STATUS_FILL_ERROR, STATUS_WRITEBACK_ERROR | STATUS_FILL_ERROR);
+      access(1, 1'b0, target, result);
+      if (result.error)
+        fail("read after a failed write-back answered with an error");
+      drain();
+      clear_status();
+    end
     note("host errors done");
 
     // Tag parity: the next tag written carries bad parity
@@ -839,10 +932,24 @@
     access(2, 1'b0, 28'h000_5000, result);
     if (result.error)
       fail("request beyond the failing chunk answered with an error");
+    access(3, 1'b0, 28'h000_3F00, result);
+    if (result.error)
+      fail("request to the chunk after the failing one answered with an error");
     foreach (ar_log[i])
       if (ar_log[i].cycle >= since && ar_log[i].line[57:6] == main_bases[0][63:12])
         fail("host read made with a base that failed parity");
     reg_expect(STATUS, STATUS_PARITY_ERROR | STATUS_FILL_ERROR, STATUS_PARITY_ERROR | STATUS_FILL_ERROR);
+
+    // Failing and good fills alternate in each bank, with one extra good fill
+    // halfway to shift their phase
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 17; k++) begin
+        if (k != 8) begin
+          target = line_offset(b, 0, 0, 0) + 28'(256 * (k % 16));
+          expect_result(enqueue(b, 1'b0, target), 1'b1, -1, $sformatf("read of offset %h in a chunk whose base failed parity", target));
+        end
+        access((b + k) % 4, k % 2, 28'h000_1000 + line_offset(b, 0, 0, 0) + 28'(256 * k), result);
+      end
     drain();
     disable_block();
     chunk_zero_fails = 1'b0;
