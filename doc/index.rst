@@ -10,4 +10,5 @@ Isopod-HMB is the host memory buffer cache of the SSD controller, a flat ASAP7 b
    interface
    protocol_models
    integration
+   verification
    design_review
