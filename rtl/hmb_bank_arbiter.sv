@@ -7,7 +7,7 @@ module hmb_bank_arbiter (
   input  logic       bubble_request,  // bank work or a reservation wants a free cycle
   output logic [3:0] select,          // round-robin winner, zero without requests
   output logic [3:0] select_next,
-  output logic       bubble_next,     // the next cycle is a forced bubble
+  output logic       bubble,          // this cycle is a forced bubble
   output logic [3:0] grant
 );
 
@@ -29,7 +29,7 @@ module hmb_bank_arbiter (
   logic [2:0]      history_q;       // blocking bubbles of the last three cycles
   logic            blocking;
   logic            quiet_next;
-  logic            bubble;          // this cycle is a forced bubble
+  logic            bubble_next;     // the next cycle is a forced bubble
 
   // The winner and the bubble are decided a cycle ahead from next-state values,
   // so that the grant, the crossbar select and the port ready come from flops.

@@ -219,6 +219,10 @@ module hmb_host_port #(
   logic [3:0]        new_next;
   logic [21:0]       check_line;
   logic [31:0]       check_match;
+  logic [3:0]        decide_select_q;
+  logic [31:0]       decide_match_q;
+  logic              early_release_q;
+  logic              early_error_q;
   logic              check_hit;
   logic [4:0]        check_index;
   logic              check_released;
@@ -226,7 +230,7 @@ module hmb_host_port #(
   always_comb begin
     for (int b = 0; b < 4; b++)
       new_next[b] = (fill_state_q[b] == FILL_EMPTY && fill_accept[b])
-                    || (fill_state_q[b] == FILL_NEW && !check_select_q[b]);
+                    || (fill_state_q[b] == FILL_NEW && !check_select_q[b] && !decide_select_q[b]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,16 +247,37 @@ module hmb_host_port #(
   end
 
   always_comb begin
-    check_index = '0;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 32; i++)
       check_match[i] = line_busy[i] && line_address[i] == check_line;
-      if (check_match[i])
-        check_index = check_index | 5'(i);
+  end
+
+  // The compare is registered and decided a cycle later, to keep the 32
+  // line compares and the fill state apart. A release in the compare cycle
+  // is carried along, because its buffer line may be allocated again by the
+  // time of the decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_select_q <= '0;
+      decide_match_q  <= '0;
+      early_release_q <= 1'b0;
+      early_error_q   <= 1'b0;
+    end else begin
+      decide_select_q <= check_select_q;
+      decide_match_q  <= check_match;
+      early_release_q <= release_valid && |(check_match & (32'd1 << release_index));
+      early_error_q   <= release_valid && release_error && |(check_match & (32'd1 << release_index));
     end
-    // A line is busy in at most one buffer line, so the release is matched
-    // against the one-hot compare rather than the encoded index.
-    check_hit      = |check_match;
-    check_released = release_valid && |(check_match & (32'd1 << release_index));
+  end
+
+  // A line is busy in at most one buffer line, so the release is matched
+  // against the one-hot compare rather than the encoded index.
+  always_comb begin
+    check_index = '0;
+    for (int i = 0; i < 32; i++)
+      if (decide_match_q[i])
+        check_index = check_index | 5'(i);
+    check_hit      = |decide_match_q;
+    check_released = release_valid && |(decide_match_q & (32'd1 << release_index));
   end
 
   // TRANSLATION REQUESTS
@@ -476,9 +501,11 @@ module hmb_host_port #(
             fill_state_next[b] = FILL_NEW;
         end
         FILL_NEW: begin
-          if (check_select_q[b]) begin
+          if (decide_select_q[b]) begin
             if (!check_hit)
               fill_state_next[b] = FILL_READY;
+            else if (early_release_q)
+              fill_state_next[b] = early_error_q ? FILL_FAILED : FILL_READY;
             else if (!check_released)
               fill_state_next[b] = FILL_HELD;
             else if (release_error)
@@ -542,7 +569,7 @@ module hmb_host_port #(
         fill_state_q[b]     <= fill_state_next[b];
         fill_count_q[b]     <= fill_count_next[b];
         fill_req_ready_q[b] <= fill_req_ready_next[b];
-        if (fill_state_q[b] == FILL_NEW && check_select_q[b])
+        if (fill_state_q[b] == FILL_NEW && decide_select_q[b])
           fill_hold_q[b] <= check_index;
         if (beat_take[b])
           beat_q[b] <= !beat_q[b];

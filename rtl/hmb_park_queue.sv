@@ -228,6 +228,9 @@ module hmb_park_queue #(
   end
 
   // OCCUPANCY AND THROTTLE
+  // The throttle takes the current count plus one, an upper bound of the next
+  // count, because the exact next count waits for the outcome of TC. The ports
+  // may then close one cycle early, never late.
   always_comb begin
     count_next = count_q;
     if (insert && !retry_leave)
@@ -242,7 +245,7 @@ module hmb_park_queue #(
       throttle <= 1'b0;
     end else begin
       count_q  <= count_next;
-      throttle <= count_next > 5'(THROTTLE_LEVEL);
+      throttle <= count_q >= 5'(THROTTLE_LEVEL);
     end
   end
 

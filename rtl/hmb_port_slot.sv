@@ -16,7 +16,7 @@ module hmb_port_slot (
   // Decisions for the next cycle
   input  logic         ready_next,
   input  logic         win_next,      // the slot wins its bank's round robin
-  input  logic         bubble_next,   // its bank takes a forced bubble
+  input  logic [3:0]   bank_bubble,   // banks taking a forced bubble this cycle
 
   // Held request
   output logic         granted,
@@ -35,13 +35,15 @@ module hmb_port_slot (
   logic range_equal_q;
   logic range_low_q;
   logic win_q;
-  logic bubble_q;
   logic load;
   logic gated_clk;
 
   // READY
-  // Every term is a flop of this slot, so the port sees about three gates.
-  assign granted   = win_q & ~bubble_q;
+  // Every term is a flop, so the port sees about five gates. The bubble is
+  // taken from the arbiter's own flop rather than a copy in the slot, because
+  // a copy would depend on this cycle's port inputs through the slot's next
+  // bank.
+  assign granted   = win_q & ~|(slot_bank & bank_bubble);
   assign req_ready = ready_q & (~slot_valid | granted);
   assign load      = req_valid & req_ready;
 
@@ -49,11 +51,9 @@ module hmb_port_slot (
     if (!rst_n) begin
       ready_q  <= 1'b0;
       win_q    <= 1'b0;
-      bubble_q <= 1'b0;
     end else begin
       ready_q  <= ready_next;
       win_q    <= win_next;
-      bubble_q <= bubble_next;
     end
   end
 

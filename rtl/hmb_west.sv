@@ -44,9 +44,9 @@ module hmb_west (
   logic [3:0][127:0] slot_wdata;
   logic [3:0]        slot_range_error;
   logic [3:0]        slot_granted;
-  logic [3:0]        slot_valid_next;
   logic [3:0]        win_next;
-  logic [3:0]        slot_bubble_next;
+  logic [3:0]        slot_held_next;
+  logic [3:0]        bank_bubble;
   logic [3:0]        ready_next;
 
   logic [3:0][3:0]   request;          // [bank][slot]
@@ -54,7 +54,6 @@ module hmb_west (
   logic [3:0][3:0]   select;           // [bank][slot]
   logic [3:0][3:0]   select_next;      // [bank][slot]
   logic [3:0][3:0]   grant;            // [bank][slot]
-  logic [3:0]        bubble_next;
   logic [3:0]        reserve_bubble_next;
 
   logic [3:0][3:0]   want_for_port;    // [bank][port]
@@ -80,7 +79,7 @@ module hmb_west (
       .mapped_pages     (mapped_pages),
       .ready_next       (ready_next[p]),
       .win_next         (win_next[p]),
-      .bubble_next      (slot_bubble_next[p]),
+      .bank_bubble      (bank_bubble),
       .granted          (slot_granted[p]),
       .slot_valid       (slot_valid[p]),
       .slot_bank        (slot_bank[p]),
@@ -92,9 +91,8 @@ module hmb_west (
       .slot_range_error (slot_range_error[p])
     );
 
-    assign slot_valid_next[p]  = |slot_bank_next[p];
     assign win_next[p]         = select_next[0][p] | select_next[1][p] | select_next[2][p] | select_next[3][p];
-    assign slot_bubble_next[p] = |(slot_bank_next[p] & bubble_next);
+    assign slot_held_next[p]   = slot_valid[p] & ~slot_granted[p];
   end
 
   assign west_idle = ~|slot_valid;
@@ -114,7 +112,7 @@ module hmb_west (
       .bubble_request (bubble_want[b] | reserve_bubble_next[b]),
       .select         (select[b]),
       .select_next    (select_next[b]),
-      .bubble_next    (bubble_next[b]),
+      .bubble         (bank_bubble[b]),
       .grant          (grant[b])
     );
   end
@@ -173,6 +171,9 @@ module hmb_west (
   // An urgent bank reserves its port: the port's ready stays low, the slot
   // drains, and the bank then takes its next permitted bubble, in which it is
   // the designated bank for the port. The lowest urgent bank wins a free port.
+  // The empty test leaves out this cycle's load to keep the port inputs off
+  // the bubble flops. A load is possible only in the first cycle of a
+  // reservation, before the ready flop falls, and then costs one bubble.
   for (genvar p = 0; p < 4; p++) begin : g_reserve
     assign reserve_next[p] = (|(reserve_q[p] & urgent_by_port[p]))
                            ? reserve_q[p]
@@ -183,7 +184,7 @@ module hmb_west (
     logic [3:0] reserved_empty;
 
     for (genvar p = 0; p < 4; p++) begin : g_port
-      assign reserved_empty[p] = reserve_next[p][b] & ~slot_valid_next[p];
+      assign reserved_empty[p] = reserve_next[p][b] & ~slot_held_next[p];
     end
     assign reserve_bubble_next[b] = |reserved_empty;
   end
