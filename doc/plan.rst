@@ -23,7 +23,7 @@ We follow the Cache Controller of "CXL AnySSD: A Composable CXL SSD Using a CXL 
    * - ``MSHRS_PER_BANK``
      - 6 planned, 4 to 8 allowed
    * - Park queue depth
-     - ``MSHRS_PER_BANK`` + 7 per bank (13 at six)
+     - ``MSHRS_PER_BANK`` + 7 per bank (11 at four)
    * - Core clock ``core_clk``
      - 900 MHz (1111 ps)
    * - Fabric clock ``fabric_clk``
@@ -452,7 +452,7 @@ The reference stalls a miss until an MSHR is free (Section IV-D, Cache misses). 
 Park queue and throttle
 -----------------------
 
-The park queue of each bank holds ``MSHRS_PER_BANK`` + 7 entries, 13 at six MSHRs. The ready flops of all four west ports go low while any bank's ``throttle`` is high, that is, while the next-state count of its TC leaves fewer than 7 free entries. A bank never refuses a lookup, so the queue must have room for every request that can still arrive once the throttle rises.
+The park queue of each bank holds ``MSHRS_PER_BANK`` + 7 entries, 11 at four MSHRs. The ready flops of all four west ports go low while any bank's ``throttle`` is high. The throttle flop is set while the current count plus one leaves fewer than 7 free entries. The current count plus one is an upper bound of the next-state count of TC, so the ports may close a cycle early but never late, and the TC outcome stays off the throttle path. A bank never refuses a lookup, so the queue must have room for every request that can still arrive once the throttle rises.
 
 - TC in cycle t computes the count and ``throttle`` is high in t + 1. The ready flops are low from t + 2, so ports can still accept at the ends of cycles t and t + 1.
 - After TC of cycle t, the requests that can still reach this bank's TC are the one in its XQ in cycle t, the one it grants in cycle t + 1, and the four slots as they stand after the acceptances at the end of t + 1. That makes six.
@@ -800,7 +800,7 @@ Miss registers per bank
 
 ``MSHRS_PER_BANK`` is 6 as planned, and 4 to 8 are allowed. Miss throughput scales with it, as the reference shows for its own MSHR count (Section VI-D, Number of MSHRs). A step of one MSHR per bank also moves the park depth by one, so it changes about 4 x (95 + 165) = 1,040 flops. With at most four reads of a bank on AXI, the MSHRs beyond four hold misses that wait for a victim read-out, a hold or a read slot, so the gain above four depends on the host latency.
 
-The cell area of one step, and with it the final value of ``MSHRS_PER_BANK``, is pending the first synthesis. Until that figure is in, we plan with six. The value must be settled before RTL freeze, because the outline is fixed then.
+The first synthesis with six MSHRs per bank gave 80,836 cells and 23,506 flops. With four it gave 72,051 cells and 21,335 flops, so one step of one MSHR per bank costs about 4,400 cells. Four is the allowed value nearest the planned 50,000 cells, and ``MSHRS_PER_BANK`` is 4. The design stays well above the plan even so, mostly because of the park queues (11 entries of about 160 bits in each bank) and the write-back staging and line addresses of the host port. No function was cut to reach the plan.
 
 Estimates
 ---------
