@@ -107,8 +107,8 @@ Every fix below is part of the design plan. The last column names the testbench 
    * - 19
      - With 8 park entries and the throttle at 7 free, two parked requests in one bank close every port. Every write miss parks, so write-miss throughput does not grow with the MSHRs.
      - serious
-     - Park queue depth of ``MSHRS_PER_BANK`` + 7 (13 at six), with the throttle unchanged. The flop and area budget is redone with that depth.
-     - ``test=misses`` (write misses to many lines of one bank, six outstanding per bank before the ports close)
+     - Park queue depth of ``MSHRS_PER_BANK`` + 7 (11 at the four MSHRs of this build), with the throttle at 7 free entries. The flop and area budget is redone with that depth.
+     - ``test=misses`` (write misses to many lines of one bank, one outstanding for each MSHR before the ports close)
    * - 20
      - A tag read with bad parity in a valid way is still compared, so a corrupted tag can hit a wrong line or write dirty data back to a wrong address. A chunk base with bad parity sends a fill or write-back to a wrong host address.
      - serious
