@@ -13,7 +13,7 @@ IMAGE_INPUTS = flow/image.tcl flow/image.py flow/report.tcl $(FLOW_DIR)/place.od
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/%.hash
 
-.PHONY: synth floorplan pdn place congestion image ci ci-flow check check-fails early model clean-flow FORCE
+.PHONY: synth floorplan pdn place congestion image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -25,8 +25,7 @@ ci-flow: place check check-fails
 
 # What CI runs on every landing
 ci: ci-flow early
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
-	@echo "ci: 5 passed, 0 failed"
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs changes, not their dates:
@@ -76,6 +75,11 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/image.hash
 	$(OPENROAD) -log $(FLOW_DIR)/image.log flow/image.tcl > /dev/null
 	$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/place_boxes.tsv $@
 
+# Worst slack of each hit pipeline stage in each bank
+bank-paths: $(FLOW_DIR)/place.odb
+	STAGE=place $(OPENROAD) flow/bank_paths.tcl > /dev/null
+	@cat $(FLOW_DIR)/place_bank_paths.rpt
+
 # CHECKS
 # The placed design and the flow settings against the floorplan and scan targets
 check: $(FLOW_DIR)/place.odb
@@ -90,7 +94,7 @@ check-fails: $(FLOW_DIR)/place.odb
 	fi
 
 early: $(FLOW_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place.odb
 
 model:
 	$(MAKE) -C protocol

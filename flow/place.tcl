@@ -28,9 +28,12 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
-# ELECTRICAL REPAIR
+# ELECTRICAL AND TIMING REPAIR
+# Sizing and a few LVT swaps here leave the report with what the RTL itself
+# is short of, rather than what the all-RVT mapping is.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
