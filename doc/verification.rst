@@ -37,7 +37,7 @@ The sign-off tool runs the bench with Verilator, once per run. All eleven runs t
 Results
 -------
 
-All eleven runs pass (commit 5be1234). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
+All eleven runs pass (commit 1f06d65). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
 
 Mutants: 26 of 30 caught over all modules and 17 of 20 in control logic, which passes. Coverage: 98.8% of lines and 97.8% of branches. The survivors, and why no port-level test reaches them:
 
