@@ -39,7 +39,7 @@ Results
 
 All eleven runs pass (commit 1f06d65). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
 
-Mutants: 26 of 30 caught over all modules and 17 of 20 in control logic, which passes. Coverage: 98.8% of lines and 97.8% of branches. The survivors, and why no port-level test reaches them:
+Mutants: 26 of 30 caught over all modules and 17 of 20 in control logic, which passes. Coverage: 98.7% of lines and 97.5% of branches (commit 1f06d65). The survivors, and why no port-level test reaches them:
 
 - ``row_lru`` never reset in one set: the pseudo-LRU bits are read only once every way of the set has been allocated, and each allocation writes them.
 - The B input buffer's second entry: it fills only when a B response stalls, which happens only for a write-back dropped for a bad chunk base (below).
