@@ -39,12 +39,12 @@ Results
 
 All eleven runs pass (commit 1f06d65). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
 
-Mutants: 26 of 30 caught over all modules and 17 of 20 in control logic, which passes. Coverage: 98.7% of lines and 97.5% of branches (commit 1f06d65). The survivors, and why no port-level test reaches them:
+Mutants: 27 of 30 caught over all modules and 17 of 20 in control logic, which passes (commit 65640dc, whose RTL is that of 1f06d65). Coverage: 98.7% of lines and 97.5% of branches (commit 1f06d65). The survivors, and why no port-level test reaches them:
 
 - ``row_lru`` never reset in one set: the pseudo-LRU bits are read only once every way of the set has been allocated, and each allocation writes them.
 - The B input buffer's second entry: it fills only when a B response stalls, which happens only for a write-back dropped for a bad chunk base (below).
 - The first stage of the AHB request synchroniser never reset: the fabric side cannot raise a request within two core cycles of the core's release.
-- The first stage of the core-reset copy in the fabric domain never reset: it moves the release by one fabric edge, which only a transfer in the first fabric cycle after ``core_rst_n`` rises can see, and the specification allows either answer there.
+- In an earlier draw, the first stage of the core-reset copy in the fabric domain never reset: it moves the release by one fabric edge, which only a transfer in the first fabric cycle after ``core_rst_n`` rises can see, and the specification allows either answer there.
 - A write-back whose chunk base fails parity must make no AXI write: no sequence at the ports reaches it, because a bad base is written only by a load, the cache is empty at every load, and every fill in that chunk fails, so no line of the chunk can become dirty.
 - Two control-set survivors concern a failed-fill flag during a flush retire and a merge in the short window between the last fill beat and the retire.
 

@@ -40,7 +40,7 @@ Worst setup slack of each hit pipeline stage in each bank at placement 4, in ps 
 Closed:
 - Interface specification, plan, integration notes and review table in `doc/`.
 - Hand-written RTL of every unit (`rtl/`), behavioural models of the four SRAM macros (`sim/`).
-- Self-checking testbench with its reference model (`tb/`, `model/`), eleven runs, all passing; mutants pass (26 of 30 and 17 of 20 caught); line coverage 98.7% and branch coverage 97.5% (commit 1f06d65).
+- Self-checking testbench with its reference model (`tb/`, `model/`), eleven runs, all passing; mutants pass (27 of 30 and 17 of 20 caught); line coverage 98.7% and branch coverage 97.5% (commit 1f06d65).
 - Two Murphi models of the protocol and of the bank pipeline (`protocol/`, `make model`), all checks passing.
 - Constraints for the functional and shift modes (`constraints/`), flow through placement (`flow/`, `Makefile`), floorplan and scan-target check (`checks/`).
 
