@@ -381,7 +381,7 @@
     end
   endfunction
 
-  // TEST HELPERS
+  // UTILITY TASKS
 
   function bit [57:0] host_line_of(bit [27:0] offset);
     bit [63:0] address;

@@ -284,7 +284,7 @@
       measured_cycles++;
   endfunction
 
-  // TEST HELPERS
+  // UTILITY TASKS
 
   function bit ports_idle();
     for (int p = 0; p < 4; p++)
