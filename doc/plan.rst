@@ -458,7 +458,7 @@ The park queue of each bank holds ``MSHRS_PER_BANK`` + 7 entries, 11 at four MSH
 - After TC of cycle t, the requests that can still reach this bank's TC are the one in its XQ in cycle t, the one it grants in cycle t + 1, and the four slots as they stand after the acceptances at the end of t + 1. That makes six.
 - Only a request that parks takes an entry, and a retry that parks again keeps its own. A throttle at 6 free entries or fewer therefore never lets the queue overflow, while a throttle at 5 could meet six requests with five entries.
 
-The depth sets how many write misses a bank can carry. Every write miss parks, so with ``MSHRS_PER_BANK`` + 7 entries a bank can hold one parked write for each of its MSHRs and still have 7 free. With six MSHRs, six write misses per bank are outstanding before the ports close. A depth of 8 would close every port at the second parked request in any bank.
+The depth sets how many write misses a bank can carry. Every write miss parks, so with ``MSHRS_PER_BANK`` + 7 entries a bank can hold one parked write for each of its MSHRs and still have 7 free. With four MSHRs, four write misses per bank are outstanding before the ports close. A depth of 8 would close every port at the second parked request in any bank.
 
 Translator
 ----------
@@ -550,7 +550,7 @@ The starting utilization of 52% counts macros and cells together. With 13,512 um
 - at 1.5:1 the height is sqrt(42,715 / 1.5) = 168.8 um and the width 253.1 um,
 - so the first-cut core is 253 x 169 um, long side west to east.
 
-The outline is fixed at RTL freeze from the area of the first synthesis at 52%. The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The sizes below are the first cut, and a larger outline adds to the north band and the east column.
+The outline is fixed at RTL freeze from the area of the first synthesis at 52%. The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The synthesis with four MSHRs per bank gave 11,720 um2 of cells, so the floorplan script sizes the die at 275.40 x 183.60 um (core 271.08 x 179.28 um). The sizes below are the first cut, and the larger outline adds to the north band and the east column.
 
 Regions
 ~~~~~~~
@@ -761,7 +761,7 @@ Cell and flop budget
      - Basis
      - Flops
    * - Park queues
-     - 4 banks x 13 entries x about 165 bits
+     - 4 banks x 11 entries x about 165 bits (13 at six MSHRs)
      - 8,580
    * - MSHRs
      - 4 x 6 x about 95 bits (line, victim way and line, buffer line, state, four read slots)
