@@ -550,7 +550,7 @@ The starting utilization of 52% counts macros and cells together. With 13,512 um
 - at 1.5:1 the height is sqrt(42,715 / 1.5) = 168.8 um and the width 253.1 um,
 - so the first-cut core is 253 x 169 um, long side west to east.
 
-The outline is fixed at RTL freeze from the area of the first synthesis at 52%. The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The synthesis with four MSHRs per bank gave 11,720 um2 of cells, so the floorplan script sizes the die at 275.40 x 183.60 um (core 271.08 x 179.28 um). The sizes below are the first cut, and the larger outline adds to the north band and the east column.
+The outline is fixed at RTL freeze from the area of the first synthesis at 52%. The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The synthesis with four MSHRs per bank gave 11,720 um2 of cells, so the floorplan script sizes the die at 275.02 x 183.33 um (core 270.70 x 179.01 um). The sizes below are the first cut, and the larger outline adds to the north band and the east column.
 
 Regions
 ~~~~~~~

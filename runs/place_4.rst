@@ -1,7 +1,7 @@
 Placement 4: the trial netlist within the period
 ================================================
 
-RTL of commit 1f06d65, flow of commit cb5a8b2 (placement with ``repair_timing -setup`` after ``repair_design``). Synthesis gave 71,880 cells and 21,369 flops (11,720 um2). The outline is that of placement 3: die 275.40 x 183.60 um, core 271.08 x 179.28 um, 51.9% at the floorplan. After placement there were 86,736 cells (27,571 um2 with the macros, 57% of the core), all RVT but 41 LVT.
+RTL of commit 1f06d65, flow of commit cb5a8b2 (placement with ``repair_timing -setup`` after ``repair_design``). Synthesis gave 71,880 cells and 21,369 flops (11,720 um2). The floorplan sizes the core from this synthesis: die 275.02 x 183.33 um, core 270.70 x 179.01 um, 52.1% at the floorplan. After placement there were 86,736 cells (27,571 um2 with the macros, 57% of the core), all RVT but 41 LVT.
 
 ::
 

@@ -17,7 +17,7 @@ The picture is placement 4 (RTL commit 1f06d65, flow commit cb5a8b2): eight data
 | Core clock | 900 MHz (1111 ps) at SS, 5% OCV | placed WNS -3.0 ps, TNS -8.7 ps, 5 failing endpoints (estimate before clock tree and routing) | placement 4 |
 | Fabric clock | 300 MHz | placed WNS +1314.9 ps | placement 4 |
 | Cells | about 50,000 (ceiling 100,000) | 71,880 cells and 21,369 flops at synthesis, 86,736 cells after placement, 4 MSHRs per bank | placement 4 |
-| Outline | 1.5:1, 52% starting utilization | die 275.40 x 183.60 um, core 271.08 x 179.28 um, 51.9% at the floorplan, 57% placed | placement 4 |
+| Outline | 1.5:1, 52% starting utilization | die 275.02 x 183.33 um, core 270.70 x 179.01 um, 52.1% at the floorplan, 57% placed | placement 4 |
 | Routing layers | M1 to M7 signal, M8 and M9 power | set in the flow; global route of placement 2 used M2 to M7 with no overflow | placement 2 |
 | SLVT share | at most 25% of cells | 0% (41 LVT, the rest RVT) | placement 4 |
 | Static IR drop | at most 2.5% | not measured | open |
