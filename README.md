@@ -47,7 +47,7 @@ Closed:
 Open:
 - Five endpoints miss setup at placement by up to 3.0 ps (see `runs/`).
 - Scan chain stitching, clock tree, routing, fill, GDS, hand-off views and the full sign-off run (`make signoff`) are not built yet.
-- CI takes about 70 minutes, mostly the timing-driven placement of 72,000 cells, against an aim of 20.
+- CI takes about 45 minutes from a clean clone, 26 of them in the timing-driven placement, against an aim of 20.
 - Cell count is 72,051 against the planned 50,000 with the smallest allowed MSHR count. The park queues alone (11 entries of about 160 bits in each bank) hold about 7,000 flops.
 - Weaknesses of the bench are listed in `doc/verification.rst`.
 
