@@ -47,4 +47,4 @@ Worst slack of each hit pipeline stage in each bank (``make bank-paths``):
 
 TC, which starts at the tag macro output, is the tightest stage in every bank, as the plan expected. The ready outputs have 47 ps left against the 445 ps output budget.
 
-Hold at placement was -5.8 ps with ideal clocks. Hold is repaired after the clock tree, which is not built yet. Global route was not run on this placement; placement 2 routed globally with no overflow.
+Hold at placement was -5.8 ps with ideal clocks. Hold is repaired after the clock tree, which is not built yet. A trial global route of this netlist, outside make, ended with an overflow of 91 after 10 rip-up iterations, mostly at the pin edge of the write-back macro (521 pins on one 46.8 um side). A 5 um row cut in front of that edge brought the overflow to 37 and the placed WNS to -5.9 ps. That change is not in this run.

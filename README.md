@@ -46,6 +46,7 @@ Closed:
 
 Open:
 - Five endpoints miss setup at placement by up to 3.0 ps (see `runs/`).
+- A trial global route of the placement 4 netlist ended with an overflow of 91, mostly at the pin edge of the write-back macro (521 pins on one 46.8 um side). A 5 um row cut in front of that edge brought it to 37 and cost 3 ps of setup. That change is not committed, because it has not been through CI.
 - Scan chain stitching, clock tree, routing, fill, GDS, hand-off views and the full sign-off run (`make signoff`) are not built yet.
 - CI takes about 45 minutes from a clean clone, 26 of them in the timing-driven placement, against an aim of 20.
 - Cell count is 72,051 against the planned 50,000 with the smallest allowed MSHR count. The park queues alone (11 entries of about 160 bits in each bank) hold about 7,000 flops.
