@@ -169,6 +169,18 @@ foreach inst [$block getInsts] {
 }
 check {$intruders == 0} "$intruders cells inside the $macro_halo um macro keep-out"
 
+lassign [box_um $buffer] bx0 by0 bx1 by1
+set keepout_x0 [expr {$bx0 - $macro_halo - $buffer_pin_keepout + 0.06}]
+set keepout_x1 [expr {$bx0 - $macro_halo}]
+set intruders 0
+foreach inst [$block getInsts] {
+  lassign [box_um $inst] x0 y0 x1 y1
+  if {$x0 < $keepout_x1 && $keepout_x0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+    incr intruders
+  }
+}
+check {$intruders == 0} "$intruders cells in the $buffer_pin_keepout um keep-out at the write-back macro pins"
+
 # PIN SIDES AND ORDER
 proc pin_side {bterm} {
   set box [$bterm getBBox]

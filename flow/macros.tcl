@@ -32,10 +32,47 @@ proc on_grid {x y} {
   return [list $gx $gy]
 }
 
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
 proc place {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [on_grid $x $y] -orientation $orientation
   set box [$inst getBBox]
   puts [format "MACRO %-60s %-5s %8.3f %8.3f" [$inst getName] $orientation [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# Split every row that crosses the band from low to high between y0 and y1
+proc cut_rows_at {low high y0 y1} {
+  set block [ord::get_db_block]
+  set low_dbu [to_dbu $low]
+  set high_dbu [to_dbu $high]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [to_dbu $y0] || [$box yMin] >= [to_dbu $y1]} continue
+    if {[$box xMax] <= $low_dbu || [$box xMin] >= $high_dbu} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($low_dbu - $origin_x) / $width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $width
+    }
+    set east_x [expr {$origin_x + (($high_dbu - $origin_x + $width - 1) / $width) * $width}]
+    set east_sites [expr {($end - $east_x) / $width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $width
+    }
+  }
 }
 
 # Span of the north pins of a port group
@@ -109,6 +146,11 @@ foreach bank {0 1 2 3} {
 lassign [pin_span axi_wdata*] low high
 set buffer_x [expr {min(max(($low + $high - $buffer_width) / 2.0, $core_x0 + 20.0), $core_x1 - $buffer_width)}]
 place [lindex $buffer_macros 0] $buffer_x [expr {$core_y1 - $buffer_height}] MX
+
+# Its pin edge gets a wider keep-out, or the cells in front of it block the
+# escape of its pins. The rows are cut there, so taps and cells stay out.
+lassign [box_of [lindex $buffer_macros 0]] x0 y0 x1 y1
+cut_rows_at [expr {$x0 - $macro_halo - $buffer_pin_keepout}] [expr {$x0 - $macro_halo}] $y0 $y1
 
 lassign [pin_span axi_ar*] low high
 set base_x [expr {min(max(($low + $high - $base_width) / 2.0, $core_x0 + 20.0), $core_x1 - $base_width)}]

@@ -28,6 +28,9 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
 # ELECTRICAL AND TIMING REPAIR
 # Sizing and a few LVT swaps here leave the report with what the RTL itself
 # is short of, rather than what the all-RVT mapping is.

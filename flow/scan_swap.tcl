@@ -36,10 +36,28 @@ dict for {master count} $swapped {
   puts "SCAN $count $master swapped"
 }
 
-set unswapped 0
+
+# SCAN MUXES
+# No scan flop has an asynchronous reset, so flops with one get an AO22 in
+# front of D: D when scan_en is low, the chain input when it is high.
+set scan_enable_n [odb::dbNet_create $block scan_en_n]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_inverter] scan_en_inverter]
+[$inverter findITerm A] connect $scan_enable
+[$inverter findITerm Y] connect $scan_enable_n
+
+set muxed 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
-    incr unswapped
-  }
+  if {[[$inst getMaster] getName] ne $scan_reset_flop} continue
+  set data [[$inst findITerm D] getNet]
+  set mux [odb::dbInst_create $block [[ord::get_db] findMaster $scan_mux] scan_mux_$muxed]
+  set muxed_data [odb::dbNet_create $block scan_mux_${muxed}_d]
+  [$inst findITerm D] disconnect
+  [$mux findITerm A1] connect $data
+  [$mux findITerm A2] connect $scan_enable_n
+  [$mux findITerm B1] connect [[$inst findITerm QN] getNet]
+  [$mux findITerm B2] connect $scan_enable
+  [$mux findITerm Y] connect $muxed_data
+  [$inst findITerm D] connect $muxed_data
+  incr muxed
 }
-puts "SCAN $unswapped flops with asynchronous reset or set left without a scan twin"
+puts "SCAN $muxed flops with asynchronous reset given a scan mux"

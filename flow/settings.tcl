@@ -46,9 +46,9 @@ set row_height 0.270
 set site_width 0.054
 set target_utilisation 0.52
 set aspect_ratio 1.5
-# Core width and height in um. Empty derives them from the netlist at the
-# target utilisation; the numbers are written in here at RTL freeze.
-set core_size {}
+# Core width and height in um, fixed at RTL freeze from the 52% start.
+# Empty derives them from the netlist at the target utilisation.
+set core_size {270.702 179.010}
 if {[info exists ::env(CORE_SIZE)]} {
   set core_size $::env(CORE_SIZE)
 }
@@ -58,6 +58,8 @@ set north_band_min 51.0
 set bank_channel 20.0
 set bank_gap 4.0
 set macro_halo 2.0
+# The write-back macro has 521 pins on one 46.8 um edge
+set buffer_pin_keepout 5.0
 set pin_layer_we M4
 set pin_layer_ns M5
 
@@ -76,6 +78,13 @@ set scan_pairs {
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
   DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
 }
+set scan_reset_flop DFFASRHQNx1_ASAP7_75t_R
+set scan_mux AO22x1_ASAP7_75t_R
+set scan_inverter INVx2_ASAP7_75t_R
+set scan_lockup DLLx1_ASAP7_75t_R
+set scan_chains 16
+# Stripe height of the serpentine order that chains are cut from
+set scan_stripe 6.0
 
 # ROUTING
 set min_routing_layer M2
