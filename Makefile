@@ -5,27 +5,38 @@ SYNTH_INPUTS = flow/synth.tcl flow/settings.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/settings.tcl flow/libraries.tcl \
   constraints/isopod_hmb_func.sdc $(FLOW_DIR)/synth.v
 PDN_INPUTS = flow/pdn.tcl flow/settings.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb
-PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/report.tcl flow/settings.tcl flow/libraries.tcl \
+PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl flow/settings.tcl flow/libraries.tcl \
   constraints/isopod_hmb_func.sdc $(FLOW_DIR)/pdn.odb
+BACKEND = flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/report.tcl constraints/isopod_hmb_func.sdc
+CTS_INPUTS = flow/cts.tcl $(BACKEND) $(FLOW_DIR)/place.odb
+GROUTE_INPUTS = flow/groute.tcl $(BACKEND) $(FLOW_DIR)/cts.odb
+DROUTE_INPUTS = flow/droute.tcl $(BACKEND) $(FLOW_DIR)/groute.odb
+FINAL_INPUTS = flow/final.tcl $(BACKEND) $(FLOW_DIR)/droute.odb
+GDS_INPUTS = flow/stream.py $(FLOW_DIR)/final.odb
 CONGESTION_INPUTS = flow/congestion.tcl flow/settings.tcl $(FLOW_DIR)/place.odb
 IMAGE_INPUTS = flow/image.tcl flow/image.py flow/report.tcl $(FLOW_DIR)/place.odb
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/%.hash
 
-.PHONY: synth floorplan pdn place congestion image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
+.PHONY: synth floorplan pdn place cts groute droute final gds congestion image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+droute: $(FLOW_DIR)/droute.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 congestion: $(FLOW_DIR)/place_congestion.rpt
 image: $(FLOW_DIR)/place.png
 ci-flow: place check check-fails
 
 # What CI runs on every landing
 ci: ci-flow early
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs changes, not their dates:
@@ -39,6 +50,11 @@ $(FLOW_DIR)/synth.hash: $(SYNTH_INPUTS)
 $(FLOW_DIR)/floorplan.hash: $(FLOORPLAN_INPUTS)
 $(FLOW_DIR)/pdn.hash: $(PDN_INPUTS)
 $(FLOW_DIR)/place.hash: $(PLACE_INPUTS)
+$(FLOW_DIR)/cts.hash: $(CTS_INPUTS)
+$(FLOW_DIR)/groute.hash: $(GROUTE_INPUTS)
+$(FLOW_DIR)/droute.hash: $(DROUTE_INPUTS)
+$(FLOW_DIR)/final.hash: $(FINAL_INPUTS)
+$(FLOW_DIR)/gds.hash: $(GDS_INPUTS)
 $(FLOW_DIR)/congestion.hash: $(CONGESTION_INPUTS)
 $(FLOW_DIR)/image.hash: $(IMAGE_INPUTS)
 
@@ -64,6 +80,29 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
 	@! grep -E "STA-(0366|0471)|not found" $(FLOW_DIR)/place.log || { echo "constraints name objects that do not exist"; exit 1; }
 	@echo "place $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/place.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	@date +%s > $(FLOW_DIR)/cts.start
+	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	@echo "cts $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/cts.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
+	@date +%s > $(FLOW_DIR)/groute.start
+	$(OPENROAD) -log $(FLOW_DIR)/groute.log flow/groute.tcl > /dev/null
+	@echo "groute $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/groute.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.hash
+	@date +%s > $(FLOW_DIR)/droute.start
+	$(OPENROAD) -log $(FLOW_DIR)/droute.log flow/droute.tcl > /dev/null
+	@echo "droute $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/droute.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
+	@date +%s > $(FLOW_DIR)/final.start
+	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl > /dev/null
+	@echo "final $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/final.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
+	$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/stream.log
 
 $(FLOW_DIR)/place_congestion.rpt: $(FLOW_DIR)/congestion.hash
 	@date +%s > $(FLOW_DIR)/congestion.start

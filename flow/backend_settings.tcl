@@ -1,0 +1,34 @@
+# Settings after placement; the stages up to placement do not read them
+
+# CORNERS
+# The fast corner has two issues of one library group: the older one matches
+# the slow corner's.
+proc corner_library_set {corner} {
+  set libs {}
+  foreach vt $::vt_flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  return $libs
+}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set gate_cell ICGx4_ASAP7_75t_R
+set gate_sinks 32
+set clock_cluster_diameter 25
+set setup_margin 5
+# The SRAM inputs need 50 ps of hold at every corner
+set hold_margin 10
+# Setup repair is bounded while the gate enable paths stay short by far
+set repair_tns_percent 30
+set repair_iterations 4000
+
+# ROUTING
+set gr_congestion_iterations 50
+# FILL
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

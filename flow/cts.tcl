@@ -1,0 +1,195 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/report.tcl
+read_db $flow_dir/place.odb
+source flow/corners.tcl
+read_sdc constraints/isopod_hmb_func.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+# The platform's clock wire is 51 ohm/um; the tree runs on M5 and above.
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_pnr
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off and hung on the
+# register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  $pin disconnect
+  lappend sram_clocks [list $inst $pin $net]
+}
+puts "CTS [llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# CLOCK GATE CLONES
+# A tree below each clock gate made its registers late against the gate's own
+# clock pin, and the enable paths paid for it. Each gate is cloned instead,
+# one clone for each compact group of at most $gate_sinks registers, and
+# drives them with no buffer between.
+proc sink_location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex [sink_location $sink] 0}]
+  set ys [lmap sink $sinks {lindex [sink_location $sink] 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed [lmap sink $sinks {list [lindex [sink_location $sink] $axis] $sink}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set half [expr {($groups / 2) * $limit}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc centroid {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [sink_location $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set gates [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  $gate swapMaster $gate_master
+  set groups [split_sinks $sinks $gate_sinks]
+  lassign [centroid [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    lassign [centroid $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "CTS [llength $gates] clock gates, $clones clones added"
+detailed_placement
+
+# CLOCK TREE
+# Only the clock ports' nets get a tree; each gate drives its registers.
+clock_tree_synthesis -clk_nets {core_clk fabric_clk} -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# SRAMS ON THE REGISTER TREE
+proc driver_box {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getBBox]
+    }
+  }
+  return ""
+}
+
+# Nets below the tree's own buffers that drive sinks; clock gates are not
+# crossed, so an SRAM stays on its own branch.
+proc leaf_nets {net} {
+  set below {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend below [$out getNet]
+      }
+    }
+  }
+  if {[llength $below] == 0} {
+    return [list $net]
+  }
+  set leaves {}
+  foreach child $below {
+    lappend leaves {*}[leaf_nets $child]
+  }
+  return $leaves
+}
+
+foreach entry $sram_clocks {
+  lassign $entry inst pin net
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best $net
+  set best_distance ""
+  foreach leaf [leaf_nets $net] {
+    set box [driver_box $leaf]
+    if {$box eq ""} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "CTS %-50s on %s" [$inst getName] [$best getName]]
+}
+
+write_db $flow_dir/cts_tree.odb
+
+# TIMING WITH THE TREE
+# The port budgets count from the tree's mean arrival, so the constraints
+# are read again now that the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/isopod_hmb_func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+repair_clock_nets
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $repair_tns_percent \
+  -max_iterations $repair_iterations
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $flow_dir/cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts
+foreach corner {slow fast} {
+  puts "CORNER $corner"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+}

@@ -1,0 +1,39 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/report.tcl
+read_db $flow_dir/droute.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/isopod_hmb_func.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance; these are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+# ROUTING CHECKS
+check_antennas -report_file $flow_dir/final_antenna.rpt
+set drc_count [exec sh -c "grep -c violation $flow_dir/droute_drc.rpt || true"]
+puts "FINAL $drc_count routing violations left by the detailed router"
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/final.spef
+}
+
+# OUTPUTS
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/final.v
+
+# REPORTS
+report_stage final
+foreach corner {slow fast} {
+  puts "CORNER $corner"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
