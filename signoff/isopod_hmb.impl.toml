@@ -33,6 +33,11 @@ names = ["req0_offset[0]", "req0_offset[1]", "req0_offset[2]", "req0_offset[3]",
 reason = "an access is one aligned 16-byte word, so offset bits 3:0 are ignored"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch, open while its launching clock is low, sits wherever a scan chain passes from one clock to the other"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY both get OKAY, so only htrans[1] is read"
@@ -109,3 +114,55 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "test_mode"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Register handshake between fabric_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_req"]
+to = ["u_control.u_req_sync.meta"]
+reason = "the AHB slave raises the request level and holds it until the acknowledge returns; it enters core_clk through the two-flop hmb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_ack"]
+to = ["u_ahb_slave.u_ack_sync.meta"]
+reason = "the core raises the acknowledge level and holds it while the request stays high; it enters fabric_clk through the two-flop hmb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_addr", "cross_write", "cross_wdata"]
+to = ["u_control.captured_addr", "u_control.captured_write", "u_control.captured_wdata"]
+reason = "address, write flag and write data are held by the fabric side from before the request rises until the acknowledge returns, and the core loads them through a clock gate enabled by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_rdata"]
+to = ["ahb_hrdata"]
+reason = "read data is held by the core from before the acknowledge rises until the next access, and the AHB slave loads it through a clock gate enabled by the synchronised acknowledge"
+
+# Reset release
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.synced", "u_core_reset_fabric.meta", "u_core_reset_fabric.synced"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a two-flop reset synchroniser in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.meta", "u_fabric_reset.synced", "u_fabric_reset_core.meta", "u_fabric_reset_core.synced"]
+modes = ["func"]
+reason = "the fabric reset asserts asynchronously and is released through a two-flop reset synchroniser in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the core reset synchronisers, so the pin drives every core reset register directly; the tester changes it only with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the fabric reset synchronisers, so the pin drives every fabric reset register directly; the tester changes it only with the clocks stopped"
