@@ -19,7 +19,7 @@ IMAGE_INPUTS = flow/image.tcl flow/image.py flow/report.tcl $(FLOW_DIR)/place.od
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/%.hash
 
-.PHONY: synth floorplan pdn place cts groute droute final gds congestion image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
+.PHONY: synth floorplan pdn place cts groute droute final gds signoff own-checks own-checks-fail congestion image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -116,8 +116,28 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/image.hash
 
 # Worst slack of each hit pipeline stage in each bank
 bank-paths: $(FLOW_DIR)/place.odb
-	STAGE=place $(OPENROAD) flow/bank_paths.tcl > /dev/null
-	@cat $(FLOW_DIR)/place_bank_paths.rpt
+	STAGE=place $(OPENROAD) flow/bank_paths.tcl > /dev/null; status=$$?; cat $(FLOW_DIR)/place_bank_paths.rpt; exit $$status
+
+# SIGN-OFF
+# The whole sign-off run in both modes, then our own checks of the final
+# database. Misses listed in signoff/pending leave the verdict open.
+SIGNOFF_OUT = build/signoff/isopod_hmb
+SIGNOFF_OWN_DIR ?= build/own
+export SIGNOFF_OWN_DIR
+
+signoff: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff_run.log 2>&1; \
+	  status=$$?; tail -n 80 build/signoff_run.log; \
+	  OWN_THREADS=4 scripts/own_checks; own=$$?; \
+	  exit $$(( status || own ))
+
+# Scan shift, four-state reset, Vt share, outline and bank hit paths
+own-checks: $(FLOW_DIR)/final.odb
+	OWN_THREADS=4 scripts/own_checks
+
+# Each of those checks must fail on a bad input made from the final database
+own-checks-fail: $(FLOW_DIR)/final.odb
+	OWN_THREADS=4 scripts/own_checks_fail
 
 # CHECKS
 # The placed design and the flow settings against the floorplan and scan targets

@@ -1,7 +1,7 @@
 # Settings after placement; the stages up to placement do not read them
 
 # CORNERS
-# The fast corner has two issues of one library group: the older one matches
+# The fast corner has two releases of one library group: the older one matches
 # the slow corner's.
 proc corner_library_set {corner} {
   set libs {}
