@@ -15,11 +15,12 @@ FINAL_INPUTS = flow/final.tcl $(BACKEND) $(FLOW_DIR)/droute.odb
 GDS_INPUTS = flow/stream.py $(FLOW_DIR)/final.odb
 CONGESTION_INPUTS = flow/congestion.tcl flow/settings.tcl $(FLOW_DIR)/place.odb
 IMAGE_INPUTS = flow/image.tcl flow/image.py flow/report.tcl $(FLOW_DIR)/place.odb
+FINAL_IMAGE_INPUTS = flow/image.tcl flow/image.py flow/report.tcl $(FLOW_DIR)/final.odb
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/%.hash
 
-.PHONY: synth floorplan pdn place cts groute droute final gds signoff own-checks own-checks-fail congestion image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
+.PHONY: synth floorplan pdn place cts groute droute final gds signoff own-checks own-checks-fail congestion image final-image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -32,6 +33,7 @@ final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 congestion: $(FLOW_DIR)/place_congestion.rpt
 image: $(FLOW_DIR)/place.png
+final-image: $(FLOW_DIR)/final.png
 ci-flow: place check check-fails
 
 # What CI runs on every landing
@@ -57,6 +59,7 @@ $(FLOW_DIR)/final.hash: $(FINAL_INPUTS)
 $(FLOW_DIR)/gds.hash: $(GDS_INPUTS)
 $(FLOW_DIR)/congestion.hash: $(CONGESTION_INPUTS)
 $(FLOW_DIR)/image.hash: $(IMAGE_INPUTS)
+$(FLOW_DIR)/final_image.hash: $(FINAL_IMAGE_INPUTS)
 
 # STAGES
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
@@ -113,6 +116,10 @@ $(FLOW_DIR)/place_congestion.rpt: $(FLOW_DIR)/congestion.hash
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/image.hash
 	$(OPENROAD) -log $(FLOW_DIR)/image.log flow/image.tcl > /dev/null
 	$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/place_boxes.tsv $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final_image.hash
+	STAGE=final $(OPENROAD) -log $(FLOW_DIR)/final_image.log flow/image.tcl > /dev/null
+	$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/final_boxes.tsv $@
 
 # Worst slack of each hit pipeline stage in each bank
 bank-paths: $(FLOW_DIR)/place.odb

@@ -250,12 +250,38 @@ foreach inst [$block getInsts] {
 }
 check {$plain == 0} "$plain plain flops without a scan twin, $scan scan flops, $async with asynchronous reset"
 
-# A chain runs from scan_in[i] through SI pins to scan_out[i]; unstitched
-# flops have their chain input tied to their own output.
-proc next_si {net} {
+# A chain runs from scan_in[i] through SI pins, or the chain input of a
+# reset flop's scan mux, to scan_out[i]. Buffers and lockup latches on the
+# way are passed through; unstitched flops have their chain input tied to
+# their own output.
+proc next_element {net depth} {
+  if {$depth > 8} {
+    return ""
+  }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [$iterm isInputSignal]} {
-      return $iterm
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      return $inst
+    }
+    if {$pin eq "B1" && [string match scan_mux_* [$inst getName]]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [$load isInputSignal]} {
+          return [$load getInst]
+        }
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|DLL)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "Y"}]] getNet]
+    if {$output eq "NULL"} continue
+    set found [next_element $output [expr {$depth + 1}]]
+    if {$found ne ""} {
+      return $found
     }
   }
   return ""
@@ -267,9 +293,8 @@ foreach bterm [$block getBTerms] {
   set length 0
   set seen [dict create]
   while {$net ne "NULL" && $net ne ""} {
-    set si [next_si $net]
-    if {$si eq ""} break
-    set inst [$si getInst]
+    set inst [next_element $net 0]
+    if {$inst eq ""} break
     if {[dict exists $seen [$inst getName]]} break
     dict set seen [$inst getName] 1
     incr length

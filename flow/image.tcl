@@ -1,10 +1,11 @@
 source flow/settings.tcl
 source flow/report.tcl
-read_db $flow_dir/place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $flow_dir/$stage.odb
 
 # Boxes of the die, core, macros, cells and pins for the layout picture
 set block [ord::get_db_block]
-set channel [open $flow_dir/place_boxes.tsv w]
+set channel [open $flow_dir/${stage}_boxes.tsv w]
 proc box_line {channel kind unit box} {
   puts $channel [join [list $kind $unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
 }
