@@ -20,8 +20,9 @@ estimate_parasitics -global_routing
 report_stage groute_before_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $repair_tns_percent \
+  -max_iterations $repair_iterations
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt
 
