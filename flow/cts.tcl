@@ -190,6 +190,6 @@ estimate_parasitics -placement
 report_stage cts
 foreach corner {slow fast} {
   puts "CORNER $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
 }

@@ -33,7 +33,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/final.v
 report_stage final
 foreach corner {slow fast} {
   puts "CORNER $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators

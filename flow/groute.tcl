@@ -38,6 +38,6 @@ estimate_parasitics -global_routing
 report_stage groute
 foreach corner {slow fast} {
   puts "CORNER $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
 }
