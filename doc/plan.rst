@@ -550,7 +550,28 @@ The starting utilization of 52% counts macros and cells together. With 13,512 um
 - at 1.5:1 the height is sqrt(42,715 / 1.5) = 168.8 um and the width 253.1 um,
 - so the first-cut core is 253 x 169 um, long side west to east.
 
-The outline is fixed at RTL freeze from the area of the first synthesis at 52%. The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The synthesis with four MSHRs per bank gave 11,720 um2 of cells, so the floorplan script sizes the die at 275.02 x 183.33 um (core 270.70 x 179.01 um). The sizes below are the first cut, and the larger outline adds to the north band and the east column.
+The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The synthesis with four MSHRs per bank gave 11,720 um2 of cells, and the outline was fixed from it at RTL freeze (see below). The sizes below are the first cut, and the larger outline adds to the north band and the east column.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis with four MSHRs per bank at 52% starting utilization, with a 2.16 um margin on every side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 275.022 x 183.330 um (50,420 um2)
+   * - Core
+     - 270.702 x 179.010 um (48,458 um2)
+   * - Macros
+     - 13,512 um2 (19 SRAMs)
+   * - Cells at synthesis
+     - 11,720 um2, 52.1% of the core with the macros
+
+The flow settings hold the core size from here on, so a later netlist no longer moves the outline.
 
 Regions
 ~~~~~~~

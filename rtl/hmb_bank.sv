@@ -764,7 +764,7 @@ module hmb_bank #(
     .empty          (park_empty),
     .throttle       (throttle),
     .insert         (tc_slot && outcome_park),
-    .load           (tc_slot && (early_block || early_miss_park)),
+    .load           (tc_slot),
     .insert_port    (tc_port),
     .insert_tag     (tc_tag),
     .insert_write   (tc_write),
