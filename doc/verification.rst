@@ -39,14 +39,14 @@ Results
 
 All eleven runs pass (commit 1f06d65). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
 
-Mutants: 27 of 30 caught over all modules and 17 of 20 in control logic, which passes (commit 65640dc, whose RTL is that of 1f06d65). Coverage: 98.7% of lines and 97.5% of branches (commit 1f06d65). The survivors, and why no port-level test reaches them:
+Mutants: 27 of 30 caught over all modules and 17 of 20 in control logic, which passes, on the frozen RTL (commit 8c4f304). Coverage on the same RTL: 98.7% of lines and 97.5% of branches. The survivors, and why no port-level test reaches them:
 
 - ``row_lru`` never reset in one set: the pseudo-LRU bits are read only once every way of the set has been allocated, and each allocation writes them.
-- The B input buffer's second entry: it fills only when a B response stalls, which happens only for a write-back dropped for a bad chunk base (below).
+- The B input buffer's second entry (``take`` stuck at 1): it fills only when a B response stalls, which happens only for a write-back dropped for a bad chunk base (below).
 - The first stage of the AHB request synchroniser never reset: the fabric side cannot raise a request within two core cycles of the core's release.
-- In an earlier draw, the first stage of the core-reset copy in the fabric domain never reset: it moves the release by one fabric edge, which only a transfer in the first fabric cycle after ``core_rst_n`` rises can see, and the specification allows either answer there.
-- A write-back whose chunk base fails parity must make no AXI write: no sequence at the ports reaches it, because a bad base is written only by a load, the cache is empty at every load, and every fill in that chunk fails, so no line of the chunk can become dirty.
-- Two control-set survivors concern a failed-fill flag during a flush retire and a merge in the short window between the last fill beat and the retire.
+- A write-back whose chunk base fails parity must make no AXI write (``!xlat_rsp_error`` stuck at 1 in ``aw_push``): no sequence at the ports reaches it, because a bad base is written only by a load, the cache is empty at every load, and every fill in that chunk fails, so no line of the chunk can become dirty.
+- The tag-write branch taken in place of the tag-read branch, judged in the logic of ``xq_failed``: neither branch assigns ``xq_failed``, so the mutant is equivalent there.
+- An MSHR that never enters ``FILLED`` in bank 2: this one has not been analysed, and it is listed as a weakness of the bench.
 
 Weaknesses
 ----------
@@ -57,6 +57,7 @@ Weaknesses
 - Reads from different ports to one word are checked only against a floor set by earlier reads, and chains of more than one "took effect earlier" step are not checked.
 - Counter wrap and an AHB transfer started during a fabric reset are not tested.
 - The ``test=misses`` case that fills the write-back buffer depends on which lines earlier traffic left resident. It needed a second round of reads after an RTL change shifted fill timing.
+- No test kills the mutant that keeps an MSHR of bank 2 out of ``FILLED`` (above), and why was not worked out.
 - A probe reported that a request parked behind another request to the same line, whose fill then fails, retries as a new miss and is answered without an error. The ``test=errors`` case with two parked writes on each failing line passes with the RTL as it is and also with a candidate fix that marks every parked entry of the line at the failed retire, so the case does not separate them. The report is unconfirmed, and the candidate fix was not taken.
 - The four-state Icarus simulation of the reset state and the scan shift simulation are not written yet.
 - Verilator 5.046 can return from an event wait at once when the event fired before the wait began. The bench waits for fabric edges by counting them to avoid this.

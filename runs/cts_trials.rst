@@ -83,3 +83,26 @@ The failing endpoints of trial 3, grouped by endpoint and start register (worst 
      - 345
 
 The park entry gate was enabled by the park decision of TC, which waits for the line compares against the park queue and the MSHRs. A free entry's fields are never read, so the entry can load from every lookup and only its valid bit needs the decision. That change to the bank's ``load`` term removes the first three groups (597 paths). The TC gate enables and the MSHR allocation gates stay, and so does the skew that the tree adds to every TC path, which had 10 to 42 ps at placement.
+
+With that change (the frozen RTL of commit 8c4f304) the same tree, before timing repair, has no park entry gate among its failing paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Core WNS before repair (ps)
+     - Core TNS before repair (ns)
+     - Failing endpoints
+     - Worst endpoint
+   * - 1f06d65 with the scan build (flow of commit 813cb16)
+     - -303.6
+     - -80.1
+     - 1,112
+     - park queue entry gate enable, from ``tc_line``
+   * - 8c4f304
+     - -220.3
+     - -48.5
+     - 1,054
+     - TC write-data gate enable, from the arbiter's ``bubble``
+
+The timing repair after the tree took the first of these from -303.6 ps to -67.3 ps at the slow corner, mostly by swapping 1,530 cells to LVT, and hold repair added 12,184 buffers (3.1% of area). A report error after that run's database was written made make delete the database, so it was not routed; the per-corner reports now use ``report_checks``.
