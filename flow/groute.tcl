@@ -13,7 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/groute_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/groute_congestion.rpt -allow_congestion -verbose
 
 # REPAIR
 estimate_parasitics -global_routing
@@ -24,7 +24,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $rep
   -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt -allow_congestion
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 10
