@@ -160,7 +160,7 @@ check-fails: $(FLOW_DIR)/place.odb
 	fi
 
 early: $(FLOW_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place.odb --out build/signoff/early
 
 model:
 	$(MAKE) -C protocol

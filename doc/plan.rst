@@ -521,7 +521,9 @@ Clocks, scan and modes
 - The SRAM clock pins hang on the ungated register tree, so a macro and the registers that feed it see the same insertion.
 - Wide data registers whose valid bit guards them (slot and park data, fill buffer, crossing data) have no reset, to save area.
 
-Scan is inserted by our own script after synthesis. It builds 16 chains balanced within 10%, ordered by placement, about 1,270 flops each at the flop count below, so a load takes about 12.7 us at 100 MHz. A lockup latch sits where a chain passes from one clock to the other, since the two trees are not balanced against each other. No chain ends on the first stage of a synchroniser.
+Scan is inserted by our own scripts in the placement stage. Every plain flop is swapped for its scan twin (SDFH), and each of the 3,352 flops with an asynchronous reset gets an AO22 scan mux in front of D, since no scan flop has a reset. After global placement the 21,369 flops are ordered along a serpentine over 6 um stripes, core clock first, and cut into 16 chains of 1,335 or 1,336 flops, so a load takes about 13.4 us at 100 MHz. A lockup latch (DLL, open while its launching clock is low) sits where a chain passes from one clock to the other, since the two trees are not balanced against each other. This happens once, in chain 15. No chain ends on the first stage of a synchroniser. The chain order is written to ``scan_chains.tsv`` in the build folder, and the scan shift simulation reads it.
+
+In the clock tree each clock gate is cloned, one clone for each group of at most 32 nearby registers, and drives its registers with no buffer in between. A buffer tree below a gate delays its registers against the gate's own clock pin, and every gate enable path pays that delay.
 
 .. list-table::
    :header-rows: 1

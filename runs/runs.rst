@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, ideal clocks and parasitics estimated from placement. Hold is with ideal clocks. A dash means the step was not run.
+Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement the clocks are ideal and parasitics are estimated from placement; from the clock tree on, clocks are propagated, parasitics come from placement estimates (tree), global routes (global route) or extraction (final), and hold is the worse of the slow and fast corners. A dash means the step was not run.
 
 .. list-table::
    :header-rows: 1
@@ -56,5 +56,45 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, ideal clocks an
      - -
      - 86,736
      - 27,571
+   * - placement 5 (scan)
+     - 1f06d65
+     - placement, clock tree (lost)
+     - -2.7 placed, -67.3 after the tree
+     - -0.009 placed, -3.4 after the tree
+     - -4.9 placed, -13.8 after the tree
+     - -
+     - -
+     - 90,822 placed, 103,942 after the tree
+     - 28,099 placed
+   * - placement 6 (frozen RTL)
+     - 8c4f304
+     - placement
+     - -17.2
+     - -0.19
+     - -4.9
+     - -
+     - -
+     - 91,095
+     - 28,131
+   * - clock tree 6
+     - 8c4f304
+     - clock tree
+     - -37.7
+     - -1.5
+     - -17.9
+     - -
+     - -
+     - 103,999
+     - 29,229
+   * - global route 6
+     - 8c4f304
+     - global route, before repair
+     - -615.2
+     - -182.8
+     - -146.6
+     - 0
+     - -
+     - 103,999
+     - 29,229
 
 Area is cells and macros after placement. The records of each run are beside this file.
