@@ -22,6 +22,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $repair_tns_percent \
   -max_iterations $repair_iterations
+# Hold buffers are sized on placement estimates. With global-route
+# parasitics every inserted buffer reroutes its nets, which took over half
+# an hour without an end in sight.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt -allow_congestion
