@@ -20,8 +20,6 @@ estimate_parasitics -global_routing
 report_stage groute_before_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $repair_tns_percent \
-  -max_iterations $repair_iterations
 # Hold buffers are sized on placement estimates. With global-route
 # parasitics every inserted buffer reroutes its nets, which took over half
 # an hour without an end in sight.
