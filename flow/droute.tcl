@@ -6,8 +6,7 @@ read_guides $flow_dir/route.guide
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $flow_dir/droute_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $flow_dir/droute_drc.rpt -save_guide_updates -verbose 1
 
 # FILL
 filler_placement $fill_cells
