@@ -96,5 +96,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - -
      - 103,999
      - 29,229
+   * - global route 6, repaired
+     - 8c4f304
+     - global route, electrical and hold repair
+     - -398.7
+     - -135.7
+     - -92.0
+     - 0
+     - -
+     - 105,861
+     - 29,452
 
 Area is cells and macros after placement. The records of each run are beside this file.
