@@ -37,7 +37,7 @@ The sign-off tool runs the bench with Verilator, once per run. All eleven runs t
 Results
 -------
 
-All eleven runs pass (commit 1f06d65). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
+All eleven runs pass (RTL of commit 8c4f304). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
 
 Mutants: 27 of 30 caught over all modules and 17 of 20 in control logic, which passes, on the frozen RTL (commit 8c4f304). Coverage on the same RTL: 98.7% of lines and 97.5% of branches. The survivors, and why no port-level test reaches them:
 
@@ -47,6 +47,35 @@ Mutants: 27 of 30 caught over all modules and 17 of 20 in control logic, which p
 - A write-back whose chunk base fails parity must make no AXI write (``!xlat_rsp_error`` stuck at 1 in ``aw_push``): no sequence at the ports reaches it, because a bad base is written only by a load, the cache is empty at every load, and every fill in that chunk fails, so no line of the chunk can become dirty.
 - The tag-write branch taken in place of the tag-read branch, judged in the logic of ``xq_failed``: neither branch assigns ``xq_failed``, so the mutant is equivalent there.
 - An MSHR that never enters ``FILLED`` in bank 2: this one has not been analysed, and it is listed as a weakness of the bench.
+
+Netlist checks of our own
+-------------------------
+
+The sign-off tool does not trace scan chains or look for unknowns after reset, so ``make signoff`` ends with our own scripts on the final database (``scripts/own_checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Miss
+   * - ``scan_shift``
+     - Verilator on the final netlist with cell models read from the kit's Liberty files. In shift mode it pushes 3 x (longest chain + 10) random bits through all 16 chains at once and compares each ``scan_out`` with its ``scan_in``, delayed by that chain's flop count from ``scan_chains.tsv``, plain or inverted for the whole run.
+     - a chain that does not shift, chains more than 10% apart
+   * - ``four_state``
+     - Icarus on the final and the synthesised netlists. Both resets are held for 48 core cycles with both clocks running and every other input at 0, then released for 64 cycles.
+     - any of the 23 handshake and response outputs unknown after reset
+   * - ``slvt_share``
+     - counts standard cells by Vt flavour
+     - SLVT above 25%
+   * - ``outline``
+     - die, core and utilization of the final database against the frozen outline
+     - another outline or aspect ratio
+   * - ``bank_paths``
+     - worst setup slack of each hit pipeline stage in each bank, with the extracted parasitics
+     - negative slack
+
+``make own-checks-fail`` plants one fault for each (a chain one flop short, an undriven ``req0_ready``, one SLVT cell past the limit, a die 10% taller, a 555 ps clock) and requires each check to fail for that reason. Verilator is two-state, so the shift compares only the bits after the first pass through each chain, and the clock gate's model is our own.
 
 Weaknesses
 ----------
