@@ -30,10 +30,15 @@ write_def $flow_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/final.v
 
 # REPORTS
-report_stage final
-foreach corner {slow fast} {
-  puts "CORNER $corner"
-  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
-  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+# A report that fails must not cost the database written above.
+if {[catch {
+  report_stage final
+  foreach corner {slow fast} {
+    puts "CORNER $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+} message]} {
+  puts "FINAL report failed: $message"
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
