@@ -11,6 +11,12 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
+# FILL
+# Rows next to LVT cells need LVT fill, so the L twins of the fill cells join.
+filler_placement [concat $fill_cells [string map {_75t_R _75t_L} $fill_cells]]
+global_connect
+check_placement -verbose
+
 # ROUTING CHECKS
 check_antennas -report_file $flow_dir/final_antenna.rpt
 set drc_count [exec sh -c "grep -c violation $flow_dir/droute_drc.rpt || true"]
