@@ -106,5 +106,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - -
      - 105,861
      - 29,452
+   * - final 1
+     - 8c4f304
+     - detailed route, fill, extraction, GDS
+     - -405.3
+     - -199.3
+     - -92.3
+     - 0
+     - 0 (detailed router)
+     - 105,861 and 125,410 fill
+     - 29,452
 
 Area is cells and macros after placement. The records of each run are beside this file.
