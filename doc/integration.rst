@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``isopod_hmb`` is placed once in the controller's top level as a hard block. The command front end abuts its west edge and the flash back end its east edge. The PCIe controller's host-memory path sits across the die to the north, and the register fabric and the test controller connect on the south edge. The block is a rectangle of 1.5:1 with its long side west to east, placed in R0. Its outline is fixed at RTL freeze: a die of 275.022 x 183.330 um (50,420 um2) with the core 2.16 um inside every edge.
+``isopod_hmb`` is placed once in the controller's top level as a hard block. The command front end abuts its west edge and the flash back end its east edge. The PCIe controller's host-memory path sits across the die to the north, and the register fabric and the test controller connect on the south edge. The block is a rectangle of 1.5:1 with its long side west to east, placed in R0. Its outline is fixed at RTL freeze: a die of 275.400 x 183.600 um (50,563 um2) with the core 2.16 um inside every edge.
 
 What the ports do is specified in the interface specification. These notes cover what the top level must provide and what it receives.
 

@@ -552,12 +552,12 @@ The starting utilization of 52% counts macros and cells together. With 13,512 um
 - at 1.5:1 the height is sqrt(42,715 / 1.5) = 168.8 um and the width 253.1 um,
 - so the first-cut core is 253 x 169 um, long side west to east.
 
-The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The synthesis with four MSHRs per bank gave 11,720 um2 of cells, and the outline was fixed from it at RTL freeze (see below). The sizes below are the first cut, and the larger outline adds to the north band and the east column.
+The recomputed cell budget below comes to about 10,400 um2, which would give about 263 x 175 um. The synthesis of the frozen RTL gave 11,746 um2 of cells, and the outline was fixed from it (see RTL freeze below). The sizes below are the first cut, and the larger outline adds to the north band and the east column.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis with four MSHRs per bank at 52% starting utilization, with a 2.16 um margin on every side:
+The RTL is frozen. The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
 
 .. list-table::
    :header-rows: 1
@@ -565,13 +565,13 @@ The RTL is frozen. The last change before the freeze came from the first clock t
    * - Item
      - Value
    * - Die
-     - 275.022 x 183.330 um (50,420 um2)
+     - 275.400 x 183.600 um (50,563 um2)
    * - Core
-     - 270.702 x 179.010 um (48,458 um2)
+     - 271.080 x 179.280 um (48,599 um2)
    * - Macros
      - 13,512 um2 (19 SRAMs)
    * - Cells at synthesis
-     - 11,720 um2, 52.1% of the core with the macros
+     - 11,746 um2, 52.0% of the core with the macros
 
 The flow settings hold the core size from here on, so a later netlist no longer moves the outline.
 

@@ -48,8 +48,8 @@ set target_utilisation 0.52
 set aspect_ratio 1.5
 # Core width and height in um, fixed at RTL freeze from the 52% start.
 # Empty derives them from the netlist at the target utilisation.
-set core_size {270.702 179.010}
-if {[info exists ::env(CORE_SIZE)]} {
+set core_size {271.080 179.280}
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
   set core_size $::env(CORE_SIZE)
 }
 set core_margin 2.16

@@ -1,7 +1,7 @@
 Run 6: the frozen RTL from placement to routing
 ===============================================
 
-RTL of commit 8c4f304, the first run of the whole flow on one netlist. Synthesis gave 72,109 cells and 21,369 flops (11,746 um2). The outline is the frozen one (die 275.022 x 183.330 um), 52.1% at the floorplan.
+RTL of commit 8c4f304, the first run of the whole flow on one netlist. Synthesis gave 72,109 cells and 21,369 flops (11,746 um2). The floorplan derived the outline from this synthesis, die 275.400 x 183.600 um (core 271.080 x 179.280 um) at 52.0%, and that outline is the frozen one.
 
 Placement stitched 16 chains of 1,335 to 1,336 flops with one lockup latch and ended at -17.2 ps (ideal clocks, 60 failing endpoints). The clock tree cloned the 374 gates into 752 and took the SRAM clock pins off until the register tree was built. Repair after the tree reached -37.7 ps at the slow corner, mostly by 977 LVT swaps, and inserted 11,986 hold buffers. The park entry gates are gone from the failing paths (see the clock tree trials).
 

@@ -166,3 +166,11 @@ scheme = "other"
 from = ["fabric_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the fabric reset synchronisers, so the pin drives every fabric reset register directly; the tester changes it only with the clocks stopped"
+
+# Scan chain end
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_fabric.synced"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chain 15 ends on a fabric_clk flop; scan_out is read only in shift mode, where both clock ports carry the same tester clock, and is left unconnected in functional use"
