@@ -27,6 +27,17 @@ The picture is run final 1 (RTL commit 8c4f304, flow commit f40bb9b), routed wit
 
 Figures that rest on the SRAM macros are estimates, because the kit's SRAM views are typical-only abstracts.
 
+Worst setup slack of each hit pipeline stage in each bank in final 1, in ps, extracted, at the slow corner (`scripts/own_checks`):
+
+| Bank | XQ | TC | DA | DR |
+|---|---|---|---|---|
+| 0 | -96.0 | -2.0 | -63.3 | -69.9 |
+| 1 | -83.6 | -6.1 | 77.2 | -17.7 |
+| 2 | -149.0 | 40.8 | -76.7 | 142.8 |
+| 3 | -147.1 | 66.9 | -92.9 | 206.8 |
+
+The west request ports have -27.7 ps, the ready outputs 78.6 ps and the east response ports 235.5 ps.
+
 ## What is closed and what is open
 
 Closed:
@@ -38,7 +49,12 @@ Closed:
 - The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, clock tree with cloned clock gates, global and detailed routing, fill, extraction and streaming. The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`) are each seen to fail on a bad input.
 
 Open:
-@OPEN@
+- The sign-off run of final 1 (`make signoff`, commit f40bb9b with the flow and RTL of this figure set) is not clean. Its misses, each with its figure, are in `signoff/pending`: setup (-405 ps) and hold (-92 ps in func, -295 ps in shift) slack, 374 slew misses and 60 unbuffered input ports, 21 short M2 wires that the GDS stream drops, and the hit-path table of our own checks.
+- In that run, crossings failed on one unlisted crossing: chain 15 ends on a fabric-clock flop whose `scan_out[15]` is timed on the core clock. The crossing is now listed for the functional mode, and crossings alone passes on the same database (`build/signoff/crossings`). A later pass should end that chain on a core-clock flop.
+- Timing closure: the flow needs setup repair with routed parasitics, hold repair that sees the routed clock tree, port buffering and an ECO stage on the routed database. The long wires to the write-back macro's 521-pin edge and from the host port to the far banks are where the slack goes (`runs/final_1.rst`).
+- Cell count is 72,109 at synthesis against the planned 50,000 with the smallest allowed MSHR count; the clock-gate clones and about 13,300 hold buffers bring the routed block to 105,861 cells besides fill.
+- CI takes about an hour from a clean clone, against an aim of 20 minutes.
+- Weaknesses of the bench, including one unexplained mutant survivor, are listed in `doc/verification.rst`.
 
 ## Tools
 
