@@ -1,7 +1,7 @@
 Final 1: the frozen RTL routed to GDS
 =====================================
 
-RTL of commit 8c4f304, flow of commit f40bb9b, built by ``make signoff`` from the placement of run 6 (``runs/route_6.rst``). This is the first full pass, and it is not closed.
+RTL of commit 8c4f304, flow of commit f9a0040, built by ``make signoff`` from the placement of run 6 (``runs/route_6.rst``). This is the first full pass, and it is not closed.
 
 Detailed routing on M2 to M7 took 77 minutes at 14 threads and ended with no violation after 44,929 at its first iteration. Fill (125,410 filler and decap cells of both flavours), the antenna check (no violation), extraction with the platform's rules at one process corner and the GDS followed. The block has 105,861 cells besides fill, 29,452 um2 with the macros, 61% of the core, 2,799 LVT and no SLVT cells.
 

@@ -16,3 +16,5 @@ Global routing on M2 to M7 ended with no overflow after 23 rip-up iterations, bu
 These are after electrical repair and hold repair at global route. The worst paths run from the host port to the write-data pins of the write-back macro, whose 521 pins sit on one 46.8 um edge, and from the host port's fill order to the fill-ready flags of the far banks. Both are long wires that placement estimates did not show.
 
 Two attempts at repair with global-route parasitics were stopped. Setup repair took about 40 minutes, and hold repair then rerouted the nets of every buffer it inserted and had not ended after a further 30. The flow now repairs hold on placement estimates and routes the buffers once at the end. That left 92 ps of hold misses under routed parasitics, because the routed clock tree differs from its estimate. This pass does no setup repair at global route, and both are left to an ECO on the routed database.
+
+The clock tree stage of this run ended with an error in its per-corner report after it had written its database, and make deleted the database. A copy taken when it was written was put back, and the stage stamp was renewed by hand: the report lines were mended afterwards, and nothing before ``write_db`` changed.

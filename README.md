@@ -4,7 +4,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 ![Routed layout](runs/final_1.png)
 
-The picture is run final 1 (RTL commit 8c4f304, flow commit f40bb9b), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
+The picture is run final 1 (RTL commit 8c4f304, flow commit f9a0040), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
 **Status: not signed off.** The RTL is frozen (commit 8c4f304) with the outline fixed, and the first full pass is built: scan chains, clock tree, routing with no router violation, fill, extraction and GDS. Its sign-off run (`make signoff`) is open: setup misses by 405 ps and hold by 92 ps after routing, and the items that fail stand in `signoff/pending`.
 
@@ -49,7 +49,7 @@ Closed:
 - The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, clock tree with cloned clock gates, global and detailed routing, fill, extraction and streaming. The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`) are each seen to fail on a bad input.
 
 Open:
-- The sign-off run of final 1 (`make signoff`, commit f40bb9b with the flow and RTL of this figure set) is not clean. Its misses, each with its figure, are in `signoff/pending`: setup (-405 ps) and hold (-92 ps in func, -295 ps in shift) slack, 374 slew misses and 60 unbuffered input ports, 21 short M2 wires that the GDS stream drops, and the hit-path table of our own checks.
+- The sign-off run of final 1 (`make signoff` at commit f9a0040) is not clean. Its misses, each with its figure, are in `signoff/pending`: setup (-405 ps) and hold (-92 ps in func, -295 ps in shift) slack, 374 slew misses and 60 unbuffered input ports, 21 short M2 wires that the GDS stream drops, and the hit-path table of our own checks.
 - In that run, crossings failed on one unlisted crossing: chain 15 ends on a fabric-clock flop whose `scan_out[15]` is timed on the core clock. The crossing is now listed for the functional mode, and crossings alone passes on the same database (`build/signoff/crossings`). A later pass should end that chain on a core-clock flop.
 - Timing closure: the flow needs setup repair with routed parasitics, hold repair that sees the routed clock tree, port buffering and an ECO stage on the routed database. The long wires to the write-back macro's 521-pin edge and from the host port to the far banks are where the slack goes (`runs/final_1.rst`).
 - Cell count is 72,109 at synthesis against the planned 50,000 with the smallest allowed MSHR count; the clock-gate clones and about 13,300 hold buffers bring the routed block to 105,861 cells besides fill.
