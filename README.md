@@ -23,7 +23,7 @@ The picture is run final 1 (RTL commit 8c4f304, flow commit f9a0040), routed wit
 | SLVT share | at most 25% of cells | 0% (2,799 LVT, the rest RVT) | final 1 |
 | Scan | 16 chains within 10% | 16 chains of 1,335 to 1,336 flops, one lockup latch, every flop a scan cell | final 1 |
 | Static IR drop | at most 2.5% | 9.1% on VDD and 7.0% on VSS, worst at the tag macros in the bank channels | sign-off run of final 1 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: lock, size, bench, coverage, mutants, design, structure, placement, grid, equiv, gatesim, parasitics, corners, macros and power pass; slack, electrical, lvs, drc and ir fail (in `signoff/pending`), crossings failed on one entry since listed; routing, clocks, sdc, constrained, exceptions, rtl, goals, faults and record had not ended when this was written | `make signoff` of final 1, commit f9a0040 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: lock, size, bench, coverage, mutants, design, structure, placement, grid, equiv, rtl, gatesim, parasitics, corners, macros and power pass; slack, electrical, lvs, drc and ir fail (in `signoff/pending`), crossings failed on one entry since listed; routing, clocks, sdc, constrained, exceptions, goals, faults and record had not ended when this was written | `make signoff` of final 1, commit f9a0040 |
 
 Figures that rest on the SRAM macros are estimates, because the kit's SRAM views are typical-only abstracts.
 
@@ -49,7 +49,7 @@ Closed:
 - The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, clock tree with cloned clock gates, global and detailed routing, fill, extraction and streaming. The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`) are each seen to fail on a bad input.
 
 Open:
-- The sign-off run of final 1 (`make signoff` at commit f9a0040) is not clean. Its misses, each with its figure, are in `signoff/pending`: setup (-405 ps) and hold (-92 ps in func, -295 ps in shift) slack, 374 slew misses and 60 unbuffered input ports, 21 short M2 wires that the GDS stream drops, about 31,000 DRC markers in the routed vias and wires, a static IR drop of 9.1%, and the hit-path table of our own checks. Routing, clocks, sdc, constrained, exceptions, rtl, goals, faults and record were still running when these results were written down, so they are not judged here.
+- The sign-off run of final 1 (`make signoff` at commit f9a0040) is not clean. Its misses, each with its figure, are in `signoff/pending`: setup (-405 ps) and hold (-92 ps in func, -295 ps in shift) slack, 374 slew misses and 60 unbuffered input ports, 21 short M2 wires that the GDS stream drops, about 31,000 DRC markers in the routed vias and wires, a static IR drop of 9.1%, and the hit-path table of our own checks. Routing, clocks, sdc, constrained, exceptions, goals, faults and record were still running when these results were written down, so they are not judged here.
 - In that run, crossings failed on one unlisted crossing: chain 15 ends on a fabric-clock flop whose `scan_out[15]` is timed on the core clock. The crossing is now listed for the functional mode, and crossings alone passes on the same database (`build/signoff/crossings`). A later pass should end that chain on a core-clock flop.
 - Timing closure: the flow needs setup repair with routed parasitics, hold repair that sees the routed clock tree, port buffering and an ECO stage on the routed database. The long wires to the write-back macro's 521-pin edge and from the host port to the far banks are where the slack goes (`runs/final_1.rst`).
 - Cell count is 72,109 at synthesis against the planned 50,000 with the smallest allowed MSHR count; the clock-gate clones and about 13,300 hold buffers bring the routed block to 105,861 cells besides fill.
