@@ -10,9 +10,9 @@ PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/repor
 BACKEND = flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/timing_setup.tcl flow/report.tcl \
   constraints/isopod_hmb_func.sdc
 CTS_INPUTS = flow/cts.tcl $(BACKEND) $(FLOW_DIR)/place.odb
-GROUTE_INPUTS = flow/groute.tcl $(BACKEND) $(FLOW_DIR)/cts.odb
+GROUTE_INPUTS = flow/groute.tcl flow/crossing_hold.tcl $(BACKEND) $(FLOW_DIR)/cts.odb
 DROUTE_INPUTS = flow/droute.tcl $(BACKEND) $(FLOW_DIR)/groute.odb
-ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl $(BACKEND) $(FLOW_DIR)/droute.odb
+ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/crossing_hold.tcl $(BACKEND) $(FLOW_DIR)/droute.odb
 FINAL_INPUTS = flow/final.tcl $(BACKEND) $(FLOW_DIR)/eco.odb
 GDS_INPUTS = flow/stream.py $(FLOW_DIR)/final.odb
 CONGESTION_INPUTS = flow/congestion.tcl flow/settings.tcl $(FLOW_DIR)/place.odb

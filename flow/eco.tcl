@@ -4,6 +4,7 @@ source flow/report.tcl
 read_db $flow_dir/droute.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
+source flow/crossing_hold.tcl
 read_guides $flow_dir/route.guide
 set block [ord::get_db_block]
 

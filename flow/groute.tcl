@@ -4,6 +4,7 @@ source flow/report.tcl
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
+source flow/crossing_hold.tcl
 
 # GLOBAL ROUTE
 # The worst tenth of the nets by slack go first and are kept on the layers
