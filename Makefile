@@ -12,7 +12,7 @@ BACKEND = flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/timi
 CTS_INPUTS = flow/cts.tcl $(BACKEND) $(FLOW_DIR)/place.odb
 GROUTE_INPUTS = flow/groute.tcl flow/crossing_hold.tcl $(BACKEND) $(FLOW_DIR)/cts.odb
 DROUTE_INPUTS = flow/droute.tcl $(BACKEND) $(FLOW_DIR)/groute.odb
-ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/crossing_hold.tcl $(BACKEND) $(FLOW_DIR)/droute.odb
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/crossing_hold.tcl $(BACKEND) $(FLOW_DIR)/droute.odb
 FINAL_INPUTS = flow/final.tcl $(BACKEND) $(FLOW_DIR)/eco.odb
 GDS_INPUTS = flow/stream.py $(FLOW_DIR)/final.odb
 CONGESTION_INPUTS = flow/congestion.tcl flow/settings.tcl $(FLOW_DIR)/place.odb
@@ -103,6 +103,15 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	@date +%s > $(FLOW_DIR)/eco.start
 	$(OPENROAD) -log $(FLOW_DIR)/eco_extract.log flow/eco_extract.tcl > /dev/null
 	$(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
+	@rm -f $(FLOW_DIR)/eco_retry.txt $(FLOW_DIR)/eco.odb
+	@for try in 1 2 3; do \
+	  if ECO_TRY=$$try $(OPENROAD) -log $(FLOW_DIR)/eco_route_$$try.log flow/eco_route.tcl > /dev/null; then \
+	    test -f $(FLOW_DIR)/eco.odb && break; fi; \
+	  rm -f $(FLOW_DIR)/eco.odb; \
+	  if [ $$try = 3 ] || ! grep -o "DRT-1231\] Pin [^ ]*" $(FLOW_DIR)/eco_route_$$try.log | cut -d" " -f3 >> $(FLOW_DIR)/eco_retry.txt; then \
+	    echo "ECO route try $$try failed: see $(FLOW_DIR)/eco_route_$$try.log"; exit 1; fi; \
+	  echo "ECO route try $$try stopped on a pin without access point; trying again"; \
+	done
 	@echo "eco $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/eco.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash

@@ -44,12 +44,15 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_repair_tns_percent 100
 set eco_repair_iterations 4000
+# On final 3 the stage read hold 9 ps worse than sign-off did, and a margin
+# of 10 ps gave 818 hold buffers; 5 ps keeps the change small.
+set eco_hold_margin 5
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $eco_repair_tns_percent \
   -max_iterations $eco_repair_iterations
 # On final 1, hold repair that was allowed to break setup took the repaired
 # -23 ps back to -180 ps, so here it keeps the setup margin.
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $eco_repair_tns_percent \
   -max_iterations $eco_repair_iterations
 report_stage eco_repaired
@@ -96,35 +99,69 @@ global_route -end_incremental -allow_congestion -congestion_report_file $flow_di
   -critical_nets_percentage 10 -resistance_aware
 global_connect
 
+# NEIGHBOURS
+# A cell that abuts a moved or new cell can lose the access points of its
+# pins to the new neighbour's shapes while its old wires stay in place; the
+# router then stops with DRT-1231 on a net that the repair did not touch.
+# The nets on the pins of those neighbours are routed again as well. Clock
+# nets keep their wires unless the repair changed them.
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set bin_width [expr {5 * [$block getDbUnitsPerMicron]}]
+set gap [expr {[$block getDbUnitsPerMicron] / 2}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  for {set b [expr {$x0 / $bin_width}]} {$b <= $x1 / $bin_width} {incr b} {
+    dict lappend bins "$y0,$b" $inst
+  }
+}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
+  lappend moved $inst
+}
+set neighbour_nets 0
+foreach inst $moved {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  set first [expr {($x0 - $gap) / $bin_width}]
+  set last [expr {($x1 + $gap) / $bin_width}]
+  for {set b $first} {$b <= $last} {incr b} {
+    if {![dict exists $bins "$y0,$b"]} continue
+    foreach other [dict get $bins "$y0,$b"] {
+      lassign [inst_box $other] ox0 oy0 ox1 oy1
+      if {$ox1 < $x0 - $gap || $ox0 > $x1 + $gap} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {![dict exists $changed [$net getName]]} {
+          dict set changed [$net getName] $net
+          incr neighbour_nets
+        }
+      }
+    }
+  }
+}
+
 # WIRES
-# With only the changed nets' wires removed, the detailed router stopped with
-# DRT-1231 (a scan enable pin without an access point) on a net that the
-# repair had not touched. Every signal wire is removed instead, and the
-# router works from the guides of the global route stage and the new ones.
+# Only the changed nets and their neighbours lose their wires; the router
+# keeps every other wire and routes these from the new guides.
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "ECO [dict size $changed] nets changed, $destroyed routed wires removed"
-
-# DETAILED ROUTE
-detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
-write_db $flow_dir/eco.odb
-
-# REPORTS
-if {[catch {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/eco_after.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco_after.spef
-  }
-  report_stage eco
-} message]} {
-  puts "ECO report failed: $message"
-}
+puts "ECO [llength $moved] cells moved or added, [dict size $changed] nets to route\
+  ($neighbour_nets on neighbours' pins), $destroyed routed wires removed"
+set changed_file [open $flow_dir/eco_nets.txt w]
+puts $changed_file [join [lsort [dict keys $changed]] "\n"]
+close $changed_file
+write_guides $flow_dir/eco.guide
+write_db $flow_dir/eco_placed.odb
+report_stage eco_placed

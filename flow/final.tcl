@@ -16,8 +16,8 @@ check_placement -verbose
 
 # ROUTING CHECKS
 check_antennas -report_file $flow_dir/final_antenna.rpt
-set drc_count [exec sh -c "grep -c violation $flow_dir/droute_drc.rpt || true"]
-puts "FINAL $drc_count routing violations left by the detailed router"
+set drc_count [exec sh -c "grep -c violation $flow_dir/eco_drc.rpt || true"]
+puts "FINAL $drc_count routing violations left by the ECO route"
 
 # OUTPUTS
 # Written ahead of extraction, which drops the router's patches from the wires
