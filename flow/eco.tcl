@@ -9,9 +9,12 @@ read_guides $flow_dir/route.guide
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# With placement estimates set as the source for the nets that the repair
-# touches, setup repair stopped with GRT-0703 under the incremental route,
-# so those nets are timed without wire (EST-0027).
+# Placement estimates become the source for the nets that the repair
+# touches, and the extracted parasitics of the routed database then replace
+# them on every net that exists. With no source set, the repair timed the
+# nets that it touched with no wire (EST-0027): on final 3 it read +5.0 ps
+# where sign-off then read -34.4 ps, and it left long slew misses unrepaired.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/eco_routed.spef
 }
@@ -38,7 +41,9 @@ foreach net [$block getNets] {
 # The incremental route gives the nets that the repair touches new guides.
 # The repair must not read global-route parasitics
 # here: rebuffering on them stopped with RSZ-0074 on nets whose routes came
-# from the detailed router.
+# from the detailed router. Setup repair removes no buffer: a removal merges
+# two nets, and the incremental router then stops with GRT-0703 when it
+# cannot join their routes at the buffer's pins.
 global_route -start_incremental
 set eco_slew_margin 10
 set eco_cap_margin 10
@@ -47,13 +52,16 @@ set eco_repair_iterations 4000
 # On final 3 the stage read hold 9 ps worse than sign-off did, and a margin
 # of 10 ps gave 818 hold buffers; 5 ps keeps the change small.
 set eco_hold_margin 5
+# New and resized cells' nets are timed on placement estimates, which miss
+# the detours of the routed nets; 10 ps of setup margin covers some of that.
+set eco_setup_margin 10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $eco_repair_tns_percent \
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns $eco_repair_tns_percent \
   -max_iterations $eco_repair_iterations
 # On final 1, hold repair that was allowed to break setup took the repaired
 # -23 ps back to -180 ps, so here it keeps the setup margin.
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $eco_repair_tns_percent \
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns $eco_repair_tns_percent \
   -max_iterations $eco_repair_iterations
 report_stage eco_repaired
 
