@@ -256,5 +256,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (detailed router), none in sign-off drc
      - 101,716 and fill
      - 30,101
+   * - final 3 with ECO (trial)
+     - 8c4f304
+     - ECO stage of commit 5d51d6d on the final 3 detailed-route database, final stage and GDS in a scratch folder, partial sign-off (runs/final_3_eco.rst)
+     - -34.4
+     - -0.12
+     - +4.3
+     - 0
+     - 0 (ECO route)
+     - 102,076 and fill
+     - 30,130
 
 Area is cells and macros after placement. The records of each run are beside this file.
