@@ -5,6 +5,7 @@ read_db $flow_dir/droute.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 source flow/crossing_hold.tcl
+source flow/eco_repeaters.tcl
 read_guides $flow_dir/route.guide
 set block [ord::get_db_block]
 
@@ -56,6 +57,7 @@ set eco_hold_margin 5
 # the detours of the routed nets; 10 ps of setup margin covers some of that.
 set eco_setup_margin 10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+eco_slew_repeaters $flow_dir/eco_slew_misses.rpt BUFx12f_ASAP7_75t_R 200 4
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns $eco_repair_tns_percent \
   -max_iterations $eco_repair_iterations
 # On final 1, hold repair that was allowed to break setup took the repaired
