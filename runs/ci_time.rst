@@ -98,3 +98,8 @@ Not measured
 - Only the total of the last landing is known, not its parts, so the gap between its 2,979 s and the 2,150 s estimated here is not explained.
 - The RTL checks were timed with the eleven bench runs of that commit. A twelfth run (``test=parked_errors``) landed afterwards and fails on the frozen RTL as a listed miss, with coverage and mutants listed as not judged while it fails. The RTL side was not timed in that state, but it has about 20 minutes of placement to hide behind.
 - The testbench was being edited in the working tree during the RTL run. The bench and the mutant model were compiled before those edits, so the run used the committed testbench.
+
+Measured on a landing
+---------------------
+
+The first landing with the RTL checks beside the flow (commit df80955) passed CI in 1,666 s, against the estimate of about 1,790 s and the 2,979 s of the landing before the change. Its parts were not reported, so the split between placement and the early run is not known. The aim of 20 minutes (1,200 s) is still missed by about 470 s, which is about the length of the placement stage's first, single-core phase.
