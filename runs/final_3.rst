@@ -1,7 +1,7 @@
 Final 3: router options, repair rounds and the ECO stage
 =========================================================
 
-RTL of commit 8c4f304 (frozen; the park queue change of commit 01cc8b7 came later and is not in this build), flow of commit FLOWCOMMIT, built from an empty build folder by ``make gds`` at 8 threads up to the global route and 14 threads from the detailed route on.
+RTL of commit 8c4f304 (frozen; the park queue change of commit 01cc8b7 came later and is not in this build), flow of commit a72426f, built from an empty build folder by ``make gds`` at 8 threads up to the global route and 14 threads from the detailed route on.
 
 What changed against final 2, each for a miss of final 2:
 
