@@ -1,77 +1,74 @@
 # Isopod-HMB
 
-Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD controller. It maps a 28-bit host-buffer offset space onto up to 64 host memory chunks, caches 32 KiB of it in four 4-way banks with write-back and miss merging, and answers every hit within 9 cycles of the 900 MHz core clock. Four request ports enter on the west edge, four response ports leave on the east edge, an AXI4 master to host memory sits on the north edge and an AHB-Lite register slave on the south edge. It is one flat ASAP7 block of 101,716 standard cells (taps and fill apart) and 19 SRAM macros, built by our own Yosys and OpenROAD scripts.
+Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD controller. It maps a 28-bit host-buffer offset space onto up to 64 host memory chunks, caches 32 KiB of it in four 4-way banks with write-back and miss merging, and answers every hit within 9 cycles of the 900 MHz core clock. Four request ports enter on the west edge, four response ports leave on the east edge, an AXI4 master to host memory sits on the north edge and an AHB-Lite register slave on the south edge. It is one flat ASAP7 block of 104,344 standard cells (taps and fill apart) and 19 SRAM macros, built by our own Yosys and OpenROAD scripts.
 
-![Routed layout](runs/final_3.png)
+![Routed layout](runs/final_4.png)
 
-The picture is run final 3 before its ECO stage (RTL commit 8c4f304, flow commit a72426f), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
+The picture is run final 4 (RTL commit 01cc8b7, flow commit cece350), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: not signed off.** Final 3 was built from an empty build folder through the detailed route with the flow of commit a72426f. Its ECO stage did not complete (below), so its final stage was run on the detailed-route database by hand and judged by a partial sign-off run. No full `make signoff` has run on final 3. Every miss stands in `signoff/pending`.
+**Status: not signed off.** One `make signoff` ran on final 4 at commit cece350 (`runs/final_4.rst`). It built every stage through the ECO stage, fill and GDS in one build folder and ran the whole sign-off in both modes. Its verdict is SIGNOFF_VERDICT. Setup misses by 23.9 ps on 10 endpoints, hold by 6.5 ps on 2, 207 pins miss the slew limit, and the port skew of the clock tree PORT_SKEW_NOTE. Every miss stands in `signoff/pending`.
 
-The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Bench, coverage and mutants pass on it, but final 3 was built before it.
+The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Final 4 is the first layout of it, and gate simulation passes all 24 items on its final netlist.
 
 ## Targets and results
 
+Every figure below is from the `make signoff` run of final 4 at commit cece350 unless the row says otherwise.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Hit latency, every bank | at most 9 cycles | 5 cycles uncontended in every bank from every port; worst hit of any run 9 | bench, RTL of commit 01cc8b7 |
-| Sustained load, uniform random offsets | at least 2.4 accesses per cycle | 2.63 | bench `test=workload`, RTL of commit 01cc8b7 |
-| Core clock | 900 MHz (1111 ps) at SS, 5% OCV | extracted WNS -56.7 ps, TNS -3.65 ns, 242 failing endpoints (final 2: -431.4 ps, -55.1 ns, 1,066) | final 3 before ECO, `signoff run --only slack` |
-| Hold | no negative slack at any corner | func: -1.2 ps at SS, -1.4 ps at FF (3 endpoints); shift: -31.2 ps at FF on the AHB write-data crossing (38 endpoints) | final 3 before ECO, `signoff run --only slack` |
-| Fabric clock | 300 MHz | extracted WNS +1184.0 ps | final 3 before ECO, final stage report |
-| Electrical | no slew, capacitance or fanout miss | 763 pins over the 320 ps slew limit at SS (worst 1.31 ns), no capacitance or fanout miss | final 3 before ECO, `signoff run --only electrical` |
-| Cells | planned budget of the plan | 72,109 cells and 21,369 flops at synthesis; 101,716 standard cells routed, taps and fill apart | final 3 before ECO |
-| Outline | 1.5:1, 52% starting utilization | die 275.400 x 183.600 um, core 271.080 x 179.280 um, fixed at RTL freeze; 52.0% at the floorplan, 62% routed | final 3, own outline check |
-| Routing layers | M1 to M7 signal, M8 and M9 power | routed on M2 to M7, no overflow at global route, no violation after detailed route; sign-off routing, drc and lvs pass | final 3 before ECO |
-| SLVT share | at most 25% of cells | 0% (1,438 LVT of 101,716, the rest RVT) | final 3 before ECO, own check |
-| Scan | 16 chains within 10% | 16 chains of 1,335 to 1,336 flops, one lockup latch; the scan shift passes through every chain of the final netlist | final 3 before ECO, own check |
-| Static IR drop | at most 2.5% | 1.82% on VDD and 1.77% on VSS at 100 mW, with the bench workload's activity and the specification's macro powers (estimates) | final 3 before ECO, `signoff run --only ir` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off; see the list below | partial run on final 3 before ECO |
+| Hit latency, every bank | at most 9 cycles | 5 cycles uncontended in every bank from every port; worst hit of any run 9 | bench (16 items pass) |
+| Sustained load, uniform random offsets | at least 2.4 accesses per cycle | 2.63 | bench `test=workload` |
+| Core clock | 900 MHz (1111 ps) at SS, 5% OCV | extracted WNS -23.9 ps, TNS -0.081 ns, 10 of 43,902 endpoints at SS (final 3: -56.7 ps, -3.65 ns, 242); no miss at TT or FF | slack |
+| Hold | no negative slack at any corner | -6.5 ps at SS (`scan_in[5]` to a write-back stage scan input) and -2.5 ps at FF (a fill-buffer scan input), one endpoint each, in func and shift alike; none at TT. The shift-mode crossing misses of final 3 (-31.2 ps) are gone | slack |
+| Fabric clock | 300 MHz | extracted WNS +1189.7 ps | final stage report |
+| Electrical | no slew, capacitance or fanout miss | 207 pins over the 320 ps slew limit at SS, 174 at TT, 184 at FF (final 3: 763, 437, 389); worst 1.37 ns; no capacitance or fanout miss | electrical |
+| Clock pin slew | 60 ps at TT (the kit's bar) | CLOCK_SLEW | clocks |
+| Port skew | within the sign-off bar | PORT_SKEW | clocks |
+| Cells | planned budget of the plan | 72,109 cells and 21,369 flops at synthesis; 104,344 standard cells routed, taps and fill apart | final netlist |
+| Outline | 1.5:1, 52% starting utilization | die 275.400 x 183.600 um, core 271.080 x 179.280 um, fixed at RTL freeze; 52.0% at the floorplan, 63% routed | size, own outline check |
+| Routing layers | M1 to M7 signal, M8 and M9 power | routed on M2 to M7, no overflow at global route, no violation after the ECO route; routing, drc and lvs pass | routing, drc, lvs |
+| SLVT share | at most 25% of cells | SLVT_SHARE | own check |
+| Scan | 16 chains within 10% | SCAN_NOTE | own check |
+| Static IR drop | at most 2.5% | 1.83% on VDD and 1.77% on VSS, with the bench workload's activity and the specification's macro powers (estimates) | ir |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF_VERDICT_SHORT | `make signoff` |
 
 Figures that rest on the SRAM macros are estimates, because the kit's SRAM views are typical-only abstracts.
 
-The partial sign-off run of final 3 before its ECO stage (`signoff run --only structure,equiv,rtl,slack,electrical,placement,routing` and `--only drc,lvs,gatesim,power,ir,antenna,grid`, from the flow of commit a72426f on a copy of the configuration that points at that database), check by check:
+The sign-off run, check by check:
 
 | Result | Checks |
 |---|---|
-| Pass | structure, equiv, rtl, placement, routing, drc (in 107 of 532 windows), lvs, grid, power, ir (structure, equiv, rtl, power and ir failed only on their final 2 pending rows, now removed) |
-| Open, in `signoff/pending` | slack, electrical, gatesim (only `test=parked_errors`, which fails on the RTL that final 3 was built from) |
-| Not applicable | antenna (no antenna rules in the kit) |
-| Not run on final 3 | lock, design, bench, coverage, mutants (these pass on the RTL of commit 01cc8b7), size, crossings, frozen, macros, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record |
+| Pass | PASS_LIST |
+| Open, in `signoff/pending` | OPEN_LIST |
+| Not applicable | antenna (no antenna rules in the kit), frozen (nothing frozen), rebuilt (no rebuilt view) |
 
-Our own checks on the same database (`scripts/own_checks`): the scan shift passes through all 16 chains, the four-state reset simulation passes, the SLVT share is 0%, and the outline matches the frozen one. Each bank's worst hit-path stage misses in 6 of 19 places (below; final 2: 11).
+Our own checks on the final database (`scripts/own_checks`, run by `make signoff`): OWN_NOTE
 
-Worst setup slack of each hit pipeline stage in each bank in final 3 before ECO, in ps, extracted, at the slow corner (`scripts/own_checks`):
+Worst setup slack of each hit pipeline stage in each bank in final 4, in ps, extracted, at the slow corner (`scripts/own_checks`):
 
-| Bank | XQ | TC | DA | DR |
-|---|---|---|---|---|
-| 0 | 81.0 | 4.0 | -45.8 | -52.3 |
-| 1 | 68.3 | 9.6 | 127.2 | -51.9 |
-| 2 | -2.3 | -5.4 | 224.8 | 37.0 |
-| 3 | -20.1 | 8.4 | 166.9 | 45.4 |
-
-The west request ports have 1.2 ps, the ready outputs 62.2 ps and the east response ports 297.9 ps.
+BANK_TABLE
 
 ## What is closed and what is open
 
 Closed:
 - Interface specification, plan, integration notes and review table in `doc/`. RTL freeze is declared in the plan, with the outline and the one later change.
 - Hand-written RTL of every unit (`rtl/`), behavioural models of the four SRAM macros (`sim/`).
-- Self-checking testbench with its reference model (`tb/`, `model/`), twelve runs, all passing on the RTL of commit 01cc8b7; mutants pass (27 of 30 and 18 of 20 caught); line coverage 98.7% and branch coverage 97.5%, checked in CI.
+- Self-checking testbench with its reference model (`tb/`, `model/`), twelve runs, all passing; mutants pass (the sign-off's draw), line coverage 98.7% and branch coverage 97.5%, checked in CI and in the sign-off run.
 - Two Murphi models of the protocol and of the bank pipeline (`protocol/`, `make model`).
 - Constraints for the functional and shift modes (`constraints/`) and crossing schemes in the sign-off configuration.
-- The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, port buffers after stitching, a clock tree with cloned clock gates, leaf drivers for registers and SRAMs and a shift-balanced fabric root, a power grid up to M9 with M7 straps, global route with critical nets first and resistance-aware layers and repair rounds (`runs/route_study.rst`), detailed route, an ECO stage on the routed database, fill, extraction and streaming. The backend stages share one timing setup file.
-- The netlist faults of final 2 are gone: structure, equiv and rtl pass on final 3, and the scan shift passes through the final netlist. Sign-off routing and placement pass.
-- Hand-off: `make handoff` builds the LEF abstract, Liberty views at SS, TT and FF, netlist, SPEF, SDC for each mode and the pin order, and `make handoff-check` places the block in a top-level die and times each interface (`runs/handoff_top.rst`, tried on development databases only).
+- The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, port buffers after stitching, a clock tree with cloned clock gates, leaf drivers for registers and SRAMs and a shift-balanced fabric root, a power grid up to M9 with M7 straps, global route with critical nets first and resistance-aware layers and repair rounds (`runs/route_study.rst`), hold repair on the AHB crossing as shift times it, detailed route, an ECO stage on the routed database in the make chain (repair on the extracted parasitics, repeaters by slew for detoured nets, reroute of the changed nets and their neighbours, retried on DRT-1231), fill, extraction and streaming. The backend stages share one timing setup file.
+- Netlist: structure, equiv, rtl and gatesim pass on the final netlist, and the workload runs for power; power and IR drop pass.
+- Hand-off: `make handoff` builds the GDS, LEF abstract, Liberty views at SS, TT and FF (one session a corner), netlist, SPEF, SDC for each mode and the pin order from the final database, and `make handoff-check` places the block in a top-level die and times each interface; it passes on the final 4 views and fails on damaged abstracts (`runs/handoff_final.rst`). The views come from a database that is not signed off.
 - The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`), each seen to fail on a bad input.
 
 Open:
-- Setup misses by 56.7 ps (242 endpoints: the host port's write-back macro inputs, the bank 0 and 1 read data to the east response registers, and the bank 3 lookup) and hold in shift by 31 ps on the AHB write-data crossing; 763 pins over the slew limit. The ECO stage is meant to repair these on the routed database (`runs/final_3.rst`).
-- The ECO stage has not completed on final 3 (`runs/final_3.rst`). The first attempt stopped in the detailed router (DRT-1231 on an untouched scan enable pin), the second in setup repair (GRT-0703 with placement estimates under the incremental route), and the third, which reroutes every wire, was stopped unfinished with the build. Its repair times the nets it touches without wire.
-- Clocks, sdc, constrained and exceptions have not been judged on a routed database since final 1, so the clock pin slew and the port skew of the present tree are not measured.
-- The audit checks and the rest of the full sign-off run have not run on final 3; drc, lvs, grid, power, IR and gate simulation have.
-- The change of commit 01cc8b7 has not been through the layout.
-- CI is estimated at about 30 minutes after the split into two sides (`runs/ci_time.rst`, not yet timed on a landing), against an aim of 20 minutes; placement alone takes 22 minutes.
+- Setup misses by 23.9 ps on 10 endpoints at SS: bank 0's read data to the east response registers of port 3 (`g_bank[0].u_bank.u_data_ram0.u_macro/rd_out[41]` to `rsp3_rdata[41]`). The path crosses the die from the west data macro to the east edge in one cycle.
+- Hold misses by 6.5 ps at SS and 2.5 ps at FF, one scan input each; the ECO stage repaired hold to +5.0 ps on its own figures, which read about 9 ps more pessimistic than sign-off on final 3.
+- 207 pins over the slew limit at SS. The worst are the scan-enable pins of the write-back stage 1 clock-gate clones (a 20-pin net, 81 by 49 um, routed 447 um, 256 um of it on M3) and nets that the detailed router detours to several times their bounding box near and across the data-macro row (`runs/final_4.rst`). The ECO stage's repeaters by slew take nets of up to four loads only.
+- CLOCKS_OPEN
+- The ECO stage's detailed route did not complete on its first two tries: DRT-1231 named three pins of cells the repair had not touched, and the third try routed every wire (`runs/final_4.rst`), so only the first two tries reroute the changed nets alone.
+- Release 1.0 is not made: items are pending.
+- CI took 1,666 s on the last landing against an aim of 20 minutes (`runs/ci_time.rst`); placement alone takes 22 minutes.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the per-unit synthesis script repeating the steps of the synthesis stage, and the register and SRAM leaf-driver loops of the clock tree stage.
 - Weaknesses of the bench are listed in `doc/verification.rst`.
 
