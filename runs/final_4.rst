@@ -87,3 +87,43 @@ Its detailed route took three tries:
 - Try 3 removed every signal wire and routed the whole design from the guides.
 
 On final 3's database the first try had completed (``runs/final_3_eco.rst``), so the router's failure depends on the change and is not settled by removing wires around the named pins.
+
+The ECO stage took 4,028 s in all: extraction, repair, three route tries (try 3 about 44 minutes at 12 threads) and the reports. Its own extracted figures after the route: setup -23.9 ps (10 endpoints, -0.081 ns), hold -8.4 ps; the final stage wrote the same setup figure. The ECO route and the final stage report no routing violation.
+
+Sign-off
+--------
+
+``make signoff THREADS=13`` ran on the database at commit cece350: the final stage and the GDS, then ``signoff run`` in both modes (1,848 s), then our own checks. Its verdict was ``SIGNOFF FAIL``: slack, electrical and clocks open, and record failed because ``runs/signoff.csv`` still held final 2's figures. The run was then repeated with ``SIGNOFF_FLAGS=--record`` (below) so that the record comes from this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - setup WNS (ps)
+     - -23.9
+     - +161.7
+     - +241.9
+     - +3,197.7
+     - +3,294.3
+     - +3,348.9
+   * - hold WNS (ps)
+     - -6.5
+     - +3.3
+     - -2.5
+     - -6.5
+     - +3.3
+     - -2.5
+
+Setup misses only in func at SS: 10 of 43,902 endpoints, 0.081 ns in all, the worst bank 0's read data to ``rsp3_rdata[41]``. Hold misses on one endpoint at SS (``scan_in[5]`` to ``u_host_port.u_writeback.g_stage[1].low_word_q[24]``/SI) and one at FF (a fill-buffer scan input), in both modes. The AHB crossing's shift-mode hold misses of final 3 are gone.
+
+- Slew: 207 pins over 320 ps at SS, 174 at TT, 184 at FF; no capacitance or fanout miss. The worst, 1.37 ns, are the scan enable pins of the write-back stage 1 clock-gate clones. Their net has 20 pins in an 81 by 49 um box, driven by a BUFx24, and is routed 447 um: M2 55, M3 256, M4 72, M5 58, M6 6, M7 1 um. ``_073890_/A2`` (1.05 ns) hangs on a 2-pin net from a hold buffer, 49 by 10 um, routed 367 um, 208 um of it on M3. Detailed routes near the data-macro row run to several times their box on M3, and the ECO repeaters by slew take nets of up to four loads only.
+- Clocks: clock pin slew 39.2 ps at TT (bar 60 ps). Port skew on core_clk 62.0 ps at SS in func against 55.6 ps, with 2 of 2,179 port registers over (``u_host_port.u_b_buffer.count_q[1]`` at 406.9 ps, mean 469.0 ps). It passes at TT (44.7 ps) and FF (35.4 ps), and in shift.
+- IR drop 1.83% on VDD and 1.77% on VSS at 100.8 mW (macros 76.2 mW, estimates).
+- Pass: lock, design, bench, coverage, mutants, gatesim (24 of 24), size, structure, equiv, rtl, crossings, placement, macros, grid, routing, drc (107 of 532 windows), lvs, corners, parasitics, power, ir, sdc, constrained, exceptions, goals. The audit checks took about 31 minutes, beside the rest.
+- Own checks: scan shift through all 16 chains, four-state, SLVT 0% (1,657 LVT of 104,344 cells), outline: pass. Bank paths: 1 of 19 stages misses (DR of bank 0, -23.9 ps); west ports 12.3 ps.

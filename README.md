@@ -6,7 +6,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 4 (RTL commit 01cc8b7, flow commit cece350), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: not signed off.** One `make signoff` ran on final 4 at commit cece350 (`runs/final_4.rst`). It built every stage through the ECO stage, fill and GDS in one build folder and ran the whole sign-off in both modes. Its verdict is SIGNOFF_VERDICT. Setup misses by 23.9 ps on 10 endpoints, hold by 6.5 ps on 2, 207 pins miss the slew limit, and the port skew of the clock tree PORT_SKEW_NOTE. Every miss stands in `signoff/pending`.
+**Status: not signed off.** One `make signoff` ran on final 4 at commit cece350 (`runs/final_4.rst`). It built every stage through the ECO stage, fill and GDS in one build folder and ran the whole sign-off in both modes. Its verdict is SIGNOFF_VERDICT. Setup misses by 23.9 ps on 10 endpoints, hold by 6.5 ps on 2, 207 pins miss the slew limit, and the port skew of the clock tree misses by 6.4 ps on 2 port registers. Every miss stands in `signoff/pending`.
 
 The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Final 4 is the first layout of it, and gate simulation passes all 24 items on its final netlist.
 
@@ -16,19 +16,19 @@ Every figure below is from the `make signoff` run of final 4 at commit cece350 u
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Hit latency, every bank | at most 9 cycles | 5 cycles uncontended in every bank from every port; worst hit of any run 9 | bench (16 items pass) |
+| Hit latency, every bank | at most 9 cycles | 5 cycles uncontended in every bank from every port; worst hit of any run 9 (sign-off bench figures: hit latency 8 cycles, 5 to 9 over the runs) | bench (16 items pass) |
 | Sustained load, uniform random offsets | at least 2.4 accesses per cycle | 2.63 | bench `test=workload` |
 | Core clock | 900 MHz (1111 ps) at SS, 5% OCV | extracted WNS -23.9 ps, TNS -0.081 ns, 10 of 43,902 endpoints at SS (final 3: -56.7 ps, -3.65 ns, 242); no miss at TT or FF | slack |
 | Hold | no negative slack at any corner | -6.5 ps at SS (`scan_in[5]` to a write-back stage scan input) and -2.5 ps at FF (a fill-buffer scan input), one endpoint each, in func and shift alike; none at TT. The shift-mode crossing misses of final 3 (-31.2 ps) are gone | slack |
 | Fabric clock | 300 MHz | extracted WNS +1189.7 ps | final stage report |
 | Electrical | no slew, capacitance or fanout miss | 207 pins over the 320 ps slew limit at SS, 174 at TT, 184 at FF (final 3: 763, 437, 389); worst 1.37 ns; no capacitance or fanout miss | electrical |
-| Clock pin slew | 60 ps at TT (the kit's bar) | CLOCK_SLEW | clocks |
-| Port skew | within the sign-off bar | PORT_SKEW | clocks |
-| Cells | planned budget of the plan | 72,109 cells and 21,369 flops at synthesis; 104,344 standard cells routed, taps and fill apart | final netlist |
+| Clock pin slew | 60 ps at TT (the kit's bar) | 39.2 ps at TT, no clock pin over (final 1: 379 ps) | clocks |
+| Port skew | within the sign-off bar | 62.0 ps at SS in func on core_clk against 55.6 ps, 2 of 2,179 port registers over; 44.7 ps at TT, 35.4 ps at FF; fabric_clk 4.5 ps | clocks |
+| Cells | planned budget of the plan | 74,168 cells and 21,369 registers at synthesis (the sign-off count); 104,344 standard cells routed, taps and fill apart | final netlist |
 | Outline | 1.5:1, 52% starting utilization | die 275.400 x 183.600 um, core 271.080 x 179.280 um, fixed at RTL freeze; 52.0% at the floorplan, 63% routed | size, own outline check |
 | Routing layers | M1 to M7 signal, M8 and M9 power | routed on M2 to M7, no overflow at global route, no violation after the ECO route; routing, drc and lvs pass | routing, drc, lvs |
-| SLVT share | at most 25% of cells | SLVT_SHARE | own check |
-| Scan | 16 chains within 10% | SCAN_NOTE | own check |
+| SLVT share | at most 25% of cells | 0% (1,657 LVT of 104,344, the rest RVT) | own check |
+| Scan | 16 chains within 10% | 16 chains of 1,335 to 1,336 flops, one lockup latch; the scan shift passes through every chain of the final netlist | own check |
 | Static IR drop | at most 2.5% | 1.83% on VDD and 1.77% on VSS, with the bench workload's activity and the specification's macro powers (estimates) | ir |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF_VERDICT_SHORT | `make signoff` |
 
@@ -38,15 +38,22 @@ The sign-off run, check by check:
 
 | Result | Checks |
 |---|---|
-| Pass | PASS_LIST |
-| Open, in `signoff/pending` | OPEN_LIST |
+| Pass | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, macros, grid, routing, drc (in 107 of 532 windows), lvs, corners, parasitics, power, ir, sdc, constrained, exceptions, goals, record |
+| Open, in `signoff/pending` | slack, electrical, clocks |
 | Not applicable | antenna (no antenna rules in the kit), frozen (nothing frozen), rebuilt (no rebuilt view) |
 
-Our own checks on the final database (`scripts/own_checks`, run by `make signoff`): OWN_NOTE
+Our own checks on the final database (`scripts/own_checks`, run by `make signoff`): the scan shift passes through all 16 chains, the four-state reset simulation passes on the synthesised and the final netlist, the SLVT share is 0%, and the outline matches the frozen one. The hit paths miss in 1 of 19 places (below; final 3: 6), which leaves the own checks open on `bank_paths`.
 
 Worst setup slack of each hit pipeline stage in each bank in final 4, in ps, extracted, at the slow corner (`scripts/own_checks`):
 
-BANK_TABLE
+| Bank | XQ | TC | DA | DR |
+|---|---|---|---|---|
+| 0 | 36.2 | 19.4 | 24.2 | -23.9 |
+| 1 | 13.7 | 34.8 | 52.1 | 5.3 |
+| 2 | 15.8 | 42.5 | 181.2 | 19.1 |
+| 3 | 21.8 | 9.8 | 196.8 | 70.3 |
+
+The west request ports have 12.3 ps, the ready outputs 62.1 ps and the east response ports 280.4 ps.
 
 ## What is closed and what is open
 
@@ -65,7 +72,7 @@ Open:
 - Setup misses by 23.9 ps on 10 endpoints at SS: bank 0's read data to the east response registers of port 3 (`g_bank[0].u_bank.u_data_ram0.u_macro/rd_out[41]` to `rsp3_rdata[41]`). The path crosses the die from the west data macro to the east edge in one cycle.
 - Hold misses by 6.5 ps at SS and 2.5 ps at FF, one scan input each; the ECO stage repaired hold to +5.0 ps on its own figures, which read about 9 ps more pessimistic than sign-off on final 3.
 - 207 pins over the slew limit at SS. The worst are the scan-enable pins of the write-back stage 1 clock-gate clones (a 20-pin net, 81 by 49 um, routed 447 um, 256 um of it on M3) and nets that the detailed router detours to several times their bounding box near and across the data-macro row (`runs/final_4.rst`). The ECO stage's repeaters by slew take nets of up to four loads only.
-- CLOCKS_OPEN
+- Port skew on core_clk misses by 6.4 ps at SS on 2 of 2,179 port registers (`u_host_port.u_b_buffer.count_q[1]` is clocked 62.0 ps before the mean); the clock tree does not balance the port registers against the mean arrival. Clock pin slew passes at 39.2 ps.
 - The ECO stage's detailed route did not complete on its first two tries: DRT-1231 named three pins of cells the repair had not touched, and the third try routed every wire (`runs/final_4.rst`), so only the first two tries reroute the changed nets alone.
 - Release 1.0 is not made: items are pending.
 - CI took 1,666 s on the last landing against an aim of 20 minutes (`runs/ci_time.rst`); placement alone takes 22 minutes.
