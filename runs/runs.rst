@@ -266,5 +266,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (ECO route)
      - 102,076 and fill
      - 30,130
+   * - final 4
+     - 01cc8b7
+     - make signoff: ECO stage in the chain, final stage, GDS, full sign-off (runs/final_4.rst)
+     - -23.9
+     - -0.08
+     - -6.5
+     - 0
+     - 0 (ECO route), none in sign-off drc
+     - 104,344 and fill
+     - 30,487
 
 Area is cells and macros after placement. The records of each run are beside this file.
