@@ -127,3 +127,57 @@ Setup misses only in func at SS: 10 of 43,902 endpoints, 0.081 ns in all, the wo
 - IR drop 1.83% on VDD and 1.77% on VSS at 100.8 mW (macros 76.2 mW, estimates).
 - Pass: lock, design, bench, coverage, mutants, gatesim (24 of 24), size, structure, equiv, rtl, crossings, placement, macros, grid, routing, drc (107 of 532 windows), lvs, corners, parasitics, power, ir, sdc, constrained, exceptions, goals. The audit checks (clocks, sdc, constrained, exceptions) ended last, at 1,848 s into the run.
 - Own checks: scan shift through all 16 chains, four-state, SLVT 0% (1,657 LVT of 104,344 cells), outline: pass. Bank paths: 1 of 19 stages misses (DR of bank 0, -23.9 ps); west ports 12.3 ps.
+
+The repeat, ``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` at commit eb3d45c (the pending rows updated to final 4's figures, nothing in the flow changed, so no stage was rebuilt), gave the same figures and wrote them to ``runs/signoff.csv``::
+
+   SIGNOFF OPEN isopod_hmb (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Our own checks after it gave the same results as above, and are open on the bank paths alone.
+
+Worst setup path
+----------------
+
+From the sign-off run's ``timing/func/SS/setup.rpt`` (times in ns; the clock network of the capture side and the summary shortened)::
+
+   Startpoint: g_bank[0].u_bank.u_data_ram0.u_macro
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: rsp3_rdata[41]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock core_clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   17.7098    0.1439    0.0715    0.0715 ^ core_clk (in)
+        2   17.8380    0.0351    0.0579    0.1294 ^ clkbuf_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+        2   12.8256    0.0247    0.0475    0.1768 ^ clkbuf_1_0_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+        2    9.8512    0.0210    0.0386    0.2154 ^ clkbuf_2_1_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+        2   10.6125    0.0261    0.0441    0.2595 ^ clkbuf_3_2_0_core_clk/Y (BUFx12_ASAP7_75t_R)
+       11   31.2330    0.0538    0.0573    0.3168 ^ clkbuf_4_4__f_core_clk/Y (BUFx12_ASAP7_75t_R)
+       30   67.1368    0.1420    0.1083    0.4252 ^ clkbuf_leaf_19_core_clk/Y (BUFx8_ASAP7_75t_R)
+        1   25.3424    0.1056    0.1273    0.5525 ^ clkleaf_sram_1/Y (BUFx4_ASAP7_75t_R)
+                       0.0793    0.0025    0.5550 ^ g_bank[0].u_bank.u_data_ram0.u_macro/clk (fakeram_256x12
+        1    3.2098    0.0082    0.2398    0.7948 v g_bank[0].u_bank.u_data_ram0.u_macro/rd_out[41] (fakeram
+        1    0.5892    0.0157    0.0301    0.8249 v _081339_/Y (AND2x2_ASAP7_75t_R)
+        1    0.6805    0.0165    0.0402    0.8651 v _081340_/Y (AO21x2_ASAP7_75t_R)
+        1   20.4743    0.0633    0.0509    0.9160 v place25954/Y (BUFx5_ASAP7_75t_R)
+        3   44.2721    0.1180    0.1019    1.0179 v place25953/Y (BUFx5_ASAP7_75t_R)
+        1    0.6558    0.0225    0.1526    1.1706 v _096653_/Y (AO32x1_ASAP7_75t_L)
+        4   24.5616    0.1238    0.0537    1.2243 v place24628/Y (BUFx2_ASAP7_75t_L)
+        1    0.6939    0.0248    0.1511    1.3754 v _096655_/Y (AO222x2_ASAP7_75t_R)
+        1    0.6462    0.0173    0.0374    1.4128 v _096656_/Y (AO21x1_ASAP7_75t_R)
+        1   27.2045    0.1155    0.0520    1.4647 v place23046/Y (BUFx3_ASAP7_75t_R)
+                       0.1719    0.0469    1.5117 v rsp3_rdata[41]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                           1.5117   data arrival time
+   
+                                 1.1110    1.1110   clock core_clk (rise edge)
+        9   22.0704    0.0414    0.0455    1.4147 ^ clkbuf_4_10__f_core_clk/Y (BUFx12_ASAP7_75t_R)
+       27   34.7950    0.0781    0.0728    1.4875 ^ clkbuf_leaf_96_core_clk/Y (BUFx8_ASAP7_75t_R)
+       16    6.3035    0.0295    0.0587    1.5462 ^ u_east.g_port[3].u_rdata_gate.u_icg_clone5/GCLK (ICGx5_A
+                       0.0295    0.0004    1.5466 ^ rsp3_rdata[41]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                -0.0300    1.5166   clock uncertainty
+                                 0.0139    1.5305   clock reconvergence pessimism
+                                -0.0428    1.4877   library setup time
+                                           1.4877   data required time
+                                          -0.0239   slack (VIOLATED)
+
+The SRAM's clock pin is reached through its own leaf driver after a register leaf of 30 sinks (0.555 ns), and the macro's clock-to-output is 0.240 ns. The data then crosses the die from bank 0's west data macro to the port 3 response register on the east edge through four repeaters, 0.717 ns in all.

@@ -6,13 +6,13 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 4 (RTL commit 01cc8b7, flow commit cece350), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: not signed off.** One `make signoff` ran on final 4 at commit cece350 (`runs/final_4.rst`). It built every stage through the ECO stage, fill and GDS in one build folder and ran the whole sign-off in both modes. Its verdict is SIGNOFF_VERDICT. Setup misses by 23.9 ps on 10 endpoints, hold by 6.5 ps on 2, 207 pins miss the slew limit, and the port skew of the clock tree misses by 6.4 ps on 2 port registers. Every miss stands in `signoff/pending`.
+**Status: not signed off.** `make signoff SIGNOFF_FLAGS=--record` ran on final 4 at commit eb3d45c (`runs/final_4.rst`): every stage through the ECO stage, fill and GDS in one build folder, then the whole sign-off in both modes and our own checks. Its verdict is `SIGNOFF OPEN isopod_hmb (not signed off): 25 passed; open: slack, clocks, electrical`, and our own checks are open on the bank paths. Setup misses by 23.9 ps on 10 endpoints, hold by 6.5 ps and 2.5 ps on one endpoint each, 207 pins miss the slew limit, and the port skew of the clock tree misses by 6.4 ps on 2 port registers. Every miss stands in `signoff/pending`. `runs/signoff.csv` holds this run's figures.
 
 The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Final 4 is the first layout of it, and gate simulation passes all 24 items on its final netlist.
 
 ## Targets and results
 
-Every figure below is from the `make signoff` run of final 4 at commit cece350 unless the row says otherwise.
+Every figure below is from the `make signoff` run of final 4 at commit eb3d45c (RTL 01cc8b7, flow cece350) unless the row says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Every figure below is from the `make signoff` run of final 4 at commit cece350 u
 | SLVT share | at most 25% of cells | 0% (1,657 LVT of 104,344, the rest RVT) | own check |
 | Scan | 16 chains within 10% | 16 chains of 1,335 to 1,336 flops, one lockup latch; the scan shift passes through every chain of the final netlist | own check |
 | Static IR drop | at most 2.5% | 1.83% on VDD and 1.77% on VSS, with the bench workload's activity and the specification's macro powers (estimates) | ir |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF_VERDICT_SHORT | `make signoff` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack, clocks and electrical open | `make signoff` |
 
 Figures that rest on the SRAM macros are estimates, because the kit's SRAM views are typical-only abstracts.
 
@@ -38,9 +38,9 @@ The sign-off run, check by check:
 
 | Result | Checks |
 |---|---|
-| Pass | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, macros, grid, routing, drc (in 107 of 532 windows), lvs, corners, parasitics, power, ir, sdc, constrained, exceptions, goals, record |
+| Pass | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, placement, macros, grid, routing, drc (in 107 of 532 windows), lvs, corners, parasitics, power, ir, sdc, constrained, exceptions, goals |
 | Open, in `signoff/pending` | slack, electrical, clocks |
-| Not applicable | antenna (no antenna rules in the kit), frozen (nothing frozen), rebuilt (no rebuilt view) |
+| Not applicable | antenna (no antenna rules in the kit), frozen (nothing frozen), rebuilt (no rebuilt view), levels (no hardened block), faults (none listed), record (this run wrote the figures) |
 
 Our own checks on the final database (`scripts/own_checks`, run by `make signoff`): the scan shift passes through all 16 chains, the four-state reset simulation passes on the synthesised and the final netlist, the SLVT share is 0%, and the outline matches the frozen one. The hit paths miss in 1 of 19 places (below; final 3: 6), which leaves the own checks open on `bank_paths`.
 
