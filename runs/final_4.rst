@@ -122,7 +122,7 @@ Sign-off
 
 Setup misses only in func at SS: 10 of 43,902 endpoints, 0.081 ns in all, the worst bank 0's read data to ``rsp3_rdata[41]``. Hold misses on one endpoint at SS (``scan_in[5]`` to ``u_host_port.u_writeback.g_stage[1].low_word_q[24]``/SI) and one at FF (a fill-buffer scan input), in both modes. The AHB crossing's shift-mode hold misses of final 3 are gone.
 
-- Slew: 207 pins over 320 ps at SS, 174 at TT, 184 at FF; no capacitance or fanout miss. The worst, 1.37 ns, are the scan enable pins of the write-back stage 1 clock-gate clones. Their net has 20 pins in an 81 by 49 um box, driven by a BUFx24, and is routed 447 um: M2 55, M3 256, M4 72, M5 58, M6 6, M7 1 um. ``_073890_/A2`` (1.05 ns) hangs on a 2-pin net from a hold buffer, 49 by 10 um, routed 367 um, 208 um of it on M3. Detailed routes near the data-macro row run to several times their box on M3, and the ECO repeaters by slew take nets of up to four loads only.
+- Slew: 207 pins over 320 ps at SS, 174 at TT, 184 at FF; no capacitance or fanout miss. The worst, 1.37 ns, are the SE pins of the write-back stage 1 clock-gate clones. Their net has 20 pins in an 81 by 49 um box, driven by a BUFx24, and is routed 447 um: M2 55, M3 256, M4 72, M5 58, M6 6, M7 1 um. ``_073890_/A2`` (1.05 ns) hangs on a 2-pin net from a hold buffer, 49 by 10 um, routed 367 um, 208 um of it on M3. Detailed routes near the data-macro row run to several times their box on M3, and the ECO repeaters by slew take nets of up to four loads only.
 - Clocks: clock pin slew 39.2 ps at TT (bar 60 ps). Port skew on core_clk 62.0 ps at SS in func against 55.6 ps, with 2 of 2,179 port registers over (``u_host_port.u_b_buffer.count_q[1]`` at 406.9 ps, mean 469.0 ps). It passes at TT (44.7 ps) and FF (35.4 ps), and in shift.
 - IR drop 1.83% on VDD and 1.77% on VSS at 100.8 mW (macros 76.2 mW, estimates).
 - Pass: lock, design, bench, coverage, mutants, gatesim (24 of 24), size, structure, equiv, rtl, crossings, placement, macros, grid, routing, drc (107 of 532 windows), lvs, corners, parasitics, power, ir, sdc, constrained, exceptions, goals. The audit checks (clocks, sdc, constrained, exceptions) ended last, at 1,848 s into the run.

@@ -6,7 +6,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 4 (RTL commit 01cc8b7, flow commit cece350), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: not signed off.** `make signoff SIGNOFF_FLAGS=--record` ran on final 4 at commit eb3d45c (`runs/final_4.rst`): every stage through the ECO stage, fill and GDS in one build folder, then the whole sign-off in both modes and our own checks. Its verdict is `SIGNOFF OPEN isopod_hmb (not signed off): 25 passed; open: slack, clocks, electrical`, and our own checks are open on the bank paths. Setup misses by 23.9 ps on 10 endpoints, hold by 6.5 ps and 2.5 ps on one endpoint each, 207 pins miss the slew limit, and the port skew of the clock tree misses by 6.4 ps on 2 port registers. Every miss stands in `signoff/pending`. `runs/signoff.csv` holds this run's figures.
+**Status: not signed off.** `make signoff SIGNOFF_FLAGS=--record` ran on final 4 at commit eb3d45c (`runs/final_4.rst`): every stage through the ECO stage, fill and GDS in one build folder, then the whole sign-off in both modes and our own checks. Its verdict is `SIGNOFF OPEN isopod_hmb (not signed off): 25 passed; open: slack, clocks, electrical`, and our own checks are open on the bank paths. Setup misses by 23.9 ps on 10 endpoints, hold by 6.5 ps and 2.5 ps on one endpoint each, 207 pins miss the slew limit, and the port skew of the clock tree misses by 6.5 ps on 2 port registers. Every miss stands in `signoff/pending`. `runs/signoff.csv` holds this run's figures.
 
 The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Final 4 is the first layout of it, and gate simulation passes all 24 items on its final netlist.
 
@@ -71,8 +71,8 @@ Closed:
 Open:
 - Setup misses by 23.9 ps on 10 endpoints at SS: bank 0's read data to the east response registers of port 3 (`g_bank[0].u_bank.u_data_ram0.u_macro/rd_out[41]` to `rsp3_rdata[41]`). The path crosses the die from the west data macro to the east edge in one cycle.
 - Hold misses by 6.5 ps at SS and 2.5 ps at FF, one scan input each; the ECO stage repaired hold to +5.0 ps on its own figures, which read about 9 ps more pessimistic than sign-off on final 3.
-- 207 pins over the slew limit at SS. The worst are the scan-enable pins of the write-back stage 1 clock-gate clones (a 20-pin net, 81 by 49 um, routed 447 um, 256 um of it on M3) and nets that the detailed router detours to several times their bounding box near and across the data-macro row (`runs/final_4.rst`). The ECO stage's repeaters by slew take nets of up to four loads only.
-- Port skew on core_clk misses by 6.4 ps at SS on 2 of 2,179 port registers (`u_host_port.u_b_buffer.count_q[1]` is clocked 62.0 ps before the mean); the clock tree does not balance the port registers against the mean arrival. Clock pin slew passes at 39.2 ps.
+- 207 pins over the slew limit at SS. The worst are the SE pins of the write-back stage 1 clock-gate clones (a 20-pin net, 81 by 49 um, routed 447 um, 256 um of it on M3) and nets that the detailed router detours to several times their bounding box near and across the data-macro row (`runs/final_4.rst`). The ECO stage's repeaters by slew take nets of up to four loads only.
+- Port skew on core_clk misses by 6.5 ps at SS on 2 of 2,179 port registers (`u_host_port.u_b_buffer.count_q[1]` is clocked 62.0 ps before the mean); the clock tree does not balance the port registers against the mean arrival. Clock pin slew passes at 39.2 ps.
 - The ECO stage's detailed route did not complete on its first two tries: DRT-1231 named three pins of cells the repair had not touched, and the third try routed every wire (`runs/final_4.rst`), so only the first two tries reroute the changed nets alone.
 - Release 1.0 is not made: items are pending.
 - CI took 1,666 s on the last landing against an aim of 20 minutes (`runs/ci_time.rst`); placement alone takes 22 minutes.
