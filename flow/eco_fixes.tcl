@@ -24,14 +24,62 @@ proc eco_db_name {name} {
 # alone, every net with a load pin over 288 ps (10% under the limit) gets
 # repeaters. Later steps must not do it: a repair that resizes a driver times
 # its nets on placement estimates, which miss the detour (final 6).
+# Large trees move more on that route than small nets: on final 7 the
+# scan-enable net of bank 0's park-queue clock-gate clones (74 loads, one
+# BUFx24 driver at a corner of a 20 x 45 um box) went from 274 to 322 ps at
+# FF (+18%, its path resistance from 4.2 to 4.6 kohm and its coupling
+# capacitance +9%), while every other net over 230 ps moved by +10% at most
+# (median +2%). So a net of more than 16 loads gets repeaters from 240 ps
+# (25% under the limit), every other net from 288 ps.
 proc eco_fix_before_repair {} {
   set ::eco_setup_margin 15
   set ::eco_hold_margin 8
   eco_port_skew_buffers 0.05 8.0 BUFx4_ASAP7_75t_R
-  set_max_transition 288 [current_design]
-  report_check_types -max_slew -violators > $::flow_dir/${::eco_tag}_slew_early.rpt
+  set_max_transition 240 [current_design]
+  report_check_types -max_slew -violators > $::flow_dir/${::eco_tag}_slew_240.rpt
   set_max_transition 320 [current_design]
+  eco_early_slew_list $::flow_dir/${::eco_tag}_slew_240.rpt $::flow_dir/${::eco_tag}_slew_early.rpt 288 16
   eco_slew_chains $::flow_dir/${::eco_tag}_slew_early.rpt BUFx12f_ASAP7_75t_R 200 0 ${::eco_tag}_early_chain
+}
+
+# The lines of a slew report (read against the lowest limit) that go into
+# the early list: a load pin at or over small_limit_ps, or any load pin of a
+# net with more than fanout loads. Fails on a report with no parsed line.
+proc eco_early_slew_list {report_file list_file small_limit_ps fanout} {
+  set block [ord::get_db_block]
+  set in [open $report_file]
+  set out [open $list_file w]
+  set parsed 0
+  set kept 0
+  set large [dict create]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} continue
+    incr parsed
+    set keep [expr {$slew >= $small_limit_ps}]
+    if {!$keep} {
+      set iterm [$block findITerm [eco_db_name $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set loads 0
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isInputSignal]} { incr loads }
+        }
+        if {$loads > $fanout} {
+          set keep 1
+          dict set large [[$iterm getNet] getName] $loads
+        }
+      }
+    }
+    if {$keep} {
+      puts $out $line
+      incr kept
+    }
+  }
+  close $in
+  close $out
+  if {$parsed == 0} {
+    error "ECO early slew list: no violator parsed in $report_file"
+  }
+  puts "ECO early slew list: $kept of $parsed load pins kept, [dict size $large] nets of more than $fanout loads under $small_limit_ps ps"
 }
 
 # PORT REGISTERS
