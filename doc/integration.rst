@@ -119,12 +119,12 @@ Clocks
      - 900 MHz (1111 ps)
      - 100 MHz tester clock
      - 30 ps
-     - 468.0 / 248.7 ps
+     - 468.1 / 248.9 ps
    * - ``fabric_clk``
      - 300 MHz (3333 ps), asynchronous to ``core_clk``
      - The same tester clock, in phase with ``core_clk``
      - 100 ps
-     - 488.8 / 253.6 ps
+     - 488.5 / 253.3 ps
 
 Both clocks have 8 ps of hold uncertainty. The top's jitter and skew at the block's clock pins must fit within these uncertainties.
 
@@ -136,7 +136,7 @@ Insertion delay
 
 Every port budget counts from the mean clock arrival at the block's registers. The top must therefore clock the front end, the back end and the AXI path at the mean arrival of ``core_clk``, and the register fabric at that of ``fabric_clk``. Any skew between them comes out of the port budgets.
 
-The arrivals in the table come from the final database of final 5 (the run record "Final 5"), extracted, as the header of each hand-off SDC file gives them: they are counted as in the block's own constraints, with a BUFx2 driving the clock port. The header of each Liberty view gives the arrival counted from the clock pin with the port undriven (SS: ``core_clk`` 392.3 ps, ``fabric_clk`` 482.6 ps; TT: 284.7 and 335.4 ps; FF: 222.6 and 250.8 ps). These come from a database that is not signed off (the README, section What is closed and what is open), and a later database may move them.
+The arrivals in the table come from the final database of final 8 (the run record "Final 8"), extracted, as the header of each hand-off SDC file gives them: they are counted as in the block's own constraints, with a BUFx2 driving the clock port. The header of each Liberty view gives the arrival counted from the clock pin with the port undriven (SS: ``core_clk`` 392.8 ps, ``fabric_clk`` 482.3 ps; TT: 285.1 and 335.1 ps; FF: 222.9 and 250.6 ps). Final 8 is the signed-off database of release 1.0 (the README, section Release 1.0); a later database may move them.
 
 The development run of the hand-off found two ways in which the Liberty view can mislead the top (the run record "Hand-off views and the top-level check, development run", section Clock arrival and the Liberty arcs):
 
@@ -262,7 +262,7 @@ The supply pins are the block's straps of ``VDD`` and ``VSS`` on M8 and M9, in p
 
 The positions are the lower left edges of the straps in the LEF abstract of the development run. Below M8 the grid is the block's own (the design plan, section Power and IR drop).
 
-Static IR drop, from the sign-off run of final 5: 1.83% on ``VDD`` and 1.77% on ``VSS``, with ideal supplies at the block's 14 M9 pin shapes of each net, the switching activity of the bench workload and the specification's macro powers, which are estimates (below). The limit of 2.5% on each rail holds for the block with ideal supplies at its straps. In the top the drop of the top's grid down to the straps adds to the block's own, so the limit must be divided between the levels. If the die as a whole is held to 2.5%, the block's share must be set below it and the block checked again against that share.
+Static IR drop, from the sign-off run of final 8: 1.83% on ``VDD`` and 1.77% on ``VSS`` at 100.9 mW, with ideal supplies at the block's 14 M9 pin shapes of each net, the switching activity of the bench workload and the specification's macro powers, which are estimates (below). The limit of 2.5% on each rail holds for the block with ideal supplies at its straps. In the top the drop of the top's grid down to the straps adds to the block's own, so the limit must be divided between the levels. If the die as a whole is held to 2.5%, the block's share must be set below it and the block checked again against that share.
 
 Macros
 ------
@@ -343,4 +343,4 @@ Building the views
 Open items
 ----------
 
-The block is not signed off. What is still open, with its figures, is listed in the README, section What is closed and what is open. The views of the present build come from the final database of final 5, the best routed database, and ``make handoff-check`` passes on them (the run record "Hand-off views and the top-level check, final 5"). The top check times setup at the slow corner only, so hold at the top from the fast view is not checked, and no flat run across a top and the block has been made.
+The block is signed off: ``make signoff`` gave SIGNOFF PASS on final 8 (the README, section Release 1.0). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of the present build come from the final database of final 8, and ``make handoff-check`` passes on them (the run record "Hand-off views and the top-level check, final 8"). The top check times setup at the slow corner only, so hold at the top from the fast view is not checked, and no flat run across a top and the block has been made.

@@ -306,5 +306,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (ECO route)
      - -
      - -
+   * - final 8
+     - 01cc8b7
+     - ECO round 2 with repeaters from 240 ps on nets of more than 16 loads, swap stage, GDS; make signoff --record at 31f104e and --release at 2a91fc5: SIGNOFF PASS (runs/final_8.rst)
+     - +6.3
+     - 0
+     - +4.8
+     - 0
+     - 0 (ECO route)
+     - 104,809
+     - -
 
 Area is cells and macros after placement. The records of each run are beside this file.
