@@ -105,3 +105,5 @@ Measured on a landing
 The first landing with the RTL checks beside the flow (commit df80955) passed CI in 1,666 s, against the estimate of about 1,790 s and the 2,979 s of the landing before the change. Its parts were not reported, so the split between placement and the early run is not known. The aim of 20 minutes (1,200 s) is still missed by about 470 s, which is about the length of the placement stage's first, single-core phase.
 
 The landing of commit 1f461e2, with the same CI target, passed in 1,155 s, under the aim of 1,200 s. Nothing in the CI target changed between the two landings, so the 511 s between them is the spread of the CI machine's load, not a gain of ours; neither landing reported its parts.
+
+The landing of commit 2a91fc5, with the same CI target, passed in 1,071 s. Its parts were not reported either.
