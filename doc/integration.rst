@@ -338,9 +338,9 @@ Building the views
    * - ``isopod_hmb_func.sdc``, ``_shift``
      - ``write_sdc`` of each mode's constraints once the design and its parasitics are loaded. Each port delay keeps the reference register near the mean clock arrival that the constraints chose, so the file sources nothing and gives the sign-off port slacks at every corner. The header gives the mean arrival at each corner.
 
-``make handoff-check`` builds a top of its own around the LEF and the SS view, places the block in R0 on the row, site and track grid, checks the placement and that every pin is reachable on a track of its layer, and times the worst path of the west, east, AXI and AHB ports against their budgets. The top clocks are propagated and derated by 5%, because the view's arcs count from the block's clock tree path and carry no derate. ``make handoff-check-fails`` runs that check, the LEF check and the pin order check on an abstract with one pin deleted and on one with half its height, and each must fail.
+``make handoff-check`` builds a top of its own around the LEF and one Liberty view, once for each of SS, TT and FF, places the block in R0 on the row, site and track grid, checks the placement and that every pin is reachable on a track of its layer, and times the worst setup path of the west, east, AXI and AHB ports against their budgets and the worst hold path with no time outside the block and the block's 8 ps of hold uncertainty. The top clocks are propagated and derated by 5%, because the view's arcs count from the block's clock tree path and carry no derate. ``make handoff-check-fails`` runs that check, the LEF check and the pin order check on an abstract with one pin deleted and on one with half its height, and the top check on a fast view whose hold constraints are all 1 ns, and each must fail.
 
 Open items
 ----------
 
-The block is signed off: ``make signoff`` gave SIGNOFF PASS on final 8 (the README, section Release 1.0). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of the present build come from the final database of final 8, and ``make handoff-check`` passes on them (the run record "Hand-off views and the top-level check, final 8"). The top check times setup at the slow corner only, so hold at the top from the fast view is not checked, and no flat run across a top and the block has been made.
+The block is signed off: ``make signoff`` gave SIGNOFF PASS on final 8 (the README, section Release 1.0). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of the present build come from the final database of final 8, and ``make handoff-check`` passes on them (the run record "Hand-off views and the top-level check, final 8"). The top check times setup and hold at SS, TT and FF, with the worst hold slack at the top 32.8 ps (east, FF); no flat run across a top and the block has been made.

@@ -55,19 +55,25 @@ $(HANDOFF_DIR)/isopod_hmb_TT.lib: | $(HANDOFF_DIR)/isopod_hmb_SS.lib
 $(HANDOFF_DIR)/isopod_hmb_FF.lib: | $(HANDOFF_DIR)/isopod_hmb_TT.lib
 
 # TOP-LEVEL CHECK
-# The block's LEF and slow Liberty view placed and timed in a top of its own
-handoff-check: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.lib
-	@mkdir -p $(HANDOFF_DIR)/top
+# The block's LEF and each Liberty view placed in a top of its own and timed
+# for setup and hold, one corner a session
+handoff-check: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/isopod_hmb_%.lib)
 	@date +%s > $(HANDOFF_DIR)/top.start
-	@HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -log $(HANDOFF_DIR)/top/top.log flow/handoff_top.tcl > /dev/null; \
-	  status=$$?; grep -E "^TOP|^Error" $(HANDOFF_DIR)/top/top.log; \
-	  echo "handoff top $$(( $$(date +%s) - $$(cat $(HANDOFF_DIR)/top.start) )) s" | tee -a $(HANDOFF_DIR)/runtimes.txt; \
-	  exit $$status
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  mkdir -p $(HANDOFF_DIR)/top_$$corner; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_CORNER=$$corner \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/top_$$corner/top.log flow/handoff_top.tcl > /dev/null || status=1; \
+	  grep -E "^TOP|^Error" $(HANDOFF_DIR)/top_$$corner/top.log; \
+	  grep -qE "^TOP PASS" $(HANDOFF_DIR)/top_$$corner/top.log || status=1; \
+	done; \
+	echo "handoff top $$(( $$(date +%s) - $$(cat $(HANDOFF_DIR)/top.start) )) s" | tee -a $(HANDOFF_DIR)/runtimes.txt; \
+	exit $$status
 
 # The same check, and the abstract and pin order checks, must fail on an
-# abstract with a pin deleted and on one with half its height.
+# abstract with a pin deleted and on one with half its height, and the top
+# check on a fast view whose inputs need 1 ns of hold.
 HANDOFF_DAMAGED = $(HANDOFF_DIR)/damaged
-handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.lib
+handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.lib $(HANDOFF_DIR)/isopod_hmb_FF.lib
 	@mkdir -p $(HANDOFF_DAMAGED)
 	awk '/^  PIN rsp2_valid$$/ {skip = 1} !skip {print} /^  END rsp2_valid$$/ {skip = 0}' $< > $(HANDOFF_DAMAGED)/no_pin.lef
 	sed -E 's/^(  SIZE [0-9.]+ BY ).*/\191.8 ;/' $< > $(HANDOFF_DAMAGED)/half_height.lef
@@ -91,3 +97,15 @@ handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.
 	  grep -E "^PINS FAIL" $(HANDOFF_DAMAGED)/pins_$$damage.log | head -n 1; \
 	  echo "$$damage: every check failed on the damaged abstract, as it must"; \
 	done
+	awk '/timing_type : hold_rising;/ {hold = 1} hold && /values\(/ {sub(/values\("[^"]*"\)/, "values(\"1000.0\")")} hold && /^      }$$/ {hold = 0} {print}' \
+	  $(HANDOFF_DIR)/isopod_hmb_FF.lib > $(HANDOFF_DAMAGED)/long_hold_FF.lib
+	@if cmp -s $(HANDOFF_DIR)/isopod_hmb_FF.lib $(HANDOFF_DAMAGED)/long_hold_FF.lib; then echo "long_hold: the damage was not made"; exit 1; fi
+	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_CORNER=FF HANDOFF_TOP_LIB=$(HANDOFF_DAMAGED)/long_hold_FF.lib \
+	  HANDOFF_TOP_DIR=$(HANDOFF_DAMAGED)/top_long_hold \
+	  $(OPENROAD) -log $(HANDOFF_DAMAGED)/top_long_hold.log flow/handoff_top.tcl > /dev/null; then \
+	  echo "long_hold: the top check passed a view whose inputs need 1 ns of hold"; exit 1; fi
+	@grep -E "^TOP timing:" $(HANDOFF_DAMAGED)/top_long_hold.log | head -n 4
+	@grep -E "^TOP (FAIL|PASS)" $(HANDOFF_DAMAGED)/top_long_hold.log
+	@if ! grep -qE "^TOP timing: .* hold budget" $(HANDOFF_DAMAGED)/top_long_hold.log; then \
+	  echo "long_hold: the top check failed, but not on hold"; exit 1; fi
+	@echo "long_hold: the top check failed on hold at FF, as it must"

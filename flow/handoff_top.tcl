@@ -1,8 +1,11 @@
 source flow/settings.tcl
 set handoff_dir $::env(HANDOFF_DIR)
 set block_lef [expr {[info exists ::env(HANDOFF_TOP_LEF)] ? $::env(HANDOFF_TOP_LEF) : "$handoff_dir/isopod_hmb.lef"}]
-set block_lib $handoff_dir/isopod_hmb_SS.lib
-set work_dir [expr {[info exists ::env(HANDOFF_TOP_DIR)] ? $::env(HANDOFF_TOP_DIR) : "$handoff_dir/top"}]
+# One corner a session, as the views were written: SS unless
+# HANDOFF_TOP_CORNER names TT or FF.
+set corner [expr {[info exists ::env(HANDOFF_TOP_CORNER)] ? $::env(HANDOFF_TOP_CORNER) : "SS"}]
+set block_lib [expr {[info exists ::env(HANDOFF_TOP_LIB)] ? $::env(HANDOFF_TOP_LIB) : "$handoff_dir/isopod_hmb_$corner.lib"}]
+set work_dir [expr {[info exists ::env(HANDOFF_TOP_DIR)] ? $::env(HANDOFF_TOP_DIR) : "$handoff_dir/top_$corner"}]
 file mkdir $work_dir
 set failures {}
 
@@ -26,7 +29,7 @@ if {[catch {
     read_lef $lef
   }
   read_lef $block_lef
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*] 0]
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*] 0]
   read_liberty $block_lib
 } message]} {
   fail views "could not load: $message"
@@ -204,7 +207,8 @@ puts "TOP $reachable signal pins on the outline and on a track of their layer"
 # TOP CONSTRAINTS
 # The neighbours' registers are clocked at the block's mean clock arrival,
 # which the Liberty view states in its header. Each port keeps the
-# specification's budget outside the block, counted from that arrival.
+# specification's budget outside the block, counted from that arrival, and
+# for hold no time at all outside it.
 set channel [open $block_lib]
 set header [read $channel 4000]
 close $channel
@@ -218,6 +222,7 @@ create_clock -name core_clk -period 1111 [get_ports core_clk]
 create_clock -name fabric_clk -period 3333 [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 100 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
 set_clock_groups -asynchronous -group core_clk -group fabric_clk
 # The clock-to-output arcs count from the block's internal clock arrival,
 # which the view gives as its clock tree path, so the clocks are propagated.
@@ -241,17 +246,21 @@ set interfaces {
 foreach {interface clock outside inputs outputs} $interfaces {
   set latency $arrival($clock)
   if {[llength $inputs]} {
-    set_input_delay [expr {$latency + $outside}] -clock $clock -max [get_ports -filter "direction == input" $inputs]
+    set ports [get_ports -filter "direction == input" $inputs]
+    set_input_delay [expr {$latency + $outside}] -clock $clock -max $ports
+    set_input_delay $latency -clock $clock -min $ports
   }
   if {[llength $outputs]} {
-    set_output_delay [expr {$outside - $latency}] -clock $clock -max [get_ports -filter "direction == output" $outputs]
+    set ports [get_ports -filter "direction == output" $outputs]
+    set_output_delay [expr {$outside - $latency}] -clock $clock -max $ports
+    set_output_delay [expr {-$latency}] -clock $clock -min $ports
   }
 }
 
-# ONE PATH PER INTERFACE
+# ONE PATH PER INTERFACE AND CHECK
 # A search drops the paths of the one before, so each is read at once.
-proc worst_path {args} {
-  set path_end [lindex [find_timing_paths {*}$args -path_delay max -group_path_count 1] 0]
+proc worst_path {check args} {
+  set path_end [lindex [find_timing_paths {*}$args -path_delay $check -group_path_count 1] 0]
   if {$path_end eq ""} {
     return {}
   }
@@ -259,24 +268,27 @@ proc worst_path {args} {
     [get_full_name [get_property $path_end endpoint]]]
 }
 
-puts [format "TOP %-9s %-10s %8s %8s  %s" interface clock outside slack path]
+puts "TOP corner $corner"
+puts [format "TOP %-9s %-10s %-5s %8s %8s  %s" interface clock check outside slack path]
 foreach {interface clock outside inputs outputs} $interfaces {
-  set found {}
-  if {[llength $inputs]} {
-    lappend found [worst_path -from [get_ports -filter "direction == input" $inputs]]
-  }
-  if {[llength $outputs]} {
-    lappend found [worst_path -to [get_ports -filter "direction == output" $outputs]]
-  }
-  set found [lsort -real -index 0 [lsearch -all -inline -not $found {}]]
-  if {![llength $found]} {
-    fail timing "no timed path on the $interface ports"
-    continue
-  }
-  lassign [lindex $found 0] slack start end
-  puts [format "TOP %-9s %-10s %8.1f %8.1f  %s -> %s" $interface $clock $outside $slack $start $end]
-  if {$slack < 0} {
-    fail timing "the $interface ports miss their budget by [format %.1f [expr {-$slack}]] ps"
+  foreach {check name budget} [list max setup $outside min hold 0] {
+    set found {}
+    if {[llength $inputs]} {
+      lappend found [worst_path $check -from [get_ports -filter "direction == input" $inputs]]
+    }
+    if {[llength $outputs]} {
+      lappend found [worst_path $check -to [get_ports -filter "direction == output" $outputs]]
+    }
+    set found [lsort -real -index 0 [lsearch -all -inline -not $found {}]]
+    if {![llength $found]} {
+      fail timing "no timed $name path on the $interface ports"
+      continue
+    }
+    lassign [lindex $found 0] slack start end
+    puts [format "TOP %-9s %-10s %-5s %8.1f %8.1f  %s -> %s" $interface $clock $name $budget $slack $start $end]
+    if {$slack < 0} {
+      fail timing "the $interface ports miss their $name budget by [format %.1f [expr {-$slack}]] ps at $corner"
+    }
   }
 }
 verdict

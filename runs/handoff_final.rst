@@ -29,18 +29,53 @@ Each Liberty view was written in an OpenROAD session of its own with only its co
 Top-level check
 ---------------
 
-A fresh OpenROAD session reads the technology LEF, the block's LEF and its SS Liberty view, places the block in a die of its own and times one path per interface against the port budgets::
+A fresh OpenROAD session reads the technology LEF, the block's LEF and one Liberty view, places the block in a die of its own and times one path per interface against the port budgets. The first run of the check read the SS view alone and timed setup alone, with the figures of the SS rows below. The check now runs one session for each of the SS, TT and FF views and times setup against the budgets and hold with no time outside the block and 8 ps of hold uncertainty; ``make handoff-check THREADS=2`` on the same views (8 s in all)::
 
    TOP block of 275.400 x 183.600 um placed R0 at (43.200, 43.200) in a die of 362.880 x 276.480 um
    TOP 2000 signal pins on the outline and on a track of their layer
-   TOP interface clock       outside    slack  path
-   TOP west      core_clk      445.0     90.7  req1_valid -> u_hmb/req1_valid
-   TOP east      core_clk      445.0    221.9  u_hmb/rsp2_rdata[125] -> rsp2_rdata[125]
-   TOP axi       core_clk      610.0     51.4  u_hmb/axi_wdata[135] -> axi_wdata[135]
-   TOP ahb       fabric_clk   1500.0   1262.1  ahb_haddr[6] -> u_hmb/ahb_haddr[6]
-   TOP PASS build/flow/handoff/isopod_hmb.lef and build/flow/handoff/isopod_hmb_SS.lib
 
-On damaged abstracts (``make handoff-check-fails``) every check failed, as it must::
+.. list-table:: Worst slack of each interface at the top, ps
+   :header-rows: 1
+
+   * - Interface
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - west (445 ps outside)
+     - 90.7
+     - 279.3
+     - 374.6
+     - 101.8
+     - 70.1
+     - 47.9
+   * - east (445 ps outside)
+     - 221.9
+     - 374.4
+     - 459.1
+     - 96.1
+     - 55.9
+     - 32.8
+   * - AXI (610 ps outside)
+     - 51.4
+     - 191.3
+     - 271.8
+     - 90.8
+     - 63.2
+     - 41.5
+   * - AHB (1,500 ps outside)
+     - 1,262.1
+     - 1,421.9
+     - 1,511.2
+     - 96.1
+     - 61.0
+     - 43.0
+
+Each session ends ``TOP PASS``. The worst hold path at FF is ``rsp0_rdata[115]`` out of the block (32.8 ps).
+
+On damaged abstracts (``make handoff-check-fails``) every check failed, as it must, and the top check failed on hold at FF with an FF view whose hold constraints were all set to 1 ns::
 
    TOP FAIL build/flow/handoff/damaged/no_pin.lef and build/flow/handoff/isopod_hmb_SS.lib (1 findings)
    LEF FAIL build/flow/handoff/damaged/no_pin.lef (1 findings)
@@ -48,9 +83,13 @@ On damaged abstracts (``make handoff-check-fails``) every check failed, as it mu
    TOP FAIL build/flow/handoff/damaged/half_height.lef and build/flow/handoff/isopod_hmb_SS.lib (1284 findings)
    LEF FAIL build/flow/handoff/damaged/half_height.lef (690 findings)
    PINS FAIL build/flow/handoff/damaged/isopod_hmb_pins.txt against build/flow/handoff/damaged/half_height.lef (688 findings)
+   TOP timing: the west ports miss their hold budget by 783.9 ps at FF
+   TOP timing: the axi ports miss their hold budget by 784.0 ps at FF
+   TOP timing: the ahb ports miss their hold budget by 756.3 ps at FF
+   TOP FAIL build/flow/handoff/isopod_hmb.lef and build/flow/handoff/damaged/long_hold_FF.lib (3 findings)
 
-Not run
--------
+Not run or not tested
+----------------------
 
-- The top check times setup at the slow corner only. Hold at the top from the fast view, and the TT and FF views, were written but not loaded in a top.
+- The east hold figure at the top has no failing case of its own: the damaged fast view raises the hold constraints of the inputs only, so it fails the west, AXI and AHB inputs, and no view with short clock-to-output arcs was made.
 - No flat timing run across a top and the block's netlist, SPEF and SDC was made.
