@@ -93,29 +93,30 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	@date +%s > $(FLOW_DIR)/cts.start
-	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	$(call openroad_at,$(CTS_THREADS)) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
 	@echo "cts $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/cts.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
 	@date +%s > $(FLOW_DIR)/groute.start
-	$(OPENROAD) -log $(FLOW_DIR)/groute.log flow/groute.tcl > /dev/null
+	$(call openroad_at,$(GROUTE_THREADS)) -log $(FLOW_DIR)/groute.log flow/groute.tcl > /dev/null
 	@echo "groute $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/groute.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.hash
 	@date +%s > $(FLOW_DIR)/droute.start
-	$(OPENROAD) -log $(FLOW_DIR)/droute.log flow/droute.tcl > /dev/null
+	$(call openroad_at,$(DROUTE_THREADS)) -log $(FLOW_DIR)/droute.log flow/droute.tcl > /dev/null
 	@echo "droute $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/droute.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
-# ECO rounds: $(1) is the round, $(2) its name, $(3) its route tries. A try
+# ECO rounds: $(1) is the round, $(2) its name, $(3) its route tries, $(4)
+# its thread count. A try
 # that the router stops on a pin without access point is followed by the
 # next (flow/eco_route.tcl); try 3 routes every wire from the guides.
 define eco_round
 	@date +%s > $(FLOW_DIR)/$(2).start
-	ECO_ROUND=$(1) $(OPENROAD) -log $(FLOW_DIR)/$(2)_extract.log flow/eco_extract.tcl > /dev/null
-	ECO_ROUND=$(1) $(OPENROAD) -log $(FLOW_DIR)/$(2).log flow/eco.tcl > /dev/null
+	ECO_ROUND=$(1) $(call openroad_at,$(4)) -log $(FLOW_DIR)/$(2)_extract.log flow/eco_extract.tcl > /dev/null
+	ECO_ROUND=$(1) $(call openroad_at,$(4)) -log $(FLOW_DIR)/$(2).log flow/eco.tcl > /dev/null
 	@rm -f $(FLOW_DIR)/$(2)_retry.txt $(FLOW_DIR)/$(2).odb
 	@for try in $(3); do \
-	  if ECO_ROUND=$(1) ECO_TRY=$$try $(OPENROAD) -log $(FLOW_DIR)/$(2)_route_$$try.log flow/eco_route.tcl > /dev/null; then \
+	  if ECO_ROUND=$(1) ECO_TRY=$$try $(call openroad_at,$(4)) -log $(FLOW_DIR)/$(2)_route_$$try.log flow/eco_route.tcl > /dev/null; then \
 	    test -f $(FLOW_DIR)/$(2).odb && break; fi; \
 	  rm -f $(FLOW_DIR)/$(2).odb; \
 	  if [ $$try = 3 ] || ! grep -o "DRT-1231\] Pin [^ ]*" $(FLOW_DIR)/$(2)_route_$$try.log | cut -d" " -f3 >> $(FLOW_DIR)/$(2)_retry.txt; then \
@@ -126,24 +127,24 @@ define eco_round
 endef
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
-	$(call eco_round,1,eco,1 2 3)
+	$(call eco_round,1,eco,1 2 3,$(ECO_THREADS))
 
 # Round 2 routes every wire at once: on final 4's database both rounds'
 # first tries stopped on DRT-1231 at pins of cells that the repair had not
 # touched (runs/final_5.rst), and only the try that routes every wire ended.
 $(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.hash
-	$(call eco_round,2,eco2,3)
+	$(call eco_round,2,eco2,3,$(ECO2_THREADS))
 
 # Threshold-voltage swaps on the routed database, with no route change
 $(FLOW_DIR)/swap.odb: $(FLOW_DIR)/swap.hash
 	@date +%s > $(FLOW_DIR)/swap.start
-	$(OPENROAD) -log $(FLOW_DIR)/swap.log flow/eco_swap.tcl > /dev/null
+	$(call openroad_at,$(SWAP_THREADS)) -log $(FLOW_DIR)/swap.log flow/eco_swap.tcl > /dev/null
 	@grep "^SWAP" $(FLOW_DIR)/swap.log
 	@echo "swap $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/swap.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	@date +%s > $(FLOW_DIR)/final.start
-	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl > /dev/null
+	$(call openroad_at,$(FINAL_THREADS)) -log $(FLOW_DIR)/final.log flow/final.tcl > /dev/null
 	@echo "final $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/final.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash

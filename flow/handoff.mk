@@ -16,7 +16,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/isopod_hmb.gds $(HANDOFF_DIR)/isopod_hmb.lef $(HA
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/isopod_hmb_%.lib) $(HANDOFF_DIR)/isopod_hmb.v $(HANDOFF_SPEFS) \
   $(HANDOFF_MODES:%=$(HANDOFF_DIR)/isopod_hmb_%.sdc)
 
-.PHONY: handoff handoff-check handoff-check-fails
+.PHONY: handoff handoff-check handoff-check-fails handoff-flat
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -69,11 +69,28 @@ handoff-check: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/
 	echo "handoff top $$(( $$(date +%s) - $$(cat $(HANDOFF_DIR)/top.start) )) s" | tee -a $(HANDOFF_DIR)/runtimes.txt; \
 	exit $$status
 
+# FLAT TIMING
+# The hand-off netlist, SPEF and SDC timed in a fresh session, one corner and
+# mode a session, with none of the flow's databases read
+handoff-flat: $(HANDOFF_DIR)/isopod_hmb.v $(HANDOFF_SPEFS) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/isopod_hmb_%.sdc)
+	@date +%s > $(HANDOFF_DIR)/flat.start
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  mkdir -p $(HANDOFF_DIR)/flat; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FLAT_CORNER=$$corner HANDOFF_FLAT_MODE=$$mode \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/flat/flat_$${mode}_$$corner.log flow/handoff_flat.tcl > /dev/null || status=1; \
+	  grep -E "^FLAT|^Error" $(HANDOFF_DIR)/flat/flat_$${mode}_$$corner.log; \
+	  grep -qE "^FLAT PASS" $(HANDOFF_DIR)/flat/flat_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	echo "handoff flat $$(( $$(date +%s) - $$(cat $(HANDOFF_DIR)/flat.start) )) s" | tee -a $(HANDOFF_DIR)/runtimes.txt; \
+	exit $$status
+
 # The same check, and the abstract and pin order checks, must fail on an
 # abstract with a pin deleted and on one with half its height, and the top
-# check on a fast view whose inputs need 1 ns of hold.
+# check on a fast view whose inputs need 1 ns of hold, and the flat check on
+# a SPEF with one net taken out.
 HANDOFF_DAMAGED = $(HANDOFF_DIR)/damaged
-handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.lib $(HANDOFF_DIR)/isopod_hmb_FF.lib
+handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.lib $(HANDOFF_DIR)/isopod_hmb_FF.lib \
+  $(HANDOFF_DIR)/isopod_hmb.v $(HANDOFF_DIR)/isopod_hmb_SS.spef $(HANDOFF_DIR)/isopod_hmb_func.sdc
 	@mkdir -p $(HANDOFF_DAMAGED)
 	awk '/^  PIN rsp2_valid$$/ {skip = 1} !skip {print} /^  END rsp2_valid$$/ {skip = 0}' $< > $(HANDOFF_DAMAGED)/no_pin.lef
 	sed -E 's/^(  SIZE [0-9.]+ BY ).*/\191.8 ;/' $< > $(HANDOFF_DAMAGED)/half_height.lef
@@ -109,3 +126,13 @@ handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.
 	@if ! grep -qE "^TOP timing: .* hold budget" $(HANDOFF_DAMAGED)/top_long_hold.log; then \
 	  echo "long_hold: the top check failed, but not on hold"; exit 1; fi
 	@echo "long_hold: the top check failed on hold at FF, as it must"
+	awk '/^\*D_NET / && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
+	  $(HANDOFF_DIR)/isopod_hmb_SS.spef > $(HANDOFF_DAMAGED)/one_net_less_SS.spef
+	@if cmp -s $(HANDOFF_DIR)/isopod_hmb_SS.spef $(HANDOFF_DAMAGED)/one_net_less_SS.spef; then echo "one_net_less: the damage was not made"; exit 1; fi
+	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FLAT_CORNER=SS HANDOFF_FLAT_SPEF=$(HANDOFF_DAMAGED)/one_net_less_SS.spef \
+	  $(OPENROAD) -log $(HANDOFF_DAMAGED)/flat_one_net_less.log flow/handoff_flat.tcl > /dev/null; then \
+	  echo "one_net_less: the flat check passed a SPEF with a net taken out"; exit 1; fi
+	@grep -E "^FLAT (parasitics|FAIL|PASS)" $(HANDOFF_DAMAGED)/flat_one_net_less.log
+	@if ! grep -qE "^FLAT parasitics: 1 drivers with loads and without parasitics" $(HANDOFF_DAMAGED)/flat_one_net_less.log; then \
+	  echo "one_net_less: the flat check failed, but not on the missing net"; exit 1; fi
+	@echo "one_net_less: the flat check failed on the missing net, as it must"
