@@ -311,7 +311,7 @@ In the views written so far no port arc passes through a macro, so the Liberty p
 Hand-off views
 --------------
 
-The top places and routes the block with the LEF abstract and the pin order, and times it as one cell with the Liberty view of each corner. A flat timing run across both levels uses the block's netlist and SPEF with the SDC of each mode.
+The top places and routes the block with the LEF abstract and the pin order, and times it as one cell with the Liberty view of each corner. A flat timing run across both levels uses the block's netlist and SPEF with the SDC of each mode. The kit's sequential libraries condition the clock arcs of the clock-gate cells on ``(ENA) + (!ENA * SE)``; with them as they are, a flat run in ``shift`` reports hold up to 16 ps better than the block's sign-off, which times those arcs without the condition (9.9 ps at SS against 26.3 ps; the run record "Hand-off views and the top-level check, final 8"). The top should time shift hold with the arcs unconditional.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -343,4 +343,4 @@ Building the views
 Open items
 ----------
 
-The block is signed off: ``make signoff`` gave SIGNOFF PASS on final 8 (the README, section Release 1.0). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of the present build come from the final database of final 8, and ``make handoff-check`` passes on them (the run record "Hand-off views and the top-level check, final 8"). The top check times setup and hold at SS, TT and FF, with the worst hold slack at the top 32.8 ps (east, FF); no flat run across a top and the block has been made.
+The block is signed off: ``make signoff`` gave SIGNOFF PASS on final 8 (the README, section Release 1.0). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of the present build come from the final database of final 8, and ``make handoff-check`` passes on them (the run record "Hand-off views and the top-level check, final 8"). The top check times setup and hold at SS, TT and FF, with the worst hold slack at the top 32.8 ps (east, FF). ``make handoff-flat`` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode and passes; in func at SS it gives the sign-off's figures. No run across a top with other blocks has been made.

@@ -88,8 +88,62 @@ On damaged abstracts (``make handoff-check-fails``) every check failed, as it mu
    TOP timing: the ahb ports miss their hold budget by 756.3 ps at FF
    TOP FAIL build/flow/handoff/isopod_hmb.lef and build/flow/handoff/damaged/long_hold_FF.lib (3 findings)
 
+Flat timing of the hand-off views
+---------------------------------
+
+``make handoff-flat THREADS=4`` reads, in a fresh OpenROAD session for each corner and mode, the kit's LEF and libraries of the corner, the hand-off netlist, the SPEF and the SDC of the mode, and no database of the flow; it checks that every driver with a load has parasitics and times setup and hold over all path groups (257 s for the six sessions)::
+
+   FLAT parasitics: every driver with a load annotated; 17 input ports drive nothing (ahb_htrans[0], req0_offset[0], req0_offset[1], req0_offset[2] ...)
+
+.. list-table:: Worst slack of the hand-off views timed flat, ps, against the sign-off
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, flat
+     - Hold, flat
+     - Setup, sign-off
+     - Hold, sign-off
+   * - func, SS
+     - 6.3
+     - 9.9
+     - 6.3
+     - 9.9
+   * - func, TT
+     - 165.5
+     - 14.0
+     - 166.0
+     - 14.0
+   * - func, FF
+     - 244.6
+     - 4.4
+     - 246.0
+     - 4.8
+   * - shift, SS
+     - 3,197.1
+     - 26.3
+     - 3,197.1 (worst path of the setup report)
+     - 9.9
+   * - shift, TT
+     - 3,294.0
+     - 17.2
+     - -
+     - 14.0
+   * - shift, FF
+     - 3,348.9
+     - 7.5
+     - -
+     - 4.8
+
+Every session ends ``FLAT PASS``. The hand-off SPEF of each corner is the one extraction of the final stage, since the kit has one set of extraction rules. The flat func figures at SS are the sign-off's to the tenth of a ps, on the same two paths. Elsewhere the flat run is up to 1.4 ps more pessimistic in func setup at FF, 0.4 ps more pessimistic in func hold at FF (an AXI read data input), and 16.4 ps more optimistic in shift hold at SS. The sign-off timing session reads its own copies of the kit's sequential libraries, in which the clock-gate cells' clock arcs carry no ``when`` condition; the kit's libraries condition them on ``(ENA) + (!ENA * SE)``. A probe that read those copies in place of the kit's sequential libraries gave the sign-off's 9.9 ps in shift hold at SS, on the sign-off's path. So a top that times the block flat with the kit's libraries as they are sees shift hold up to 16 ps better than it is (the integration notes say so). The sign-off setup figure in shift is read from its setup report at SS (a reset input to an AHB output, under its maximum delay); the +4,400.3 ps of the final 8 record is that of the core clock's paths.
+
+On a SPEF with its first net taken out (``make handoff-check-fails``) the check failed, as it must::
+
+   FLAT parasitics: 1 drivers with loads and without parasitics from build/flow/handoff/damaged/one_net_less_SS.spef, g_bank\[2\].u_bank.resp_answer$_DFFE_PN0N_/QN first
+   FLAT FAIL build/flow/handoff/isopod_hmb.v, build/flow/handoff/damaged/one_net_less_SS.spef and build/flow/handoff/isopod_hmb_func.sdc at SS (1 findings)
+
 Not run or not tested
 ----------------------
 
 - The east hold figure at the top has no failing case of its own: the damaged fast view raises the hold constraints of the inputs only, so it fails the west, AXI and AHB inputs, and no view with short clock-to-output arcs was made.
-- No flat timing run across a top and the block's netlist, SPEF and SDC was made.
+- The flat run times the block alone with its hand-off views; no run across a top with other blocks was made, since there is none here.
+- The flat run's figures at TT and FF in func and in shift differ from the sign-off's by the amounts above; only the shift hold difference was traced to its cause.

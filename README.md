@@ -62,7 +62,7 @@ Release 1.0 is commit 2a91fc5: RTL 01cc8b7, flow 31f104e, and the figures of fin
 
 What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks.
 
-Views handed over, all built by `make handoff` from the signed-off final database into `build/flow/handoff/` and none committed: the GDS; the LEF abstract (outline, every signal pin with its layer and shape on its edge, the supply pins on M8 and M9, obstructions over the routed layers); Liberty timing models at SS, TT and FF, each written in a session with its corner alone; the Verilog netlist; SPEF for each corner; a self-contained SDC for each mode; and the pin order. `make handoff-check` places the block in a top-level die from the LEF and one Liberty view, once for each corner, checks placement and pin access and times one setup and one hold path per interface against the port budgets: it passes at every corner (setup at SS: west 90.7 ps, east 221.9 ps, AXI 51.4 ps, AHB 1,262.1 ps; worst hold 32.8 ps, east at FF) and fails on two damaged abstracts and on a fast view with 1 ns hold constraints, as it must (`runs/handoff_final.rst`). The integration notes are in `doc/integration.rst`.
+Views handed over, all built by `make handoff` from the signed-off final database into `build/flow/handoff/` and none committed: the GDS; the LEF abstract (outline, every signal pin with its layer and shape on its edge, the supply pins on M8 and M9, obstructions over the routed layers); Liberty timing models at SS, TT and FF, each written in a session with its corner alone; the Verilog netlist; SPEF for each corner; a self-contained SDC for each mode; and the pin order. `make handoff-check` places the block in a top-level die from the LEF and one Liberty view, once for each corner, checks placement and pin access and times one setup and one hold path per interface against the port budgets: it passes at every corner (setup at SS: west 90.7 ps, east 221.9 ps, AXI 51.4 ps, AHB 1,262.1 ps; worst hold 32.8 ps, east at FF) and fails on two damaged abstracts and on a fast view with 1 ns hold constraints, as it must. `make handoff-flat` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode: it passes, with setup +6.3 ps and hold +9.9 ps in func at SS as at sign-off, and fails on a SPEF with a net taken out (`runs/handoff_final.rst`). The integration notes are in `doc/integration.rst`.
 
 What stays open is listed below.
 
@@ -82,8 +82,8 @@ Closed:
 
 Open:
 - The margins are thin: setup 6.3 ps at SS, hold 4.8 ps at FF, core_clk port skew 6.6 ps under its bar, the west request ports 4.3 ps. Round 2 routes every wire again, which moved one net's slew by 18% in final 7, so a change to the flow before round 2 can lose any of them (`runs/final_8.rst`).
-- No build from an empty build folder stands behind release 1.0. Each stage's stamp is a hash of its inputs' content and matches the files of the release commit, so `make signoff` on that commit rebuilt nothing; but the stages were built at different thread counts over several commits, and a build from a clean checkout at the default 8 threads, whose routes may differ, was not completed. It takes about five to six hours, stage times summed from the run records; one was started from a clone of commit 815ea01 in its own build folder, and what it reached is in `runs/clean_build.rst`.
-- No flat timing run across a top and the block's netlist, SPEF and SDC was made, and the top check's east hold figure has no failing case of its own (`runs/handoff_final.rst`).
+- No build from an empty build folder stands behind release 1.0. A clean checkout gives the signed-off database byte for byte up to placement, but not from the clock tree on: at 8 threads the clock tree mirrored one more cell and global route ended 1.5 ps worse (-26.3 ps against -24.8 ps), and at the pinned 6 threads the tree still ended 0.1 um of wire length away. The backend stages' thread counts are now pinned to those of the signed-off build; a full clean build and its sign-off (about five to six hours) were not run, so whether a clean checkout reaches SIGNOFF PASS is open, with margins of the size of these differences (`runs/clean_build.rst`).
+- The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but differs elsewhere by up to 1.4 ps in func and by 16.4 ps in shift hold at SS, where the kit's libraries condition the clock-gate cells' clock arcs and the sign-off does not; only that one difference was traced. The top check's east hold figure has no failing case of its own (`runs/handoff_final.rst`).
 - The reroute of the changed nets alone did not complete after final 3: final 4's first two route tries and a round-2 trial's first try stopped on DRT-1231 at pins of cells that the repair had not touched. Round 1 routes every wire at its third try, round 2 from the start.
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,666 s on an earlier landing with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, and the reading of the slew report in the ECO round's repeaters and in round 2's chains.
@@ -107,4 +107,4 @@ The whole sign-off:
 
 It builds every stage that is not current (synthesis, floorplan, power grid, placement with scan stitching and port buffers, clock tree, global route with repair rounds, detailed route, the two ECO rounds, the swap stage, fill and extraction, GDS), runs `signoff run signoff/isopod_hmb.toml` on the result in both modes, and then our own checks of the final database (`scripts/own_checks`: scan shift through every chain, a four-state reset simulation, the SLVT share, the outline, and each bank's worst hit-path slack). `make own-checks-fail` shows each of our checks failing on a bad input. A miss that stays open would stand in `signoff/pending` with its reason; nothing stands there now. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` from the run's figures, and `make signoff SIGNOFF_FLAGS=--release` makes the release run, which is a run of its own (the two flags do not combine).
 
-Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `droute`, `final`, `gds`, `eco` and `eco2` (the two repair rounds on the routed database), `swap` (flavour swaps on round 2's database), `congestion`, `image`, `final-image`, `bank-paths`, `handoff`, `handoff-check`, `handoff-check-fails` (the hand-off views and the top-level check at each corner, see the integration notes), and `make model` (the Murphi models, outside CI). Each stage reruns when the content of its inputs changes. `FLOW_DIR` and `THREADS` select the build folder and the thread count.
+Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `droute`, `final`, `gds`, `eco` and `eco2` (the two repair rounds on the routed database), `swap` (flavour swaps on round 2's database), `congestion`, `image`, `final-image`, `bank-paths`, `handoff`, `handoff-check`, `handoff-flat`, `handoff-check-fails` (the hand-off views, the top-level check at each corner and the flat timing of the views, see the integration notes), and `make model` (the Murphi models, outside CI). Each stage reruns when the content of its inputs changes. `FLOW_DIR` and `THREADS` select the build folder and the thread count; the backend stages keep the thread counts with which the signed-off database was built (`flow/config.mk`: clock tree 6, global route 8, detailed route 12, ECO rounds 8 and 13, swap and final 13), since their results depend on it.
