@@ -1,7 +1,7 @@
 Build from a clean checkout
 ===========================
 
-The signed-off database of release 1.0 was built by ``make`` in one build folder, stage by stage over several commits (the run records of final 4 to final 8). Each stage's stamp is a hash of its inputs' content, so a stage whose inputs match the commit is not rebuilt, but the stamps do not hold the thread count, and the stages were run at 8 threads up to the global route and at 12 or 13 threads from the detailed route on. This record is of a build from an empty build folder, to show how far a clean checkout gives the same database.
+The signed-off database of release 1.0 was built by ``make`` in one build folder, stage by stage over several commits (the run records of final 4 to final 8). Each stage's stamp is a hash of its inputs' content, so a stage whose inputs match the commit is not rebuilt, but the stamps do not hold the thread count, and the stages were run at thread counts from 6 to 13 (below). This record is of a build from an empty build folder, to show how far a clean checkout gives the same database.
 
 A clone of the repository at commit 815ea01 (the same flow, RTL and constraints as release 1.0; only documents differ) was made in a folder of its own with an empty build folder, and ``make place THREADS=8`` and then ``make signoff`` (the default of 8 threads) were started in it.
 
