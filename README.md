@@ -58,7 +58,7 @@ The west request ports have 4.3 ps, the ready outputs 75.4 ps and the east respo
 
 ## Release 1.0
 
-Release 1.0 is commit 2a91fc5: RTL 01cc8b7, flow 31f104e, and the figures of final 8 in `runs/signoff.csv`. `signoff run --release` gave SIGNOFF PASS on it with nothing pending. Later commits change documents and records only. The database it judged was built by `make` in one build folder, stage by stage as each stage's inputs changed (`runs/final_4.rst` to `runs/final_8.rst`), at 6 threads up to the clock tree, 8 for global route, 12 for detailed route, 8 for ECO round 1 and 13 from ECO round 2 on; it was not built from an empty build folder (see Open).
+Release 1.0 is commit 2a91fc5: RTL 01cc8b7, flow 31f104e, and the figures of final 8 in `runs/signoff.csv`. `signoff run --release` gave SIGNOFF PASS on it with nothing pending. Later commits change documents and records, add the hand-off checks at every corner and the flat timing of the views, and pin the backend stages' thread counts; no stage's input files changed, so the database is the same. The database it judged was built by `make` in one build folder, stage by stage as each stage's inputs changed (`runs/final_4.rst` to `runs/final_8.rst`), at 6 threads up to the clock tree, 8 for global route, 12 for detailed route, 8 for ECO round 1 and 13 from ECO round 2 on; it was not built from an empty build folder (see Open).
 
 What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks.
 
