@@ -9,7 +9,9 @@
 # at the slow corner becomes LVT, pass after pass. Hold: a swap after which a
 # pin of the cell has less than the hold margin at either corner is undone,
 # and the cell is not swapped again. Slew: the driver of each net that
-# misses the slew limit becomes LVT.
+# misses the slew limit becomes LVT. Clock gates: a gate whose enable is
+# still under the setup margin after the passes becomes LVT if the block's
+# setup and hold stay no worse, and the passes then run again.
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/report.tcl
@@ -58,39 +60,113 @@ proc hold_slack_of {inst} {
 
 set swapped [dict create]
 set barred [dict create]
-for {set pass 1} {$pass <= $swap_passes} {incr pass} {
-  set ends [find_timing_paths -path_delay max -corner slow -slack_max $swap_setup_margin \
-              -group_path_count 100000 -endpoint_path_count 1]
-  set candidates [dict create]
-  foreach path_end $ends {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      set inst [$block findInst [db_name [get_full_name [get_cells -of_objects $pin]]]]
-      if {$inst eq "NULL" || [dict exists $barred [$inst getName]]} continue
-      set twin [lvt_twin [[$inst getMaster] getName]]
-      if {$twin ne ""} { dict set candidates [$inst getName] [list $inst $twin] }
-    }
+# CLOCK GATES
+# At a clock gate's enable the setup time is the gate's own, and the passes
+# leave the gates RVT (the gates are barred from repair, and a gate is the
+# end of its enable path, not a driver on it). Where an enable
+# is still under the setup margin after the passes, the gate becomes its LVT
+# twin, of the same footprint. The twin's clock arc is faster as well, so its
+# registers are clocked earlier: a gate's swap stands only if the worst setup
+# slack at the slow corner and the total of the negative ones are no worse
+# than before it, and the worst hold slack at each corner is no worse than
+# before it or at least the hold margin.
+proc gate_twin {master_name} {
+  if {![string match ICG*_75t_R $master_name]} { return "" }
+  set twin [string range $master_name 0 end-1]L
+  if {[$::db findMaster $twin] eq "NULL"} { return "" }
+  return $twin
+}
+
+proc block_slacks {} {
+  set setup Inf
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path_end slack]}]
   }
-  puts "SWAP pass $pass: [llength $ends] endpoints under $swap_setup_margin ps, [dict size $candidates] RVT cells on their paths"
-  if {[dict size $candidates] == 0} break
-  dict for {name entry} $candidates {
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
+    set setup [expr {min($setup, [get_property $path_end slack])}]
+  }
+  set holds {}
+  foreach corner {slow fast} {
+    set hold Inf
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+      set hold [expr {min($hold, [get_property $path_end slack])}]
+    }
+    lappend holds $hold
+  }
+  return [list $setup $total {*}$holds]
+}
+
+# Round 1 is the passes and then the gates; round 2 repeats the passes for
+# the paths into the gates' registers, which the gate swaps clock earlier.
+foreach round {1 2} {
+  for {set pass 1} {$pass <= $swap_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max $swap_setup_margin \
+                -group_path_count 100000 -endpoint_path_count 1]
+    set candidates [dict create]
+    foreach path_end $ends {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [db_name [get_full_name [get_cells -of_objects $pin]]]]
+        if {$inst eq "NULL" || [dict exists $barred [$inst getName]]} continue
+        set twin [lvt_twin [[$inst getMaster] getName]]
+        if {$twin ne ""} { dict set candidates [$inst getName] [list $inst $twin] }
+      }
+    }
+    puts "SWAP round $round pass $pass: [llength $ends] endpoints under $swap_setup_margin ps, [dict size $candidates] RVT cells on their paths"
+    if {[dict size $candidates] == 0} break
+    dict for {name entry} $candidates {
+      lassign $entry inst twin
+      dict set swapped $name [list $inst [[$inst getMaster] getName]]
+      swap_to $inst $twin
+    }
+    # Hold: undo the swaps that leave a pin of the cell under the hold margin
+    set undone 0
+    dict for {name entry} $candidates {
+      lassign $entry inst twin
+      if {[hold_slack_of $inst] < $swap_hold_margin} {
+        swap_to $inst [lindex [dict get $swapped $name] 1]
+        dict unset swapped $name
+        dict set barred $name 1
+        incr undone
+      }
+    }
+    puts "SWAP round $round pass $pass: [expr {[dict size $candidates] - $undone}] cells to LVT, $undone undone for hold"
+  }
+  if {$round == 2} break
+
+  set gates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $swap_setup_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    set inst [$block findInst [db_name [get_full_name $cell]]]
+    if {$inst eq "NULL"} continue
+    set twin [gate_twin [[$inst getMaster] getName]]
+    if {$twin ne ""} { dict set gates [$inst getName] [list $inst $twin] }
+  }
+  set gates_kept 0
+  dict for {name entry} $gates {
     lassign $entry inst twin
-    dict set swapped $name [list $inst [[$inst getMaster] getName]]
+    lassign [block_slacks] setup total hold_slow hold_fast
+    set master [[$inst getMaster] getName]
     swap_to $inst $twin
-  }
-  # Hold: undo the swaps that leave a pin of the cell under the hold margin
-  set undone 0
-  dict for {name entry} $candidates {
-    lassign $entry inst twin
-    if {[hold_slack_of $inst] < $swap_hold_margin} {
-      swap_to $inst [lindex [dict get $swapped $name] 1]
-      dict unset swapped $name
-      dict set barred $name 1
-      incr undone
+    lassign [block_slacks] new_setup new_total new_hold_slow new_hold_fast
+    set kept [expr {$new_setup >= $setup && $new_total >= $total \
+                    && ($new_hold_slow >= $hold_slow || $new_hold_slow >= $swap_hold_margin) \
+                    && ($new_hold_fast >= $hold_fast || $new_hold_fast >= $swap_hold_margin)}]
+    if {$kept} {
+      dict set swapped $name [list $inst $master]
+      incr gates_kept
+    } else {
+      swap_to $inst $master
     }
+    puts [format "SWAP gate %s to %s: setup %.1f -> %.1f ps, TNS %.1f -> %.1f ps, hold slow %.1f -> %.1f, fast %.1f -> %.1f ps, %s" \
+            $name $twin $setup $new_setup $total $new_total $hold_slow $new_hold_slow $hold_fast $new_hold_fast \
+            [expr {$kept ? "kept" : "undone"}]]
   }
-  puts "SWAP pass $pass: [expr {[dict size $candidates] - $undone}] cells to LVT, $undone undone for hold"
+  puts "SWAP gates: [dict size $gates] clock gates with enables under $swap_setup_margin ps, $gates_kept to LVT"
 }
 
 # SLEW
