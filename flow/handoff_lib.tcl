@@ -44,6 +44,27 @@ close $channel
 if {![regsub {comment\s*: "";} $text "comment : \"$comment\";" text]} {
   error "no comment line in the written model"
 }
+# OUTPUT PIN CAPACITANCE
+# write_timing_model gives each output pin the capacitance of the block's own
+# net behind it, while its arcs already include that net. The top check's
+# timer adds a driver pin's capacitance to the load that it drives, so the
+# net was counted twice: the top check read the AXI write data at SS 40.6 ps
+# short of its budget with the capacitance and 33.2 ps inside it without
+# (runs/clean_build.rst). Output pins keep no capacitance.
+set lines {}
+set in_output 0
+set dropped 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\s*\(} $line]} { set in_output 0 }
+  if {[regexp {direction\s*:\s*output\s*;} $line]} { set in_output 1 }
+  if {$in_output && [regexp {^\s*capacitance\s*:} $line]} {
+    incr dropped
+    continue
+  }
+  lappend lines $line
+}
+set text [join $lines "\n"]
+puts "VIEW $dropped output pin capacitances removed"
 set channel [open $view w]
 puts -nonewline $channel $text
 close $channel
