@@ -330,7 +330,7 @@ Building the views
    * - ``isopod_hmb_pins.txt``
      - Pin order generated from the database by ``flow/handoff_pins.tcl``: edge, order, pin, layer and centre in um. It is checked against the LEF, for spacing along each edge, and for ``req<p>`` and ``rsp<p>`` spanning one height within 0.5 um.
    * - ``isopod_hmb_SS.lib``, ``_TT``, ``_FF``
-     - ``write_timing_model``, one OpenROAD session a corner with only that corner's libraries loaded, one after the other. The constraints are ``constraints/isopod_hmb_views.sdc``, the func constraints with the clock ports undriven. The header gives the mean clock arrival at the registers and marks the SRAM figures as estimates.
+     - ``write_timing_model``, one OpenROAD session a corner with only that corner's libraries loaded, one after the other. The constraints are ``constraints/isopod_hmb_views.sdc``, the func constraints with the clock ports undriven. The header gives the mean clock arrival at the registers and marks the SRAM figures as estimates. Output pins carry no capacitance: the tool writes the block's own net behind each output there, which the arcs already include, and a top-level timer would add it to the load again (the record of the clean-checkout build).
    * - ``isopod_hmb.v``
      - ``write_verilog`` without taps, fill and decaps
    * - ``isopod_hmb_SS.spef``, ``_TT``, ``_FF``

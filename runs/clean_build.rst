@@ -126,6 +126,81 @@ Commit 1cee9cd adds one step to the swap stage (``flow/eco_swap.tcl``): after th
 
 The clock tree, global route and detailed route inputs are unchanged by it, so ``make signoff`` at 1cee9cd rebuilt only the swap and final stages and the GDS in the same build folder.
 
+Sign-off of the clean build with the swap stage change
+------------------------------------------------------
+
+``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` at commit 1cee9cd, in the same build folder, rebuilt the swap stage (124 s: round 1 moved 143 cells to LVT, the gate step kept 5 of 6 clock gates, round 2 moved 10 more cells; setup +2.9 ps, TNS 0), the final stage and the GDS, and nothing before them::
+
+   SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, func)
+     - SS
+     - TT
+     - FF
+   * - setup WNS (ps)
+     - +2.9
+     - +162.9
+     - +243.8
+   * - hold WNS (ps), func and shift alike
+     - +7.6
+     - +2.7
+     - +1.9
+   * - shift setup WNS (ps)
+     - +4,398.2
+     - +4,592.5
+     - +4,704.2
+   * - recovery / removal (ps)
+     - +312.0 / +77.1
+     - +549.7 / +45.8
+     - +674.9 / +31.5
+   * - output setup / output hold (ps)
+     - +28.3 / +99.7
+     - +171.2 / +60.9
+     - +247.9 / +37.6
+   * - worst slew (ps, limit 320) / capacitance (fF, limit 23.04)
+     - 305.1 / 11.26
+     - 284.3 / 11.28
+     - 287.4 / 11.60
+   * - core_clk port skew (ps, bar 55.6)
+     - 52.3
+     - 36.1
+     - 31.9
+
+Clock pin slew 43.4 ps at TT (bar 60), 0 of 21,370 pins over; fabric_clk port skew 4.4 ps. IR drop 1.83% on VDD and 1.77% on VSS at 100.94 mW. 74,168 cells at synthesis, 68,685 in the size count, 104,983 standard cells placed. ``runs/signoff.csv`` holds this run's figures. Our own checks after it passed: scan shift through all 16 chains (4,038 cycles), the four-state reset simulation, SLVT share 0% (1,901 LVT of 104,983 cells), the outline, and every hit-path stage of every bank positive (worst DR of bank 1, 6.7 ps; west ports 19.9 ps).
+
+The hand-off views were built from this database at 2 threads beside the sign-off. ``make handoff-flat`` passed at every corner and mode (func SS setup +2.9 ps, hold +7.6 ps, as sign-off). ``make handoff-check`` failed at SS: the AXI write data read 40.6 ps short of its budget, while sign-off's output setup on the same port is +28.3 ps. A probe of the top check with the SS view's output pin capacitances removed read +33.2 ps: ``write_timing_model`` gives each output pin the capacitance of the block's net behind it, which its arcs already include, and the top check's timer added it to the load again. Commit 2d6882e removes those capacitances in ``flow/handoff_lib.tcl`` (1,029 output pins); with the views rebuilt, the top check passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - west setup / hold
+     - east setup / hold
+     - AXI setup / hold
+     - AHB setup / hold
+   * - SS
+     - 112.4 / 98.8
+     - 227.8 / 99.7
+     - 33.2 / 80.8
+     - 1,266.9 / 94.0
+   * - TT
+     - 282.1 / 66.5
+     - 374.2 / 58.9
+     - 171.1 / 51.0
+     - 1,425.6 / 59.4
+   * - FF
+     - 373.3 / 41.9
+     - 451.6 / 35.2
+     - 246.1 / 37.6
+     - 1,514.0 / 41.7
+
+``make handoff-check-fails`` then failed on both damaged abstracts, on the fast view with 1 ns hold constraints and on the SPEF with a net taken out, as it must. The views of release 1.0 were written by the same script before this change, so their output pins carried these capacitances too; their top check passed (AXI setup 51.4 ps at SS, against sign-off's output setup of 64.3 ps).
+
+What this build shows and what it does not: the build folder started empty at 349cd9c and every stage up to ECO round 2 was built from it; the signed-off database comes from those stages and from the swap, final and GDS stages of 1cee9cd. A ``make signoff`` at 1cee9cd from an empty build folder would build every stage again, and since the clock tree stage does not repeat (below), it would not give this database; that run was not made.
+
 Where the clock tree stage stops repeating
 ------------------------------------------
 

@@ -316,5 +316,25 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (ECO route)
      - 104,809
      - -
+   * - clean build at 349cd9c
+     - 01cc8b7
+     - every stage from an empty build folder; ECO round 2 -29.5 ps, swap stage out of RVT cells; make signoff --record: SIGNOFF FAIL on setup alone (runs/clean_build.rst)
+     - -6.9
+     - -0.012
+     - +1.6
+     - 0
+     - 0 (ECO route)
+     - 104,983
+     - -
+   * - final 9 (clean build, swap stage of 1cee9cd)
+     - 01cc8b7
+     - the clean build's stages to ECO round 2, swap stage with clock gates to LVT, final, GDS; make signoff --record at 1cee9cd: SIGNOFF PASS (runs/clean_build.rst)
+     - +2.9
+     - 0
+     - +1.9
+     - 0
+     - 0 (ECO route)
+     - 104,983
+     - -
 
 Area is cells and macros after placement. The records of each run are beside this file.

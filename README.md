@@ -1,38 +1,38 @@
 # Isopod-HMB
 
-Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD controller. It maps a 28-bit host-buffer offset space onto up to 64 host memory chunks, caches 32 KiB of it in four 4-way banks with write-back and miss merging, and answers every hit within 9 cycles of the 900 MHz core clock. Four request ports enter on the west edge, four response ports leave on the east edge, an AXI4 master to host memory sits on the north edge and an AHB-Lite register slave on the south edge. It is one flat ASAP7 block of 104,809 standard cells (taps and fill apart) and 19 SRAM macros, built by our own Yosys and OpenROAD scripts.
+Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD controller. It maps a 28-bit host-buffer offset space onto up to 64 host memory chunks, caches 32 KiB of it in four 4-way banks with write-back and miss merging, and answers every hit within 9 cycles of the 900 MHz core clock. Four request ports enter on the west edge, four response ports leave on the east edge, an AXI4 master to host memory sits on the north edge and an AHB-Lite register slave on the south edge. It is one flat ASAP7 block of 104,983 standard cells (taps and fill apart) and 19 SRAM macros, built by our own Yosys and OpenROAD scripts.
 
-![Routed layout](runs/final_8.png)
+![Routed layout](runs/final_9.png)
 
-The picture is run final 8 (RTL commit 01cc8b7, flow commit 31f104e), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
+The picture is run final 9 (RTL commit 01cc8b7, flow commit 1cee9cd), the build from an empty build folder, routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: signed off, release 1.0.** `make signoff THREADS=13 SIGNOFF_FLAGS=--record` ran on final 8 at commit 31f104e (`runs/final_8.rst`): the two ECO rounds, the swap stage, fill and GDS in one build folder, then the whole sign-off in both modes and our own checks. Its verdict was `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and `runs/signoff.csv` holds its figures (committed in 2a91fc5). `make signoff THREADS=13 SIGNOFF_FLAGS=--release` then ran on commit 2a91fc5, on the same database, and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its record check matching every figure of `runs/signoff.csv`. Our own checks pass after both runs. Nothing is pending.
+**Status: signed off.** Final 9 is the build from an empty build folder: every stage from synthesis to ECO round 2 was built by `make` from the checkout of commit 349cd9c on a machine with no earlier build, and its first sign-off failed on setup alone (-6.9 ps at SS, three clock-gate enables). Commit 1cee9cd added a step to the swap stage (clock gates whose enables stay short become LVT), and `make signoff THREADS=13 SIGNOFF_FLAGS=--record` at 1cee9cd rebuilt the swap and final stages and the GDS in that folder and gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/clean_build.rst`); `runs/signoff.csv` holds its figures. Our own checks pass after it. Nothing is pending. Release 1.0 (commit 2a91fc5, final 8, built stage by stage in one build folder) was signed off by its own release run and stands as it was; no release run has been made on final 9.
 
 The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 8's netlist.
 
 ## Targets and results
 
-Every figure below is from the `make signoff` run of final 8 at commit 31f104e (RTL 01cc8b7, flow 31f104e, `--record`); the release run at 2a91fc5 gave the same figures.
+Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of final 9 at commit 1cee9cd (RTL 01cc8b7, flow 1cee9cd). Release 1.0's figures (final 8, record run at 31f104e) are in `runs/final_8.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Hit latency, every bank | at most 9 cycles | 5 cycles uncontended in every bank from every port; sign-off bench figure 8 cycles (5 to 9 over the twelve runs) | bench (16 items pass) |
 | Sustained load, uniform random offsets | at least 2.4 accesses per cycle | 2.63 | bench `test=workload` |
-| Core clock | 900 MHz (1111 ps) at SS, 5% OCV | extracted WNS +6.3 ps at SS, +166.0 ps at TT, +246.0 ps at FF in func (shift +4,400.3 ps at SS); TNS 0, no endpoint misses (final 2: -431 ps) | slack |
-| Hold | no negative slack at any corner | +9.9 ps at SS, +14.0 ps at TT, +4.8 ps at FF, in func and shift alike; TNS 0 (final 2: -89 ps) | slack |
-| Recovery, removal, outputs | met at every corner | recovery +324.1 ps, removal +76.7 ps at SS (+29.9 ps at FF); output setup +64.3 ps, output hold +94.8 ps at SS | slack |
+| Core clock | 900 MHz (1111 ps) at SS, 5% OCV | extracted WNS +2.9 ps at SS, +162.9 ps at TT, +243.8 ps at FF in func (shift +4,398.2 ps at SS); TNS 0, no endpoint misses (final 2: -431 ps) | slack |
+| Hold | no negative slack at any corner | +7.6 ps at SS, +2.7 ps at TT, +1.9 ps at FF, in func and shift alike; TNS 0 (final 2: -89 ps) | slack |
+| Recovery, removal, outputs | met at every corner | recovery +312.0 ps, removal +77.1 ps at SS (+31.5 ps at FF); output setup +28.3 ps, output hold +99.7 ps at SS | slack |
 | Fabric clock | 300 MHz | extracted WNS +1,184.5 ps at SS | final stage report |
-| Electrical | no slew, capacitance or fanout miss | no miss; worst slew 304.7 ps at SS, 280.6 ps at TT, 275.7 ps at FF against 320 ps (final 2: 1,512 misses); worst capacitance 11.63 fF against 23.04 fF | electrical |
-| Clock pin slew | 60 ps at TT (the kit's bar) | 41.1 ps at TT, 0 of 21,370 clock pins over (final 1: 379 ps) | clocks |
-| Port skew | within the sign-off bar | core_clk 49.0 ps at SS in func against 55.6 ps, no port register over; 35.7 ps at TT, 28.5 ps at FF; fabric_clk 4.3 ps | clocks |
-| Cells | planned budget of the plan | 74,168 cells at synthesis; 68,685 in the sign-off's size count; 104,809 standard cells routed, taps and fill apart | size, final netlist |
+| Electrical | no slew, capacitance or fanout miss | no miss; worst slew 305.1 ps at SS, 284.3 ps at TT, 287.4 ps at FF against 320 ps (final 2: 1,512 misses); worst capacitance 11.60 fF against 23.04 fF | electrical |
+| Clock pin slew | 60 ps at TT (the kit's bar) | 43.4 ps at TT, 0 of 21,370 clock pins over (final 1: 379 ps) | clocks |
+| Port skew | within the sign-off bar | core_clk 52.3 ps at SS in func against 55.6 ps, no port register over; 36.1 ps at TT, 31.9 ps at FF; fabric_clk 4.4 ps | clocks |
+| Cells | planned budget of the plan | 74,168 cells at synthesis; 68,685 in the sign-off's size count; 104,983 standard cells routed, taps and fill apart | size, final netlist |
 | Outline | 1.5:1, 52% starting utilization | die 275.400 x 183.600 um (50,563 um2), core 271.080 x 179.280 um, fixed at RTL freeze; 52.0% at the floorplan, 63% routed | size, goals, own outline check |
 | Routing layers | M1 to M7 signal, M8 and M9 power | routed on M2 to M7, no overflow at global route, no violation after the ECO routes; routing, drc and lvs pass | routing, drc, lvs |
-| SLVT share | at most 25% of cells | 0% (1,739 LVT of 104,809, the rest RVT) | own check |
+| SLVT share | at most 25% of cells | 0% (1,901 LVT of 104,983, the rest RVT) | own check |
 | Scan | 16 chains within 10% | 16 chains of 1,335 to 1,336 flops, one lockup latch; the scan shift passes through every chain of the final netlist | own check |
-| Power | the workload's activity | 100.86 mW, func, TT | power |
-| Static IR drop | at most 2.5% | 1.83% on VDD and 1.77% on VSS at the workload's power and the specification's macro powers (estimates) | ir |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (record run); 29 pass in the release run | `make signoff` |
+| Power | the workload's activity | 100.94 mW, func, TT | power |
+| Static IR drop | at most 2.5% | 1.83% on VDD and 1.77% on VSS at 100.94 mW, the workload's power, and the specification's macro powers (estimates) | ir |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (record run of final 9); release 1.0: 29 in its release run | `make signoff` |
 
 Figures that rest on the SRAM macros are estimates, because the kit's SRAM views are typical-only abstracts.
 
@@ -40,29 +40,29 @@ The sign-off run, check by check:
 
 | Result | Checks |
 |---|---|
-| Pass | lock, size, structure, placement, grid, bench, design, crossings, coverage, equiv, lvs, electrical, parasitics, slack, corners, macros, gatesim, power, mutants, drc, ir, routing, rtl, exceptions, clocks, constrained, sdc, goals; record too in the release run |
+| Pass | lock, size, structure, placement, grid, bench, design, crossings, coverage, equiv, lvs, electrical, parasitics, slack, corners, macros, gatesim, power, mutants, drc, ir, routing, rtl, exceptions, clocks, constrained, sdc, goals |
 | Not applicable | antenna (no antenna rules in the kit), frozen (nothing frozen), rebuilt (no rebuilt view), levels (no hardened block), faults (none listed), record in the record run (that run wrote the figures) |
 
-Our own checks on the final database (`scripts/own_checks`, run by `make signoff`) all pass: the scan shift passes through all 16 chains (4,038 cycles), the four-state reset simulation passes on the synthesised and the final netlist, the SLVT share is 0%, the outline matches the frozen one, and every hit-path stage of every bank has positive slack (below; final 2: 11 of 19 negative).
+Our own checks on the final database (`scripts/own_checks`, run by `make signoff`) all pass: the scan shift passes through all 16 chains (4,038 cycles; 1,335 to 1,336 flops a chain), the four-state reset simulation passes on the synthesised and the final netlist, the SLVT share is 0%, the outline matches the frozen one, and every hit-path stage of every bank has positive slack (below; final 2: 11 of 19 negative).
 
-Worst setup slack of each hit pipeline stage in each bank in final 8, in ps, extracted, at the slow corner (`scripts/own_checks`, record run at 31f104e):
+Worst setup slack of each hit pipeline stage in each bank in final 9, in ps, extracted, at the slow corner (`scripts/own_checks`, record run at 1cee9cd):
 
 | Bank | XQ | TC | DA | DR |
 |---|---|---|---|---|
-| 0 | 33.5 | 19.5 | 26.9 | 7.6 |
-| 1 | 16.9 | 33.8 | 51.5 | 14.6 |
-| 2 | 18.4 | 45.6 | 184.0 | 20.8 |
-| 3 | 14.1 | 17.8 | 200.3 | 72.4 |
+| 0 | 16.8 | 16.6 | 23.3 | 9.2 |
+| 1 | 30.9 | 18.7 | 39.4 | 6.7 |
+| 2 | 10.3 | 41.2 | 171.5 | 39.5 |
+| 3 | 26.3 | 28.3 | 179.8 | 53.6 |
 
-The west request ports have 4.3 ps, the ready outputs 75.4 ps and the east response ports 284.5 ps.
+The west request ports have 19.9 ps, the ready outputs 84.8 ps and the east response ports 292.2 ps.
 
 ## Release 1.0
 
-Release 1.0 is commit 2a91fc5: RTL 01cc8b7, flow 31f104e, and the figures of final 8 in `runs/signoff.csv`. `signoff run --release` gave SIGNOFF PASS on it with nothing pending. Later commits change documents and records, add the hand-off checks at every corner and the flat timing of the views, and pin the backend stages' thread counts; no stage's input files changed, so the database is the same. The database it judged was built by `make` in one build folder, stage by stage as each stage's inputs changed (`runs/final_4.rst` to `runs/final_8.rst`), at 6 threads up to the clock tree, 8 for global route, 12 for detailed route, 8 for ECO round 1 and 13 from ECO round 2 on; it was not built from an empty build folder (see Open).
+Release 1.0 is commit 2a91fc5: RTL 01cc8b7, flow 31f104e, and the figures of final 8 in `runs/signoff.csv`. `signoff run --release` gave SIGNOFF PASS on it with nothing pending. Later commits up to 349cd9c change documents and records, add the hand-off checks at every corner and the flat timing of the views, and pin the backend stages' thread counts; no stage's input files changed in them. Commit 1cee9cd changed the swap stage and 2d6882e the Liberty views' output pins (both for final 9, below), so the release's database and views are not what the present flow builds. The database it judged was built by `make` in one build folder, stage by stage as each stage's inputs changed (`runs/final_4.rst` to `runs/final_8.rst`), at 6 threads up to the clock tree, 8 for global route, 12 for detailed route, 8 for ECO round 1 and 13 from ECO round 2 on; it was not built from an empty build folder. Final 9 is (`runs/clean_build.rst`).
 
 What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks.
 
-Views handed over, all built by `make handoff` from the signed-off final database into `build/flow/handoff/` and none committed: the GDS; the LEF abstract (outline, every signal pin with its layer and shape on its edge, the supply pins on M8 and M9, obstructions over the routed layers); Liberty timing models at SS, TT and FF, each written in a session with its corner alone; the Verilog netlist; SPEF for each corner; a self-contained SDC for each mode; and the pin order. `make handoff-check` places the block in a top-level die from the LEF and one Liberty view, once for each corner, checks placement and pin access and times one setup and one hold path per interface against the port budgets: it passes at every corner (setup at SS: west 90.7 ps, east 221.9 ps, AXI 51.4 ps, AHB 1,262.1 ps; worst hold 32.8 ps, east at FF) and fails on two damaged abstracts and on a fast view with 1 ns hold constraints, as it must. `make handoff-flat` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode: it passes, with setup +6.3 ps and hold +9.9 ps in func at SS as at sign-off, and fails on a SPEF with a net taken out (`runs/handoff_final.rst`). The integration notes are in `doc/integration.rst`.
+Views handed over with release 1.0, all built by `make handoff` from its signed-off final database into `build/flow/handoff/` and none committed: the GDS; the LEF abstract (outline, every signal pin with its layer and shape on its edge, the supply pins on M8 and M9, obstructions over the routed layers); Liberty timing models at SS, TT and FF, each written in a session with its corner alone; the Verilog netlist; SPEF for each corner; a self-contained SDC for each mode; and the pin order. `make handoff-check` places the block in a top-level die from the LEF and one Liberty view, once for each corner, checks placement and pin access and times one setup and one hold path per interface against the port budgets: it passes at every corner (setup at SS: west 90.7 ps, east 221.9 ps, AXI 51.4 ps, AHB 1,262.1 ps; worst hold 32.8 ps, east at FF) and fails on two damaged abstracts and on a fast view with 1 ns hold constraints, as it must. `make handoff-flat` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode: it passes, with setup +6.3 ps and hold +9.9 ps in func at SS as at sign-off, and fails on a SPEF with a net taken out (`runs/handoff_final.rst`). The integration notes are in `doc/integration.rst`.
 
 What stays open is listed below.
 
@@ -76,14 +76,16 @@ Closed:
 - Constraints for the functional and shift modes (`constraints/`) and crossing schemes in the sign-off configuration.
 - The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, port buffers after stitching, a clock tree with cloned clock gates, leaf drivers for registers and SRAMs and a shift-balanced fabric root, a power grid up to M9 with M7 straps, global route with critical nets first and resistance-aware layers and repair rounds (`runs/route_study.rst`), hold repair on the AHB crossing as shift times it, detailed route, two ECO rounds on the routed database in the make chain (repair on the extracted parasitics, repeaters by slew for detoured nets and chains of repeaters for nets of more than four loads, and in round 2 repeaters from 240 ps on nets of more than 16 loads before the route of every wire, clock buffers for port registers clocked early, reroute of the changed nets and their neighbours, retried on DRT-1231), a swap stage that moves cells on paths under 5 ps and drivers of slew misses to LVT without touching a wire, fill, extraction and streaming. The backend stages share one timing setup file.
 - Netlist: structure, equiv, rtl and gatesim pass on the final netlist, and the workload runs for power; power and IR drop pass.
-- Timing and electrical: setup, hold, recovery and removal, output budgets and pulse widths are met at SS, TT and FF in func and shift with no slew, capacitance or fanout miss; port skew and clock pin slew pass; every hit-path stage of every bank has positive slack (`runs/final_8.rst`).
-- Hand-off views and the top-level placement check, from the signed-off database (`runs/handoff_final.rst`).
+- Timing and electrical: setup, hold, recovery and removal, output budgets and pulse widths are met at SS, TT and FF in func and shift with no slew, capacitance or fanout miss; port skew and clock pin slew pass; every hit-path stage of every bank has positive slack (final 9, `runs/clean_build.rst`; release 1.0, `runs/final_8.rst`).
+- A build from an empty build folder: final 9, signed off (above).
+- Hand-off views and the top-level placement check, from the signed-off database (`runs/handoff_final.rst` for release 1.0). From final 9's database the views build, the flat timing passes at every corner and mode, and the top check passes at every corner once the views' output pins carry no capacitance (commit 2d6882e; before it the top check read the AXI write data 40.6 ps short at SS, `runs/clean_build.rst`).
 - The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`), each seen to fail on a bad input.
 
 Open:
-- The margins are thin: setup 6.3 ps at SS, hold 4.8 ps at FF, core_clk port skew 6.6 ps under its bar, the west request ports 4.3 ps. Round 2 routes every wire again, which moved one net's slew by 18% in final 7, so a change to the flow before round 2 can lose any of them (`runs/final_8.rst`).
-- No build from an empty build folder stands behind release 1.0. A clean checkout gives the signed-off database byte for byte up to placement, but not from the clock tree on: at 8 threads the clock tree mirrored one more cell and global route ended 1.5 ps worse (-26.3 ps against -24.8 ps), and at the pinned 6 threads the tree still ended 0.1 um of wire length away. The backend stages' thread counts are now pinned to those of the signed-off build; a full clean build and its sign-off (about five to six hours) were not run, so whether a clean checkout reaches SIGNOFF PASS is open, with margins of the size of these differences (`runs/clean_build.rst`).
-- The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but differs elsewhere by up to 1.4 ps in func and by 16.4 ps in shift hold at SS, where the kit's libraries condition the clock-gate cells' clock arcs and the sign-off does not; only that one difference was traced. The top check's east hold figure has no failing case of its own (`runs/handoff_final.rst`).
+- The margins are thin: in final 9 setup 2.9 ps at SS, hold 1.9 ps at FF and 2.7 ps at TT, core_clk port skew 3.3 ps under its bar, output setup 28.3 ps (release 1.0: setup 6.3 ps, hold 4.8 ps). Round 2 routes every wire again, which moved one net's slew by 18% in final 7, so a change to the flow before round 2 can lose any of them (`runs/final_8.rst`).
+- The flow does not repeat exactly. A clean checkout gives the same figures up to the clock tree, but the clock tree stage's `optimize_mirroring` gives a different result when it follows the repair steps in one long session (a probe found every earlier step of the stage repeatable and that one not), and the stages after it inherit the difference: final 9's global route ended -33.8 ps against release 1.0's -24.8 ps, and its first sign-off failed by 6.9 ps. Final 9 was built from an empty folder up to ECO round 2 at 349cd9c and its last three stages at 1cee9cd; a `make signoff` at 1cee9cd from an empty build folder was not run, and by the above it would not give final 9's database. The global route stage also stops its rounds after 40 minutes and keeps the last round rather than the best (`runs/clean_build.rst`).
+- No release run has been made on final 9; release 1.0 is final 8.
+- The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but on final 8 differed elsewhere by up to 1.4 ps in func and by 16.4 ps in shift hold at SS, where the kit's libraries condition the clock-gate cells' clock arcs and the sign-off does not; only that one difference was traced. The top check's east hold figure has no failing case of its own (`runs/handoff_final.rst`).
 - The reroute of the changed nets alone did not complete after final 3: final 4's first two route tries and a round-2 trial's first try stopped on DRT-1231 at pins of cells that the repair had not touched. Round 1 routes every wire at its third try, round 2 from the start.
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,666 s on an earlier landing with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, and the reading of the slew report in the ECO round's repeaters and in round 2's chains.
