@@ -9,7 +9,7 @@ PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/repor
   constraints/isopod_hmb_func.sdc $(FLOW_DIR)/pdn.odb
 BACKEND = flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/timing_setup.tcl flow/report.tcl \
   constraints/isopod_hmb_func.sdc
-CTS_INPUTS = flow/cts.tcl $(BACKEND) $(FLOW_DIR)/place.odb
+CTS_INPUTS = flow/cts.tcl flow/cts_mirror.tcl $(BACKEND) $(FLOW_DIR)/place.odb
 GROUTE_INPUTS = flow/groute.tcl flow/crossing_hold.tcl $(BACKEND) $(FLOW_DIR)/cts.odb
 DROUTE_INPUTS = flow/droute.tcl $(BACKEND) $(FLOW_DIR)/groute.odb
 ECO_SCRIPTS = flow/eco.tcl flow/eco_round.tcl flow/eco_repeaters.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/crossing_hold.tcl $(BACKEND)
@@ -77,23 +77,24 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
 	@date +%s > $(FLOW_DIR)/floorplan.start
-	$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+	$(call openroad_at,$(PLACE_THREADS)) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 	@echo "floorplan $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/floorplan.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
 	@date +%s > $(FLOW_DIR)/pdn.start
-	$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl > /dev/null
+	$(call openroad_at,$(PLACE_THREADS)) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl > /dev/null
 	@echo "pdn $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/pdn.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	@date +%s > $(FLOW_DIR)/place.start
-	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
+	$(call openroad_at,$(PLACE_THREADS)) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
 	@! grep -E "STA-(0366|0471)|not found" $(FLOW_DIR)/place.log || { echo "constraints name objects that do not exist"; exit 1; }
 	@echo "place $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/place.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	@date +%s > $(FLOW_DIR)/cts.start
 	$(call openroad_at,$(CTS_THREADS)) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	$(call openroad_at,$(CTS_THREADS)) -log $(FLOW_DIR)/cts_mirror.log flow/cts_mirror.tcl > /dev/null
 	@echo "cts $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/cts.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash

@@ -192,16 +192,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns $rep
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
 
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-write_db $flow_dir/cts.odb
-
-# REPORTS
-estimate_parasitics -placement
-report_stage cts
-foreach corner {slow fast} {
-  puts "CORNER $corner"
-  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
-  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
-}
+# optimize_mirroring, the check and the database follow in flow/cts_mirror.tcl,
+# in a session of its own: run here, after the repair steps, the step gave a
+# different result each time (runs/clean_build.rst).
+write_db $flow_dir/cts_dpl.odb
