@@ -1,7 +1,7 @@
 # CI
 # The sign-off checks that read only the RTL run beside the flow, which is
-# the longer side. The flow keeps its THREADS (8) and the RTL checks take the
-# other 7 of the 15 cores. Each side writes its own log, and both logs are
+# the longer side. The flow keeps its 8 threads (PLACE_THREADS) and the RTL checks
+# take the other 7 of the 15 cores. Each side writes its own log, and both logs are
 # printed in full when either side fails.
 CI_OUT ?= build/signoff
 CI_RTL_THREADS ?= 7

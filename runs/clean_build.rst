@@ -218,7 +218,7 @@ A probe read the tree's own database (``cts_tree.odb`` of the clean build below)
 
 ``optimize_mirroring`` alone, on the database written after ``detailed_placement``, in six fresh sessions (three at 1 thread, three at 6) gave the same database each time (41,237 cells mirrored, 941,205.8 um). So the step repeats when it runs first in its session, and does not when it follows the repair steps in the same session, at any thread count tried: its result depends on the state that the session has built up, not on the thread count. The same holds for the stage itself, which runs the step at the end of a long session. The probe's figures differ from the stage's (40,942 cells mirrored in the clean build) because the probe reads the tree back from its database rather than continuing in the session that built it.
 
-A fix that follows from this is to run ``optimize_mirroring`` in a session of its own, on the database written after ``detailed_placement``. It would change the clock tree stage and so every stage after it, and it was not made in this build, which was to test the committed flow.
+A fix that follows from this is to run ``optimize_mirroring`` in a session of its own, on the database written after ``detailed_placement``. It would change the clock tree stage and so every stage after it, and it was not made in this build, which was to test the committed flow. Commit 2970345 makes it, for final 10 (``runs/final_10.rst``).
 
 Hazards found in the flow
 -------------------------
@@ -226,3 +226,13 @@ Hazards found in the flow
 - ``optimize_mirroring`` at the end of the clock tree stage is not repeatable in a long session (above), and the stages after it inherit the difference.
 - The global route stage runs a further repair round while total negative slack falls by 30% or more and the rounds have taken under 40 minutes, and ends with the last round's result. In the clean build round 3 ran and ended 18.9 ps worse than round 2; the limit in minutes also makes the number of rounds depend on the machine's speed.
 - The route of every wire in ECO round 2 took 66.6 minutes here against 37.9 for final 8, at the same thread count: the stubborn-tile passes held 2 to 36 violations for about 25 minutes.
+
+Release run on final 9
+----------------------
+
+``make signoff THREADS=7 SIGNOFF_FLAGS=--release`` ran at commit 15e9725 in the same build folder. Every stage's stamp matched its inputs, so nothing was built, and ``signoff run --release`` judged final 9's database with nothing pending (about 40 minutes, started at 7 threads beside the first stages of final 10)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the record run above (setup +2.9 ps at SS, hold +1.9 ps at FF, IR drop 1.83% at 100.94 mW), and the record check found all 19 of its items within 2% of ``runs/signoff.csv``. Our own checks after it passed again (scan shift, four-state reset, SLVT share 0%, outline, bank paths). This run makes commit 15e9725 release 1.1 (README).

@@ -1,0 +1,82 @@
+Final 10: one make signoff from a clean checkout
+================================================
+
+Final 10 is the whole flow built by one command, ``make signoff THREADS=13 SIGNOFF_FLAGS=--record``, in a new checkout of commit 2970345 whose build folder was empty. Every stage ran at the thread count pinned in ``flow/config.mk``; ``THREADS`` set only the sign-off run.
+
+Flow change before the build
+----------------------------
+
+The clean build of final 9 (``runs/clean_build.rst``) found that ``optimize_mirroring`` at the end of the clock tree stage did not repeat when it followed the repair steps in the same session, and did repeat in fresh sessions on the database written after detailed placement. Commit 2970345 therefore ends ``flow/cts.tcl`` with that database (``cts_dpl.odb``) and runs ``optimize_mirroring``, the placement check and the stage's reports in ``flow/cts_mirror.tcl``, a session of its own. The same commit pins floorplan, power grid and placement at 8 threads (``PLACE_THREADS``), so that ``THREADS`` no longer reaches a stage that writes a database, and runs ECO round 1 at 13 threads instead of 8, since its routing takes most of its time and nothing runs beside it.
+
+Before the build, ``flow/cts_mirror.tcl`` ran once on the probe's detailed-placement database of final 9's clock tree: 41,237 cells mirrored and 941,205.8 um, as in the six fresh sessions of the probe.
+
+How far the build repeats
+-------------------------
+
+Two probes ran beside the build, each in a folder of its own at the stage's pinned thread count:
+
+- Placement. Final 10's ``place.odb`` differs from final 9's, built from the same stamp (the same hash of the same inputs) at the same 8 threads: the logs are the same line for line except that ``optimize_mirroring`` at the end of the placement stage mirrored 33,183 cells against 33,182 (wire length after it 873,472.4 um against 873,472.5 um). The placement stage runs that step at the end of a long session too, so it has the fault that the clock tree stage had. It was not changed in this build.
+- Clock tree. The clock tree stage (both sessions) ran a second time from final 10's own ``place.odb``. The tree's database (``cts_tree.odb``) is byte for byte the same, and so are the two logs, line for line. The database after detailed placement (``cts_dpl.odb``) differs in 37 bytes of its 59.8 MB: a dump of every instance (name, master, location, orientation, status) and of every net's pins is the same in both, so the difference is in the order of objects, not in the design. The mirroring session then mirrored 40,941 cells in both, to the same wire length (937,081.0 um), and its database differs in the same way.
+- Global route on the second clock tree. The global route stage ran on the probe's tree at 8 threads. Its first route and its timing before repair were the same as the build's (-63.8 ps, TNS -5.863 ns, 459 endpoints; the same routing demand), but the repair rounds then parted: round 1 ended at -35.2 ps and -1.12 ns against the build's -23.8 ps and -1.46 ns, round 2 at -29.5 ps and -1.52 ns against -32.0 ps and -1.71 ns. Whether the repair follows the order of objects or differs by itself in one session was not separated.
+
+So the clock tree stage now gives the same placement from the same input, but not the same database; the first point at which the flow's results part is the first repair round of the global route stage.
+
+Stages
+------
+
+Stage times are from ``runtimes.txt``; the release run of final 9 (7 threads) ran beside synthesis, placement and the clock tree, and the clock tree probe (6 threads) beside the clock tree and global route (niced), so those stages' times are longer than on an idle machine. Figures are at the end of each stage, from its timing report (setup WNS / TNS / failing endpoints of core_clk at SS; hold is the worse of SS and FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (threads)
+     - Time
+     - Final 10
+     - Final 9
+   * - synthesis
+     - 67 s
+     - netlist byte for byte final 9's
+     - 
+   * - floorplan, power grid (8)
+     - 8 s, 66 s
+     - databases byte for byte final 9's
+     - 
+   * - placement (8)
+     - 1,059 s
+     - -17.6 ps / -0.25 ns / 50, hold +19.8 ps; 33,183 cells mirrored
+     - the same timing; 33,182 mirrored
+   * - clock tree (6), both sessions
+     - 1,554 s
+     - -100.5 ps / -2.96 ns / 171, hold -0.01 ps; 40,941 cells mirrored, 937,081.0 um
+     - -100.5 ps / -3.08 ns / 184; 40,942 mirrored, 937,081.1 um
+   * - global route (8), before repair
+     - 
+     - -63.8 ps / -5.86 ns / 459, hold -30.0 ps
+     - 
+   * - global route, round 1
+     - 
+     - -23.8 ps / -1.46 ns / 221, hold -2.2 ps
+     - -29.6 ps / -1.11 ns / 168
+   * - global route, round 2, end of the stage
+     - 3,584 s
+     - -32.0 ps / -1.71 ns / 233, hold +2.8 ps; TNS rose, so no round 3; no overflow
+     - -14.9 ps / -0.76 ns / 144, then round 3: -33.8 ps / -1.43 ns / 190
+   * - detailed route (12), extracted at the start of ECO round 1
+     - 3,060 s
+     - -97.6 ps / -8.80 ns / 438, hold -5.2 ps; 0 violations
+     - -86.2 ps / -7.85 ns / 438, -7.7 ps
+   * - ECO round 1 (13)
+     - 4,200 s
+     - repair planned -13.5 ps / -0.053 ns / 7 on placement estimates; tries 1 and 2 stopped on DRT-1231 at 3 pins, try 3 routed every wire (35.3 min): -46.5 ps / -0.280 ns / 24, hold -12.8 ps
+     - -21.8 ps / -0.063 ns / 10, -3.3 ps; try 2 routed
+   * - ECO round 2 (13)
+     - not ended
+     - repair on the extracted parasitics: 141 repeaters in chains, clock buffers ahead of 40 early port registers, 657 cells moved or added; planned +15.2 ps / 0 / 0, hold +8.0 ps on placement estimates; then the route of every wire (try 3), which at 08:16 UTC had held 86 violations for two passes
+     - planned +15.0 ps; the route gave -29.5 ps / -0.054 ns / 9, +2.1 ps
+
+The ECO round 1 result is worse than final 9's at the same point (-46.5 ps against -21.8 ps, hold -12.8 ps against -3.3 ps): the repair planned -13.5 ps on placement estimates for the nets it touched, and the route of every wire that follows in try 3 lost 33 ps on the worst path, from a bank 0 data macro's read data to the response register ``rsp3_rdata[73]`` on the east edge. Final 9's round 1 had routed at try 2, only the changed nets and their neighbours.
+
+Where the build stands
+----------------------
+
+The session's time ran out during ECO round 2's route, before the swap and final stages and before the sign-off run, and the build was stopped there. Final 10 is therefore not judged: there is no sign-off verdict, no record of its figures and no hand-off view from it. Its build folder holds every stage's database up to ECO round 1 (not committed). Since each stage's stamp is a hash of its inputs, ``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` at commit 2970345 or a later commit with the same stage inputs, in that folder, continues from ECO round 2 without building the earlier stages again; in a fresh folder it builds them again, and by the probes above gives a different database from the global route's repair rounds on.

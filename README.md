@@ -6,13 +6,13 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 9 (RTL commit 01cc8b7, flow commit 1cee9cd), the build from an empty build folder, routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: signed off.** Final 9 is the build from an empty build folder: every stage from synthesis to ECO round 2 was built by `make` from the checkout of commit 349cd9c on a machine with no earlier build, and its first sign-off failed on setup alone (-6.9 ps at SS, three clock-gate enables). Commit 1cee9cd added a step to the swap stage (clock gates whose enables stay short become LVT), and `make signoff THREADS=13 SIGNOFF_FLAGS=--record` at 1cee9cd rebuilt the swap and final stages and the GDS in that folder and gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/clean_build.rst`); `runs/signoff.csv` holds its figures. Our own checks pass after it. Nothing is pending. Release 1.0 (commit 2a91fc5, final 8, built stage by stage in one build folder) was signed off by its own release run and stands as it was; no release run has been made on final 9.
+**Status: signed off.** Final 9 is the build from an empty build folder: every stage from synthesis to ECO round 2 was built by `make` from the checkout of commit 349cd9c on a machine with no earlier build, and its first sign-off failed on setup alone (-6.9 ps at SS, three clock-gate enables). Commit 1cee9cd added a step to the swap stage (clock gates whose enables stay short become LVT), and `make signoff THREADS=13 SIGNOFF_FLAGS=--record` at 1cee9cd rebuilt the swap and final stages and the GDS in that folder and gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/clean_build.rst`); `runs/signoff.csv` holds its figures. Our own checks pass after it. Nothing is pending. Its release run at commit 15e9725 passed too (29 passed, nothing pending), which makes that commit release 1.1 (below); release 1.0 (commit 2a91fc5, final 8) stands as it was. Final 10, the whole flow built by one `make signoff THREADS=13 SIGNOFF_FLAGS=--record` from a clean checkout of commit 2970345 with an empty build folder, was stopped in ECO round 2's route when the session's time ran out and has no sign-off verdict; ECO round 1 had ended at -46.5 ps setup and -12.8 ps hold at SS (`runs/final_10.rst`). So a SIGNOFF PASS from one command on a clean checkout is not shown yet.
 
 The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 8's netlist.
 
 ## Targets and results
 
-Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of final 9 at commit 1cee9cd (RTL 01cc8b7, flow 1cee9cd). Release 1.0's figures (final 8, record run at 31f104e) are in `runs/final_8.rst`.
+Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of final 9 at commit 1cee9cd (RTL 01cc8b7, flow 1cee9cd). The release run at 15e9725 (release 1.1) judged the same database and its figures are within 2% of these, as its record check shows. Release 1.0's figures (final 8, record run at 31f104e) are in `runs/final_8.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of fina
 | Scan | 16 chains within 10% | 16 chains of 1,335 to 1,336 flops, one lockup latch; the scan shift passes through every chain of the final netlist | own check |
 | Power | the workload's activity | 100.94 mW, func, TT | power |
 | Static IR drop | at most 2.5% | 1.83% on VDD and 1.77% on VSS at 100.94 mW, the workload's power, and the specification's macro powers (estimates) | ir |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (record run of final 9); release 1.0: 29 in its release run | `make signoff` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (record run of final 9); 29 in the release runs of release 1.1 (final 9) and release 1.0 (final 8) | `make signoff` |
 
 Figures that rest on the SRAM macros are estimates, because the kit's SRAM views are typical-only abstracts.
 
@@ -55,6 +55,14 @@ Worst setup slack of each hit pipeline stage in each bank in final 9, in ps, ext
 | 3 | 26.3 | 28.3 | 179.8 | 53.6 |
 
 The west request ports have 19.9 ps, the ready outputs 84.8 ps and the east response ports 292.2 ps.
+
+## Release 1.1
+
+Release 1.1 is commit 15e9725: RTL 01cc8b7, the database of final 9 (stages to ECO round 2 built from an empty build folder at 349cd9c, the swap and final stages and the GDS at 1cee9cd), the hand-off views of 2d6882e, and final 9's figures in `runs/signoff.csv`. `make signoff THREADS=7 SIGNOFF_FLAGS=--release` at 15e9725 rebuilt nothing and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending and the record check's 19 items within 2% of the recorded figures; our own checks passed after it (`runs/clean_build.rst`). The next commit, 2970345, changes the clock tree stage, so the present flow does not build release 1.1's database.
+
+What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks. What stays open is listed below; the thinnest margins are setup 2.9 ps at SS and hold 1.9 ps at FF.
+
+Views handed over with release 1.1, built by `make handoff` from final 9's database into `build/flow/handoff/` and none committed: the same set as release 1.0 (below), with the Liberty views' output pins carrying no capacitance (commit 2d6882e). `make handoff-flat` passes at every corner and mode (func SS setup +2.9 ps, hold +7.6 ps, as sign-off), `make handoff-check` passes at SS, TT and FF (setup at SS: west 112.4 ps, east 227.8 ps, AXI 33.2 ps, AHB 1,266.9 ps; worst hold 35.2 ps, east at FF), and `make handoff-check-fails` fails on every damaged input, as it must (`runs/clean_build.rst`).
 
 ## Release 1.0
 
@@ -82,13 +90,13 @@ Closed:
 - The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`), each seen to fail on a bad input.
 
 Open:
+- One `make signoff` from a clean checkout, every stage at one commit, has not yet given SIGNOFF PASS: final 10 was stopped in ECO round 2 before its sign-off (above), and final 9's stages came from two commits.
 - The margins are thin: in final 9 setup 2.9 ps at SS, hold 1.9 ps at FF and 2.7 ps at TT, core_clk port skew 3.3 ps under its bar, output setup 28.3 ps (release 1.0: setup 6.3 ps, hold 4.8 ps). Round 2 routes every wire again, which moved one net's slew by 18% in final 7, so a change to the flow before round 2 can lose any of them (`runs/final_8.rst`).
-- The flow does not repeat exactly. A clean checkout gives the same figures up to the clock tree, but the clock tree stage's `optimize_mirroring` gives a different result when it follows the repair steps in one long session (a probe found every earlier step of the stage repeatable and that one not), and the stages after it inherit the difference: final 9's global route ended -33.8 ps against release 1.0's -24.8 ps, and its first sign-off failed by 6.9 ps. Final 9 was built from an empty folder up to ECO round 2 at 349cd9c and its last three stages at 1cee9cd; a `make signoff` at 1cee9cd from an empty build folder was not run, and by the above it would not give final 9's database. The global route stage also stops its rounds after 40 minutes and keeps the last round rather than the best (`runs/clean_build.rst`).
-- No release run has been made on final 9; release 1.0 is final 8.
+- The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; it is not changed yet. The global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`).
 - The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but on final 8 differed elsewhere by up to 1.4 ps in func and by 16.4 ps in shift hold at SS, where the kit's libraries condition the clock-gate cells' clock arcs and the sign-off does not; only that one difference was traced. The top check's east hold figure has no failing case of its own (`runs/handoff_final.rst`).
 - The reroute of the changed nets alone did not complete after final 3: final 4's first two route tries and a round-2 trial's first try stopped on DRT-1231 at pins of cells that the repair had not touched. Round 1 routes every wire at its third try, round 2 from the start.
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,666 s on an earlier landing with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
-- The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, and the reading of the slew report in the ECO round's repeaters and in round 2's chains.
+- The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
 - Weaknesses of the bench are listed in `doc/verification.rst`; 3 of the 30 mutants of the sign-off's draw survive.
 
 ## Tools
@@ -101,7 +109,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs two sides at once and fails when either fails. The flow side synthesises, floorplans and places the block, then checks the placed floorplan and scan chains (and that the check fails on a bad settings file) and runs `signoff run --early` on the placed database. Beside it, `signoff run signoff/isopod_hmb.toml --only lock,design,bench,coverage,mutants` judges the RTL on 7 of the 15 cores (`CI_RTL_THREADS`), while the flow keeps its 8 (`THREADS`). Each side writes its own log (`build/signoff/ci_flow.log`, `build/signoff/ci_rtl.log`), and both are printed in full when either side fails.
+It runs two sides at once and fails when either fails. The flow side synthesises, floorplans and places the block, then checks the placed floorplan and scan chains (and that the check fails on a bad settings file) and runs `signoff run --early` on the placed database. Beside it, `signoff run signoff/isopod_hmb.toml --only lock,design,bench,coverage,mutants` judges the RTL on 7 of the 15 cores (`CI_RTL_THREADS`), while the flow keeps its 8 (`PLACE_THREADS`). Each side writes its own log (`build/signoff/ci_flow.log`, `build/signoff/ci_rtl.log`), and both are printed in full when either side fails.
 
 The whole sign-off:
 
@@ -109,4 +117,4 @@ The whole sign-off:
 
 It builds every stage that is not current (synthesis, floorplan, power grid, placement with scan stitching and port buffers, clock tree, global route with repair rounds, detailed route, the two ECO rounds, the swap stage, fill and extraction, GDS), runs `signoff run signoff/isopod_hmb.toml` on the result in both modes, and then our own checks of the final database (`scripts/own_checks`: scan shift through every chain, a four-state reset simulation, the SLVT share, the outline, and each bank's worst hit-path slack). `make own-checks-fail` shows each of our checks failing on a bad input. A miss that stays open would stand in `signoff/pending` with its reason; nothing stands there now. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` from the run's figures, and `make signoff SIGNOFF_FLAGS=--release` makes the release run, which is a run of its own (the two flags do not combine).
 
-Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `droute`, `final`, `gds`, `eco` and `eco2` (the two repair rounds on the routed database), `swap` (flavour swaps on round 2's database), `congestion`, `image`, `final-image`, `bank-paths`, `handoff`, `handoff-check`, `handoff-flat`, `handoff-check-fails` (the hand-off views, the top-level check at each corner and the flat timing of the views, see the integration notes), and `make model` (the Murphi models, outside CI). Each stage reruns when the content of its inputs changes. `FLOW_DIR` and `THREADS` select the build folder and the thread count; the backend stages keep the thread counts with which the signed-off database was built (`flow/config.mk`: clock tree 6, global route 8, detailed route 12, ECO rounds 8 and 13, swap and final 13), since their results depend on it.
+Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `droute`, `final`, `gds`, `eco` and `eco2` (the two repair rounds on the routed database), `swap` (flavour swaps on round 2's database), `congestion`, `image`, `final-image`, `bank-paths`, `handoff`, `handoff-check`, `handoff-flat`, `handoff-check-fails` (the hand-off views, the top-level check at each corner and the flat timing of the views, see the integration notes), and `make model` (the Murphi models, outside CI). Each stage reruns when the content of its inputs changes. `FLOW_DIR` and `THREADS` select the build folder and the sign-off run's thread count; every stage that writes a database keeps its own pinned count (`flow/config.mk`: floorplan, power grid and placement 8, clock tree 6, global route 8, detailed route 12, both ECO rounds 13, swap and final 13), since results depend on it. Up to commit 15e9725 ECO round 1 was pinned at 8 threads and the first three stages followed `THREADS`.
