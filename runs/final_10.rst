@@ -70,13 +70,62 @@ Stage times are from ``runtimes.txt``; the release run of final 9 (7 threads) ra
      - repair planned -13.5 ps / -0.053 ns / 7 on placement estimates; tries 1 and 2 stopped on DRT-1231 at 3 pins, try 3 routed every wire (35.3 min): -46.5 ps / -0.280 ns / 24, hold -12.8 ps
      - -21.8 ps / -0.063 ns / 10, -3.3 ps; try 2 routed
    * - ECO round 2 (13)
-     - not ended
-     - repair on the extracted parasitics: 141 repeaters in chains, clock buffers ahead of 40 early port registers, 657 cells moved or added; planned +15.2 ps / 0 / 0, hold +8.0 ps on placement estimates; then the route of every wire (try 3), which at 08:16 UTC had held 86 violations for two passes
-     - planned +15.0 ps; the route gave -29.5 ps / -0.054 ns / 9, +2.1 ps
+     - 5,154 s
+     - repair on the extracted parasitics: 141 repeaters in chains, clock buffers ahead of 40 early port registers, 657 cells moved or added; planned +15.2 ps / 0 / 0, hold +8.0 ps on placement estimates; the route of every wire (try 3) took 70.6 minutes, with 86 violations held for about 25 of them: -6.8 ps / -0.013 ns / 2, hold +0.2 ps
+     - planned +15.0 ps; the route gave -29.5 ps / -0.054 ns / 9, +2.1 ps; route 66.6 minutes
+   * - swap (13)
+     - 107 s
+     - 32 cells to LVT in round 1, no clock gate under the margin: +5.8 ps / 0 / 0, hold +0.2 ps
+     - +2.9 ps; 143 cells, 5 clock gates and 10 more cells to LVT
+   * - final (13)
+     - 182 s
+     - +5.7 ps / 0 / 0, hold +0.2 ps; fabric_clk +1,185.1 ps
+     - +2.9 ps / 0 / 0
 
-The ECO round 1 result is worse than final 9's at the same point (-46.5 ps against -21.8 ps, hold -12.8 ps against -3.3 ps): the repair planned -13.5 ps on placement estimates for the nets it touched, and the route of every wire that follows in try 3 lost 33 ps on the worst path, from a bank 0 data macro's read data to the response register ``rsp3_rdata[73]`` on the east edge. Final 9's round 1 had routed at try 2, only the changed nets and their neighbours.
+ECO round 1 ended worse than final 9's at the same point (-46.5 ps against -21.8 ps, hold -12.8 ps against -3.3 ps): its repair planned -13.5 ps on placement estimates for the nets it touched, and the route of every wire in try 3 lost 33 ps on the worst path, from a bank 0 data macro's read data to the response register ``rsp3_rdata[73]`` on the east edge (final 9's round 1 had routed at try 2, only the changed nets and their neighbours). Round 2 repaired it on the extracted parasitics, and its route of every wire lost 22 ps of the planned +15.2 ps; the swap stage recovered the last 2 endpoints with 32 LVT cells.
 
-Where the build stands
-----------------------
+Sign-off
+--------
 
-The session's time ran out during ECO round 2's route, before the swap and final stages and before the sign-off run, and the build was stopped there. Final 10 is therefore not judged: there is no sign-off verdict, no record of its figures and no hand-off view from it. Its build folder holds every stage's database up to ECO round 1 (not committed). Since each stage's stamp is a hash of its inputs, ``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` at commit 2970345 or a later commit with the same stage inputs, in that folder, continues from ECO round 2 without building the earlier stages again; in a fresh folder it builds them again, and by the probes above gives a different database from the global route's repair rounds on.
+The same ``make signoff`` then ran ``signoff run`` in both modes on the final database (about 35 minutes at 13 threads)::
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=100.87 period_ns=1.111 setup_slack_ns=0.00575 hold_slack_ns=0.000212 timed_endpoints=96467 ...
+   SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run (``runs/signoff.csv``): setup func +5.7 ps at SS, +162.5 ps at TT, +244.4 ps at FF, shift +4,402.0 ps at SS; hold func +0.2 / +7.3 / +3.3 ps and shift +0.2 / +7.3 / +2.9 ps at SS / TT / FF; TNS 0; recovery +277.7 ps and removal +80.9 ps at SS; output setup +56.3 ps and output hold +97.4 ps at SS; worst slew 300.7 / 288.3 / 289.6 ps (limit 320), worst capacitance 12.57 fF (limit 23.04); clock pin slew 42.0 ps at TT; core_clk port skew 50.4 / 36.6 / 29.3 ps (bar 55.6), fabric_clk 4.7 ps; IR drop 1.83% on VDD and 1.77% on VSS at 100.87 mW; 105,072 standard cells.
+
+Our own checks ran on the same final database beside the sign-off (``SIGNOFF_OWN_DIR=build/own_early OWN_THREADS=2 scripts/own_checks``, the script that ``make signoff`` runs after the sign-off): ``OWN CHECKS PASS``. The scan shift passed through all 16 chains (4,038 cycles), the four-state reset simulation passed on the synthesised and the final netlist, SLVT share 0% (1,794 LVT of 105,072 cells), the outline matches, and every hit-path stage of every bank is positive (worst DR of bank 1, 5.7 ps; west ports 12.0 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - XQ
+     - TC
+     - DA
+     - DR
+   * - 0
+     - 33.1
+     - 30.5
+     - 55.1
+     - 14.3
+   * - 1
+     - 10.4
+     - 21.4
+     - 24.3
+     - 5.7
+   * - 2
+     - 11.8
+     - 41.8
+     - 173.7
+     - 58.2
+   * - 3
+     - 24.9
+     - 19.1
+     - 159.5
+     - 75.3
+
+Ready outputs 54.7 ps, east response ports 282.5 ps. The layout picture of this database is ``runs/final_10.png`` (``make final-image``).
+
+What was not done: ``make signoff`` ran our own checks again after the sign-off, and that second run was stopped unfinished at the end of the session; the results above are from the run beside it. No release run and no hand-off views were made on final 10; release 1.1 and its views are final 9's. The hold margin, 0.2 ps at SS, is the thinnest of any signed-off build.

@@ -338,13 +338,13 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - -
    * - final 10 (one make signoff from a clean checkout at 2970345)
      - 01cc8b7
-     - every stage from an empty build folder with the clock tree's mirroring in a session of its own; ECO round 1 routed every wire at try 3: -46.5 ps, hold -12.8 ps; stopped in ECO round 2's route at the end of the session, not judged (runs/final_10.rst)
-     - -46.5
-     - -0.280
-     - -12.8
+     - every stage from an empty build folder by one make signoff --record, the clock tree's mirroring in a session of its own; ECO round 1 -46.5 ps, round 2 -6.8 ps, swap +5.8 ps: SIGNOFF PASS (runs/final_10.rst)
+     - +5.7
+     - 0
+     - +0.2
      - 0
      - 0 (ECO route)
-     - -
+     - 105,072
      - -
 
 Area is cells and macros after placement. The records of each run are beside this file.

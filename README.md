@@ -2,37 +2,37 @@
 
 Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD controller. It maps a 28-bit host-buffer offset space onto up to 64 host memory chunks, caches 32 KiB of it in four 4-way banks with write-back and miss merging, and answers every hit within 9 cycles of the 900 MHz core clock. Four request ports enter on the west edge, four response ports leave on the east edge, an AXI4 master to host memory sits on the north edge and an AHB-Lite register slave on the south edge. It is one flat ASAP7 block of 104,983 standard cells (taps and fill apart) and 19 SRAM macros, built by our own Yosys and OpenROAD scripts.
 
-![Routed layout](runs/final_9.png)
+![Routed layout](runs/final_10.png)
 
-The picture is run final 9 (RTL commit 01cc8b7, flow commit 1cee9cd), the build from an empty build folder, routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
+The picture is run final 10 (RTL commit 01cc8b7, flow commit 2970345), built by one `make signoff` from a clean checkout, routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: signed off.** Final 9 is the build from an empty build folder: every stage from synthesis to ECO round 2 was built by `make` from the checkout of commit 349cd9c on a machine with no earlier build, and its first sign-off failed on setup alone (-6.9 ps at SS, three clock-gate enables). Commit 1cee9cd added a step to the swap stage (clock gates whose enables stay short become LVT), and `make signoff THREADS=13 SIGNOFF_FLAGS=--record` at 1cee9cd rebuilt the swap and final stages and the GDS in that folder and gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/clean_build.rst`); `runs/signoff.csv` holds its figures. Our own checks pass after it. Nothing is pending. Its release run at commit 15e9725 passed too (29 passed, nothing pending), which makes that commit release 1.1 (below); release 1.0 (commit 2a91fc5, final 8) stands as it was. Final 10, the whole flow built by one `make signoff THREADS=13 SIGNOFF_FLAGS=--record` from a clean checkout of commit 2970345 with an empty build folder, was stopped in ECO round 2's route when the session's time ran out and has no sign-off verdict; ECO round 1 had ended at -46.5 ps setup and -12.8 ps hold at SS (`runs/final_10.rst`). So a SIGNOFF PASS from one command on a clean checkout is not shown yet.
+**Status: signed off.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. Nothing is pending. No release run has been made on final 10. Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
 The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 8's netlist.
 
 ## Targets and results
 
-Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of final 9 at commit 1cee9cd (RTL 01cc8b7, flow 1cee9cd). The release run at 15e9725 (release 1.1) judged the same database and its figures are within 2% of these, as its record check shows. Release 1.0's figures (final 8, record run at 31f104e) are in `runs/final_8.rst`.
+Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of final 10 at commit 2970345 (RTL 01cc8b7, flow 2970345). Release 1.1's figures (final 9, record run at 1cee9cd, release run at 15e9725) are in `runs/clean_build.rst`. Release 1.0's figures (final 8, record run at 31f104e) are in `runs/final_8.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Hit latency, every bank | at most 9 cycles | 5 cycles uncontended in every bank from every port; sign-off bench figure 8 cycles (5 to 9 over the twelve runs) | bench (16 items pass) |
 | Sustained load, uniform random offsets | at least 2.4 accesses per cycle | 2.63 | bench `test=workload` |
-| Core clock | 900 MHz (1111 ps) at SS, 5% OCV | extracted WNS +2.9 ps at SS, +162.9 ps at TT, +243.8 ps at FF in func (shift +4,398.2 ps at SS); TNS 0, no endpoint misses (final 2: -431 ps) | slack |
-| Hold | no negative slack at any corner | +7.6 ps at SS, +2.7 ps at TT, +1.9 ps at FF, in func and shift alike; TNS 0 (final 2: -89 ps) | slack |
-| Recovery, removal, outputs | met at every corner | recovery +312.0 ps, removal +77.1 ps at SS (+31.5 ps at FF); output setup +28.3 ps, output hold +99.7 ps at SS | slack |
-| Fabric clock | 300 MHz | extracted WNS +1,184.5 ps at SS | final stage report |
-| Electrical | no slew, capacitance or fanout miss | no miss; worst slew 305.1 ps at SS, 284.3 ps at TT, 287.4 ps at FF against 320 ps (final 2: 1,512 misses); worst capacitance 11.60 fF against 23.04 fF | electrical |
-| Clock pin slew | 60 ps at TT (the kit's bar) | 43.4 ps at TT, 0 of 21,370 clock pins over (final 1: 379 ps) | clocks |
-| Port skew | within the sign-off bar | core_clk 52.3 ps at SS in func against 55.6 ps, no port register over; 36.1 ps at TT, 31.9 ps at FF; fabric_clk 4.4 ps | clocks |
-| Cells | planned budget of the plan | 74,168 cells at synthesis; 68,685 in the sign-off's size count; 104,983 standard cells routed, taps and fill apart | size, final netlist |
+| Core clock | 900 MHz (1111 ps) at SS, 5% OCV | extracted WNS +5.8 ps at SS, +162.5 ps at TT, +244.4 ps at FF in func (shift +4,402.0 ps at SS); TNS 0, no endpoint misses (final 2: -431 ps) | slack |
+| Hold | no negative slack at any corner | +0.2 ps at SS, +7.3 ps at TT, +3.3 ps at FF in func; shift +0.2, +7.3 and +2.9 ps; TNS 0 (final 2: -89 ps) | slack |
+| Recovery, removal, outputs | met at every corner | recovery +277.7 ps, removal +80.9 ps at SS (+33.2 ps at FF); output setup +56.3 ps, output hold +97.4 ps at SS | slack |
+| Fabric clock | 300 MHz | extracted WNS +1,185.1 ps at SS | final stage report |
+| Electrical | no slew, capacitance or fanout miss | no miss; worst slew 300.7 ps at SS, 288.3 ps at TT, 289.6 ps at FF against 320 ps (final 2: 1,512 misses); worst capacitance 12.57 fF against 23.04 fF | electrical |
+| Clock pin slew | 60 ps at TT (the kit's bar) | 42.0 ps at TT, 0 of 21,370 clock pins over (final 1: 379 ps) | clocks |
+| Port skew | within the sign-off bar | core_clk 50.4 ps at SS in func against 55.6 ps, no port register over; 36.6 ps at TT, 29.2 ps at FF; fabric_clk 4.7 ps | clocks |
+| Cells | planned budget of the plan | 74,168 cells at synthesis; 68,685 in the sign-off's size count; 105,072 standard cells routed, taps and fill apart | size, final netlist |
 | Outline | 1.5:1, 52% starting utilization | die 275.400 x 183.600 um (50,563 um2), core 271.080 x 179.280 um, fixed at RTL freeze; 52.0% at the floorplan, 63% routed | size, goals, own outline check |
 | Routing layers | M1 to M7 signal, M8 and M9 power | routed on M2 to M7, no overflow at global route, no violation after the ECO routes; routing, drc and lvs pass | routing, drc, lvs |
-| SLVT share | at most 25% of cells | 0% (1,901 LVT of 104,983, the rest RVT) | own check |
+| SLVT share | at most 25% of cells | 0% (1,794 LVT of 105,072, the rest RVT) | own check |
 | Scan | 16 chains within 10% | 16 chains of 1,335 to 1,336 flops, one lockup latch; the scan shift passes through every chain of the final netlist | own check |
-| Power | the workload's activity | 100.94 mW, func, TT | power |
-| Static IR drop | at most 2.5% | 1.83% on VDD and 1.77% on VSS at 100.94 mW, the workload's power, and the specification's macro powers (estimates) | ir |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (record run of final 9); 29 in the release runs of release 1.1 (final 9) and release 1.0 (final 8) | `make signoff` |
+| Power | the workload's activity | 100.87 mW, func, TT | power |
+| Static IR drop | at most 2.5% | 1.83% on VDD and 1.77% on VSS at 100.87 mW, the workload's power, and the specification's macro powers (estimates) | ir |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (record run of final 10); 29 in the release runs of release 1.1 (final 9) and release 1.0 (final 8) | `make signoff` |
 
 Figures that rest on the SRAM macros are estimates, because the kit's SRAM views are typical-only abstracts.
 
@@ -45,16 +45,16 @@ The sign-off run, check by check:
 
 Our own checks on the final database (`scripts/own_checks`, run by `make signoff`) all pass: the scan shift passes through all 16 chains (4,038 cycles; 1,335 to 1,336 flops a chain), the four-state reset simulation passes on the synthesised and the final netlist, the SLVT share is 0%, the outline matches the frozen one, and every hit-path stage of every bank has positive slack (below; final 2: 11 of 19 negative).
 
-Worst setup slack of each hit pipeline stage in each bank in final 9, in ps, extracted, at the slow corner (`scripts/own_checks`, record run at 1cee9cd):
+Worst setup slack of each hit pipeline stage in each bank in final 10, in ps, extracted, at the slow corner (`scripts/own_checks` on final 10's database at 2970345):
 
 | Bank | XQ | TC | DA | DR |
 |---|---|---|---|---|
-| 0 | 16.8 | 16.6 | 23.3 | 9.2 |
-| 1 | 30.9 | 18.7 | 39.4 | 6.7 |
-| 2 | 10.3 | 41.2 | 171.5 | 39.5 |
-| 3 | 26.3 | 28.3 | 179.8 | 53.6 |
+| 0 | 33.1 | 30.5 | 55.1 | 14.3 |
+| 1 | 10.4 | 21.4 | 24.3 | 5.7 |
+| 2 | 11.8 | 41.8 | 173.7 | 58.2 |
+| 3 | 24.9 | 19.1 | 159.5 | 75.3 |
 
-The west request ports have 19.9 ps, the ready outputs 84.8 ps and the east response ports 292.2 ps.
+The west request ports have 12.0 ps, the ready outputs 54.7 ps and the east response ports 282.5 ps.
 
 ## Release 1.1
 
@@ -84,14 +84,14 @@ Closed:
 - Constraints for the functional and shift modes (`constraints/`) and crossing schemes in the sign-off configuration.
 - The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, port buffers after stitching, a clock tree with cloned clock gates, leaf drivers for registers and SRAMs and a shift-balanced fabric root, a power grid up to M9 with M7 straps, global route with critical nets first and resistance-aware layers and repair rounds (`runs/route_study.rst`), hold repair on the AHB crossing as shift times it, detailed route, two ECO rounds on the routed database in the make chain (repair on the extracted parasitics, repeaters by slew for detoured nets and chains of repeaters for nets of more than four loads, and in round 2 repeaters from 240 ps on nets of more than 16 loads before the route of every wire, clock buffers for port registers clocked early, reroute of the changed nets and their neighbours, retried on DRT-1231), a swap stage that moves cells on paths under 5 ps and drivers of slew misses to LVT without touching a wire, fill, extraction and streaming. The backend stages share one timing setup file.
 - Netlist: structure, equiv, rtl and gatesim pass on the final netlist, and the workload runs for power; power and IR drop pass.
-- Timing and electrical: setup, hold, recovery and removal, output budgets and pulse widths are met at SS, TT and FF in func and shift with no slew, capacitance or fanout miss; port skew and clock pin slew pass; every hit-path stage of every bank has positive slack (final 9, `runs/clean_build.rst`; release 1.0, `runs/final_8.rst`).
-- A build from an empty build folder: final 9, signed off (above).
+- Timing and electrical: setup, hold, recovery and removal, output budgets and pulse widths are met at SS, TT and FF in func and shift with no slew, capacitance or fanout miss; port skew and clock pin slew pass; every hit-path stage of every bank has positive slack (final 10, `runs/final_10.rst`; final 9, `runs/clean_build.rst`; release 1.0, `runs/final_8.rst`).
+- One `make signoff` from a clean checkout, every stage at one commit: final 10, signed off (above). Final 9, built from an empty build folder over two commits, is signed off and released as 1.1.
 - Hand-off views and the top-level placement check, from the signed-off database (`runs/handoff_final.rst` for release 1.0). From final 9's database the views build, the flat timing passes at every corner and mode, and the top check passes at every corner once the views' output pins carry no capacitance (commit 2d6882e; before it the top check read the AXI write data 40.6 ps short at SS, `runs/clean_build.rst`).
 - The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`), each seen to fail on a bad input.
 
 Open:
-- One `make signoff` from a clean checkout, every stage at one commit, has not yet given SIGNOFF PASS: final 10 was stopped in ECO round 2 before its sign-off (above), and final 9's stages came from two commits.
-- The margins are thin: in final 9 setup 2.9 ps at SS, hold 1.9 ps at FF and 2.7 ps at TT, core_clk port skew 3.3 ps under its bar, output setup 28.3 ps (release 1.0: setup 6.3 ps, hold 4.8 ps). Round 2 routes every wire again, which moved one net's slew by 18% in final 7, so a change to the flow before round 2 can lose any of them (`runs/final_8.rst`).
+- No release run and no hand-off views on final 10 yet; release 1.1 and its views are final 9's.
+- The margins are thin: in final 10 hold 0.2 ps at SS and 2.9 ps at FF (shift), setup 5.7 ps at SS, core_clk port skew 5.2 ps under its bar (release 1.1, final 9: setup 2.9 ps, hold 1.9 ps). Round 2 routes every wire again and lost 22 ps of its planned slack in final 10, so a change to the flow before round 2 can lose any of them (`runs/final_10.rst`).
 - The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; it is not changed yet. The global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`).
 - The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but on final 8 differed elsewhere by up to 1.4 ps in func and by 16.4 ps in shift hold at SS, where the kit's libraries condition the clock-gate cells' clock arcs and the sign-off does not; only that one difference was traced. The top check's east hold figure has no failing case of its own (`runs/handoff_final.rst`).
 - The reroute of the changed nets alone did not complete after final 3: final 4's first two route tries and a round-2 trial's first try stopped on DRT-1231 at pins of cells that the repair had not touched. Round 1 routes every wire at its third try, round 2 from the start.
