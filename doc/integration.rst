@@ -119,12 +119,12 @@ Clocks
      - 900 MHz (1111 ps)
      - 100 MHz tester clock
      - 30 ps
-     - 468.1 / 248.9 ps
+     - 470.2 / 250.0 ps
    * - ``fabric_clk``
      - 300 MHz (3333 ps), asynchronous to ``core_clk``
      - The same tester clock, in phase with ``core_clk``
      - 100 ps
-     - 488.5 / 253.3 ps
+     - 489.2 / 253.8 ps
 
 Both clocks have 8 ps of hold uncertainty. The top's jitter and skew at the block's clock pins must fit within these uncertainties.
 
@@ -136,7 +136,7 @@ Insertion delay
 
 Every port budget counts from the mean clock arrival at the block's registers. The top must therefore clock the front end, the back end and the AXI path at the mean arrival of ``core_clk``, and the register fabric at that of ``fabric_clk``. Any skew between them comes out of the port budgets.
 
-The arrivals in the table come from the final database of final 8 (the run record "Final 8"), extracted, as the header of each hand-off SDC file gives them: they are counted as in the block's own constraints, with a BUFx2 driving the clock port. The header of each Liberty view gives the arrival counted from the clock pin with the port undriven (SS: ``core_clk`` 392.8 ps, ``fabric_clk`` 482.3 ps; TT: 285.1 and 335.1 ps; FF: 222.9 and 250.6 ps). Final 8 is the signed-off database of release 1.0 (the README, section Release 1.0); a later database may move them.
+The arrivals in the table come from the final database of final 10 (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10), extracted, as the header of each hand-off SDC file gives them: they are counted as in the block's own constraints, with a BUFx2 driving the clock port. The header of each Liberty view gives the arrival counted from the clock pin with the port undriven (SS: ``core_clk`` 394.6 ps, ``fabric_clk`` 483.0 ps; TT: 286.3 and 335.6 ps; FF: 223.9 and 251.0 ps). Final 10 is the signed-off database of release 1.2 (the README, section Release 1.2); another database may move them. Final 8's, of release 1.0, were within 2.1 ps of these.
 
 The development run of the hand-off found two ways in which the Liberty view can mislead the top (the run record "Hand-off views and the top-level check, development run", section Clock arrival and the Liberty arcs):
 
@@ -262,7 +262,7 @@ The supply pins are the block's straps of ``VDD`` and ``VSS`` on M8 and M9, in p
 
 The positions are the lower left edges of the straps in the LEF abstract of the development run. Below M8 the grid is the block's own (the design plan, section Power and IR drop).
 
-Static IR drop, from the sign-off run of final 8: 1.83% on ``VDD`` and 1.77% on ``VSS`` at 100.9 mW, with ideal supplies at the block's 14 M9 pin shapes of each net, the switching activity of the bench workload and the specification's macro powers, which are estimates (below). The limit of 2.5% on each rail holds for the block with ideal supplies at its straps. In the top the drop of the top's grid down to the straps adds to the block's own, so the limit must be divided between the levels. If the die as a whole is held to 2.5%, the block's share must be set below it and the block checked again against that share.
+Static IR drop, from the sign-off run of final 10: 1.83% on ``VDD`` and 1.77% on ``VSS`` at 100.9 mW, with ideal supplies at the block's 14 M9 pin shapes of each net, the switching activity of the bench workload and the specification's macro powers, which are estimates (below). The limit of 2.5% on each rail holds for the block with ideal supplies at its straps. In the top the drop of the top's grid down to the straps adds to the block's own, so the limit must be divided between the levels. If the die as a whole is held to 2.5%, the block's share must be set below it and the block checked again against that share.
 
 Macros
 ------
@@ -311,7 +311,7 @@ In the views written so far no port arc passes through a macro, so the Liberty p
 Hand-off views
 --------------
 
-The top places and routes the block with the LEF abstract and the pin order, and times it as one cell with the Liberty view of each corner. A flat timing run across both levels uses the block's netlist and SPEF with the SDC of each mode. The kit's sequential libraries condition the clock arcs of the clock-gate cells on ``(ENA) + (!ENA * SE)``; with them as they are, a flat run in ``shift`` reports hold up to 16 ps better than the block's sign-off, which times those arcs without the condition (9.9 ps at SS against 26.3 ps; the run record "Hand-off views and the top-level check, final 8"). The top should time shift hold with the arcs unconditional.
+The top places and routes the block with the LEF abstract and the pin order, and times it as one cell with the Liberty view of each corner. A flat timing run across both levels uses the block's netlist and SPEF with the SDC of each mode. The kit's sequential libraries condition the clock arcs of the clock-gate cells on ``(ENA) + (!ENA * SE)``; with them as they are, a flat run in ``shift`` reports hold up to 16 ps better than the block's sign-off, which times those arcs without the condition (9.9 ps at SS against 26.3 ps; the run record "Hand-off views and the top-level check, final 8"). On final 10 the flat run in ``shift`` at SS reads hold +22.7 ps against the sign-off's +0.2 ps, and +0.2 ps on the sign-off's path once it reads the sign-off's own copies of the sequential libraries; which condition hides that path was not traced (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10). The top should time shift hold with the sequential cells' timing arcs unconditional, and keep in mind that the block's own hold margin in both modes at SS is 0.2 ps beyond its 8 ps of hold uncertainty.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -343,4 +343,4 @@ Building the views
 Open items
 ----------
 
-The block is signed off: ``make signoff`` gave SIGNOFF PASS on final 8 (the README, section Release 1.0). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of the present build come from the final database of final 8, and ``make handoff-check`` passes on them (the run record "Hand-off views and the top-level check, final 8"). The top check times setup and hold at SS, TT and FF, with the worst hold slack at the top 32.8 ps (east, FF). ``make handoff-flat`` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode and passes; in func at SS it gives the sign-off's figures. No run across a top with other blocks has been made.
+The block is signed off: the release run gave SIGNOFF PASS on final 10 (the README, section Release 1.2). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of release 1.2 come from the final database of final 10, and ``make handoff-check`` passes on them (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10). The top check times setup and hold at SS, TT and FF, with the worst setup slack at the top 53.7 ps (AXI, SS) and the worst hold slack 33.0 ps (east, FF). ``make handoff-flat`` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode and passes; in func at SS it gives the sign-off's figures. No run across a top with other blocks has been made.

@@ -106,4 +106,4 @@ The first landing with the RTL checks beside the flow (commit df80955) passed CI
 
 The landing of commit 1f461e2, with the same CI target, passed in 1,155 s, under the aim of 1,200 s. Nothing in the CI target changed between the two landings, so the 511 s between them is the spread of the CI machine's load, not a gain of ours; neither landing reported its parts.
 
-The landing of commit 2a91fc5, with the same CI target, passed in 1,071 s. Its parts were not reported either.
+The landing of commit 2a91fc5, with the same CI target, passed in 1,071 s. Its parts were not reported either. The landing of commit 812bd01, with the same CI target, passed in 1,260 s, 60 s over the aim; its parts were not reported.

@@ -128,4 +128,102 @@ Our own checks ran on the same final database beside the sign-off (``SIGNOFF_OWN
 
 Ready outputs 54.7 ps, east response ports 282.5 ps. The layout picture of this database is ``runs/final_10.png`` (``make final-image``).
 
-``make signoff`` then ran our own checks again after the sign-off, as its last step, and they passed (``OWN CHECKS PASS``), so the one command ended with every check passing. What was not done: No release run and no hand-off views were made on final 10; release 1.1 and its views are final 9's. The hold margin, 0.2 ps at SS, is the thinnest of any signed-off build.
+``make signoff`` then ran our own checks again after the sign-off, as its last step, and they passed (``OWN CHECKS PASS``), so the one command ended with every check passing. The hold margin, 0.2 ps at SS, is the thinnest of any signed-off build.
+
+Release run on final 10
+-----------------------
+
+``make signoff THREADS=13 SIGNOFF_FLAGS=--release`` ran at commit 812bd01 in the build folder of this run. Commit 812bd01 changes no stage's input against 2970345; each stage's input hash was computed at 812bd01 and matched its stamp, and the make built nothing. ``signoff run --release`` judged final 10's database with nothing pending (about 31 minutes at 13 threads)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=100.87 period_ns=1.111 setup_slack_ns=0.00575 hold_slack_ns=0.000212 timed_endpoints=96467 ...
+   SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check found all 19 of its items within its tolerance of ``runs/signoff.csv``, and the figures are those of the record run above. Our own checks after it passed (``OWN CHECKS PASS``: scan shift, four-state reset, SLVT share 0%, outline, bank paths, with the bank figures above). This run makes commit 812bd01 release 1.2 (README).
+
+Hand-off views of final 10
+--------------------------
+
+Beside the release run, at 2 threads, ``make handoff``, ``make handoff-check``, ``make handoff-flat`` and ``make handoff-check-fails`` ran in the same build folder at 812bd01; each ended with status 0. The views were written from ``build/flow/final.odb``, one corner a session for the Liberty views::
+
+   LEF PASS build/flow/handoff/isopod_hmb.lef: 2000 signal pins on their edges, VDD and VSS on M8 and M9, M1,M2,M3,M4,M5,M6,M7 obstructed
+   PINS PASS build/flow/handoff/isopod_hmb_pins.txt: west 652, east 540, north 688, south 120 pins, matching build/flow/handoff/isopod_hmb.lef
+   VIEW SS mean clock arrival at the registers: core_clk 394.6 ps, fabric_clk 483.0 ps
+   VIEW TT mean clock arrival at the registers: core_clk 286.3 ps, fabric_clk 335.6 ps
+   VIEW FF mean clock arrival at the registers: core_clk 223.9 ps, fabric_clk 251.0 ps
+   VIEW build/flow/handoff/isopod_hmb_func.sdc: 3988 port delays, 3988 from a reference register, mean arrival core_clk 470.2 ps slow, 250.0 ps fast; fabric_clk 489.2 ps slow, 253.8 ps fast
+   VIEW build/flow/handoff/isopod_hmb_shift.sdc: 3988 port delays, 3988 from a reference register, mean arrival core_clk 473.8 ps slow, 251.1 ps fast; fabric_clk 488.9 ps slow, 253.5 ps fast
+
+The top check placed the block R0 at (43.200, 43.200) in a die of 362.880 x 276.480 um, found all 2,000 signal pins on the outline and on a track of their layer, and passed at each corner (slack in ps, one path per interface):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - west setup / hold
+     - east setup / hold
+     - AXI setup / hold
+     - AHB setup / hold
+   * - SS
+     - 87.1 / 100.0
+     - 232.8 / 96.9
+     - 53.7 / 86.9
+     - 1,262.7 / 94.0
+   * - TT
+     - 272.7 / 66.9
+     - 380.4 / 56.3
+     - 180.7 / 55.7
+     - 1,422.5 / 59.4
+   * - FF
+     - 362.1 / 45.7
+     - 460.3 / 33.0
+     - 246.1 / 41.9
+     - 1,511.7 / 41.7
+
+The flat timing of the hand-off netlist, SPEF and SDC passed at every corner and mode:
+
+.. list-table:: Worst slack of the hand-off views timed flat, ps, against the sign-off
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, flat
+     - Hold, flat
+     - Setup, sign-off
+     - Hold, sign-off
+   * - func, SS
+     - 5.7
+     - 0.2
+     - 5.7
+     - 0.2
+   * - func, TT
+     - 162.9
+     - 7.8
+     - 162.5
+     - 7.3
+   * - func, FF
+     - 242.9
+     - 3.3
+     - 244.4
+     - 3.3
+   * - shift, SS
+     - 3,196.6
+     - 22.7
+     - 4,402.0 (core clock's paths, as recorded)
+     - 0.2
+   * - shift, TT
+     - 3,293.9
+     - 11.1
+     - -
+     - 7.3
+   * - shift, FF
+     - 3,348.9
+     - 7.9
+     - -
+     - 2.9
+
+In func at SS the flat run gives the sign-off's figures on the sign-off's two paths. Its shift setup figure is that of a reset input to an AHB output under its maximum delay, which the sign-off's record leaves out. In shift at SS the flat run reads hold 22.5 ps better than the sign-off: the sign-off's worst shift hold path (``u_host_port.u_r_buffer.entry_q[364]`` to ``g_bank[1].u_bank.u_fill_buffer.second_q[102]``, as in func) does not appear as worst in the flat run. A probe ran the flat check at SS in shift with the sign-off run's own copies of the kit's sequential libraries in place of the kit's (the rest unchanged) and read hold +0.2 ps on that path, the sign-off's figure. So the difference comes from the kit's sequential libraries, as on final 8 (``runs/handoff_final.rst``); which conditions in them hide this path was not traced further. The differences at TT and FF (up to 1.5 ps) were not traced.
+
+``make handoff-check-fails`` then failed on every damaged input, as it must: the abstract with ``rsp2_valid`` deleted (top check, LEF check and pin order check, one finding each), the abstract of half height (1,284, 690 and 688 findings), the fast view with 1 ns hold constraints (west, AXI and AHB inputs miss hold by 755.9 to 783.0 ps at FF) and the SPEF with one net taken out (one driver without parasitics).
+
+What was not done: the east hold figure at the top still has no failing case of its own, as on final 8; no run across a top with other blocks was made.
+

@@ -338,7 +338,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - -
    * - final 10 (one make signoff from a clean checkout at 2970345)
      - 01cc8b7
-     - every stage from an empty build folder by one make signoff --record, the clock tree's mirroring in a session of its own; ECO round 1 -46.5 ps, round 2 -6.8 ps, swap +5.8 ps: SIGNOFF PASS (runs/final_10.rst)
+     - every stage from an empty build folder by one make signoff --record, the clock tree's mirroring in a session of its own; ECO round 1 -46.5 ps, round 2 -6.8 ps, swap +5.8 ps: SIGNOFF PASS; release run at 812bd01: SIGNOFF PASS, release 1.2, hand-off views and top check pass (runs/final_10.rst)
      - +5.7
      - 0
      - +0.2

@@ -6,7 +6,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 10 (RTL commit 01cc8b7, flow commit 2970345), built by one `make signoff` from a clean checkout, routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: signed off.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. Nothing is pending. No release run has been made on final 10. Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
+**Status: signed off.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. Nothing is pending. Release 1.2 (commit 812bd01) is final 10: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
 The RTL was frozen at commit 8c4f304. One change followed the freeze, for a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 8's netlist.
 
@@ -56,6 +56,14 @@ Worst setup slack of each hit pipeline stage in each bank in final 10, in ps, ex
 
 The west request ports have 12.0 ps, the ready outputs 54.7 ps and the east response ports 282.5 ps.
 
+## Release 1.2
+
+Release 1.2 is commit 812bd01: RTL 01cc8b7, flow 2970345 (from there to 812bd01 only records, documents and a comment in the CI make file changed), and final 10's figures in `runs/signoff.csv`. `make signoff THREADS=13 SIGNOFF_FLAGS=--release` at 812bd01, in final 10's build folder, found every stage's stamp equal to its inputs, built nothing, and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending and the record check's 19 items matching `runs/signoff.csv`; our own checks passed after it (`runs/final_10.rst`, section Release run on final 10). This database is the one that one `make signoff` built from a clean checkout of 2970345 (final 10); since the flow does not repeat exactly past the global route's first repair round (below), a second such build would give another database.
+
+What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks. What stays open is listed below; the thinnest margins are hold 0.2 ps and setup 5.7 ps at SS.
+
+Views handed over with release 1.2, built by `make handoff` from final 10's database into `build/flow/handoff/` and none committed: the same set as release 1.0 (below), with the Liberty views' output pins carrying no capacitance. `make handoff-check` passes at SS, TT and FF (setup at SS: west 87.1 ps, east 232.8 ps, AXI 53.7 ps, AHB 1,262.7 ps; worst hold 33.0 ps, east at FF), `make handoff-flat` passes at every corner and mode (func SS setup +5.7 ps, hold +0.2 ps, as sign-off), and `make handoff-check-fails` fails on every damaged input, as it must (`runs/final_10.rst`, section Hand-off views of final 10).
+
 ## Release 1.1
 
 Release 1.1 is commit 15e9725: RTL 01cc8b7, the database of final 9 (stages to ECO round 2 built from an empty build folder at 349cd9c, the swap and final stages and the GDS at 1cee9cd), the hand-off views of 2d6882e, and final 9's figures in `runs/signoff.csv`. `make signoff THREADS=7 SIGNOFF_FLAGS=--release` at 15e9725 rebuilt nothing and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending and the record check's 19 items within 2% of the recorded figures; our own checks passed after it (`runs/clean_build.rst`). The next commit, 2970345, changes the clock tree stage, so the present flow does not build release 1.1's database.
@@ -86,16 +94,15 @@ Closed:
 - Netlist: structure, equiv, rtl and gatesim pass on the final netlist, and the workload runs for power; power and IR drop pass.
 - Timing and electrical: setup, hold, recovery and removal, output budgets and pulse widths are met at SS, TT and FF in func and shift with no slew, capacitance or fanout miss; port skew and clock pin slew pass; every hit-path stage of every bank has positive slack (final 10, `runs/final_10.rst`; final 9, `runs/clean_build.rst`; release 1.0, `runs/final_8.rst`).
 - One `make signoff` from a clean checkout, every stage at one commit: final 10, signed off (above). Final 9, built from an empty build folder over two commits, is signed off and released as 1.1.
-- Hand-off views and the top-level placement check, from the signed-off database (`runs/handoff_final.rst` for release 1.0). From final 9's database the views build, the flat timing passes at every corner and mode, and the top check passes at every corner once the views' output pins carry no capacitance (commit 2d6882e; before it the top check read the AXI write data 40.6 ps short at SS, `runs/clean_build.rst`).
+- Hand-off views and the top-level placement check, from the signed-off database: for release 1.2 from final 10 (`runs/final_10.rst`), for release 1.0 from final 8 (`runs/handoff_final.rst`). From final 9's database the views build, the flat timing passes at every corner and mode, and the top check passes at every corner once the views' output pins carry no capacitance (commit 2d6882e; before it the top check read the AXI write data 40.6 ps short at SS, `runs/clean_build.rst`).
 - The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`), each seen to fail on a bad input.
 
 Open:
-- No release run and no hand-off views on final 10 yet; release 1.1 and its views are final 9's.
 - The margins are thin: in final 10 hold 0.2 ps at SS and 2.9 ps at FF (shift), setup 5.7 ps at SS, core_clk port skew 5.2 ps under its bar (release 1.1, final 9: setup 2.9 ps, hold 1.9 ps). Round 2 routes every wire again and lost 22 ps of its planned slack in final 10, so a change to the flow before round 2 can lose any of them (`runs/final_10.rst`).
 - The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; it is not changed yet. The global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`).
-- The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but on final 8 differed elsewhere by up to 1.4 ps in func and by 16.4 ps in shift hold at SS, where the kit's libraries condition the clock-gate cells' clock arcs and the sign-off does not; only that one difference was traced. The top check's east hold figure has no failing case of its own (`runs/handoff_final.rst`).
+- The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but differs elsewhere: on final 10 by up to 1.5 ps in func at TT and FF (not traced) and by 22.5 ps in shift hold at SS, where the flat run reads +22.7 ps and the sign-off +0.2 ps. With the sign-off's own copies of the kit's sequential libraries the flat run reads +0.2 ps on the sign-off's path, so a top that times the block flat with the kit's libraries as they are sees shift hold better than it is (on final 8, 16.4 ps, traced to the clock-gate cells' conditioned clock arcs; on final 10 the condition that hides the path was not traced). The top check's east hold figure has no failing case of its own (`runs/handoff_final.rst`).
 - The reroute of the changed nets alone did not complete after final 3: final 4's first two route tries and a round-2 trial's first try stopped on DRT-1231 at pins of cells that the repair had not touched. Round 1 routes every wire at its third try, round 2 from the start.
-- CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,666 s on an earlier landing with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
+- CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,260 s on the landing of 812bd01 and 1,666 s on an earlier one with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
 - Weaknesses of the bench are listed in `doc/verification.rst`; 3 of the 30 mutants of the sign-off's draw survive.
 
