@@ -338,7 +338,7 @@ Building the views
    * - ``isopod_hmb_func.sdc``, ``_shift``
      - ``write_sdc`` of each mode's constraints once the design and its parasitics are loaded. Each port delay keeps the reference register near the mean clock arrival that the constraints chose, so the file sources nothing and gives the sign-off port slacks at every corner. The header gives the mean arrival at each corner.
 
-``make handoff-check`` builds a top of its own around the LEF and one Liberty view, once for each of SS, TT and FF, places the block in R0 on the row, site and track grid, checks the placement and that every pin is reachable on a track of its layer, and times the worst setup path of the west, east, AXI and AHB ports against their budgets and the worst hold path with no time outside the block and the block's 8 ps of hold uncertainty. The top clocks are propagated and derated by 5%, because the view's arcs count from the block's clock tree path and carry no derate. ``make handoff-check-fails`` runs that check, the LEF check and the pin order check on an abstract with one pin deleted and on one with half its height, and the top check on a fast view whose hold constraints are all 1 ns, and each must fail.
+``make handoff-check`` builds a top of its own around the LEF and one Liberty view, once for each of SS, TT and FF, places the block in R0 on the row, site and track grid, checks the placement and that every pin is reachable on a track of its layer, and times the worst setup path of the west, east, AXI and AHB ports against their budgets and the worst hold path with no time outside the block and the block's 8 ps of hold uncertainty. The top clocks are propagated and derated by 5%, because the view's arcs count from the block's clock tree path and carry no derate. ``make handoff-check-fails`` runs that check, the LEF check and the pin order check on an abstract with one pin deleted and on one with half its height, and the top check on a fast view whose hold constraints are all 1 ns and on a fast view whose east outputs change 300 ps earlier than the block's, and each must fail.
 
 Open items
 ----------

@@ -85,9 +85,10 @@ handoff-flat: $(HANDOFF_DIR)/isopod_hmb.v $(HANDOFF_SPEFS) $(HANDOFF_MODES:%=$(H
 	exit $$status
 
 # The same check, and the abstract and pin order checks, must fail on an
-# abstract with a pin deleted and on one with half its height, and the top
-# check on a fast view whose inputs need 1 ns of hold, and the flat check on
-# a SPEF with one net taken out.
+# abstract with a pin deleted and on one with half its height, the top check
+# on a fast view whose inputs need 1 ns of hold and on one whose east outputs
+# change 300 ps earlier than the block's, and the flat check on a SPEF with
+# one net taken out.
 HANDOFF_DAMAGED = $(HANDOFF_DIR)/damaged
 handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.lib $(HANDOFF_DIR)/isopod_hmb_FF.lib \
   $(HANDOFF_DIR)/isopod_hmb.v $(HANDOFF_DIR)/isopod_hmb_SS.spef $(HANDOFF_DIR)/isopod_hmb_func.sdc
@@ -126,6 +127,21 @@ handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.
 	@if ! grep -qE "^TOP timing: .* hold budget" $(HANDOFF_DAMAGED)/top_long_hold.log; then \
 	  echo "long_hold: the top check failed, but not on hold"; exit 1; fi
 	@echo "long_hold: the top check failed on hold at FF, as it must"
+	awk '/^    pin\(/ {east = ($$0 ~ /^    pin\("rsp/)} /^        cell_(rise|fall)\(/ {arc = east} \
+	  arc && /^          values\(/ {n = split($$0, v, /"/); split(v[2], x, ","); line = ""; \
+	    for (i = 1; i <= length(x); i++) line = line (i > 1 ? "," : "") sprintf("%.5f", x[i] - 300); \
+	    $$0 = "          values(\"" line "\");"; arc = 0} {print}' \
+	  $(HANDOFF_DIR)/isopod_hmb_FF.lib > $(HANDOFF_DAMAGED)/short_output_FF.lib
+	@if cmp -s $(HANDOFF_DIR)/isopod_hmb_FF.lib $(HANDOFF_DAMAGED)/short_output_FF.lib; then echo "short_output: the damage was not made"; exit 1; fi
+	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_CORNER=FF HANDOFF_TOP_LIB=$(HANDOFF_DAMAGED)/short_output_FF.lib \
+	  HANDOFF_TOP_DIR=$(HANDOFF_DAMAGED)/top_short_output \
+	  $(OPENROAD) -log $(HANDOFF_DAMAGED)/top_short_output.log flow/handoff_top.tcl > /dev/null; then \
+	  echo "short_output: the top check passed a view whose east outputs change 300 ps early"; exit 1; fi
+	@grep -E "^TOP timing:" $(HANDOFF_DAMAGED)/top_short_output.log | head -n 4
+	@grep -E "^TOP (FAIL|PASS)" $(HANDOFF_DAMAGED)/top_short_output.log
+	@if ! grep -qE "^TOP timing: the east ports miss their hold budget" $(HANDOFF_DAMAGED)/top_short_output.log; then \
+	  echo "short_output: the top check failed, but not on east hold"; exit 1; fi
+	@echo "short_output: the top check failed on east hold at FF, as it must"
 	awk '/^\*D_NET / && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
 	  $(HANDOFF_DIR)/isopod_hmb_SS.spef > $(HANDOFF_DAMAGED)/one_net_less_SS.spef
 	@if cmp -s $(HANDOFF_DIR)/isopod_hmb_SS.spef $(HANDOFF_DAMAGED)/one_net_less_SS.spef; then echo "one_net_less: the damage was not made"; exit 1; fi

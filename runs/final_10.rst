@@ -225,5 +225,11 @@ In func at SS the flat run gives the sign-off's figures on the sign-off's two pa
 
 ``make handoff-check-fails`` then failed on every damaged input, as it must: the abstract with ``rsp2_valid`` deleted (top check, LEF check and pin order check, one finding each), the abstract of half height (1,284, 690 and 688 findings), the fast view with 1 ns hold constraints (west, AXI and AHB inputs miss hold by 755.9 to 783.0 ps at FF) and the SPEF with one net taken out (one driver without parasitics).
 
-What was not done: the east hold figure at the top still has no failing case of its own, as on final 8; no run across a top with other blocks was made.
+The east hold figure at the top had no failing case of its own, since the damaged fast view raises only the inputs' hold constraints. A further damaged view, added to ``make handoff-check-fails`` after this run, takes 300 ps off every clock-to-output arc of the east ports in the FF view. Run on final 10's views at 4 threads, the whole target again ended with status 0, and the new case failed on east hold alone, as it must::
+
+   TOP timing: the east ports miss their hold budget by 252.0 ps at FF
+   TOP FAIL build/flow/handoff/isopod_hmb.lef and build/flow/handoff/damaged/short_output_FF.lib (1 findings)
+   short_output: the top check failed on east hold at FF, as it must
+
+What was not done: no run across a top with other blocks was made, since there is none here.
 

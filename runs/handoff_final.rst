@@ -144,6 +144,6 @@ On a SPEF with its first net taken out (``make handoff-check-fails``) the check 
 Not run or not tested
 ----------------------
 
-- The east hold figure at the top has no failing case of its own: the damaged fast view raises the hold constraints of the inputs only, so it fails the west, AXI and AHB inputs, and no view with short clock-to-output arcs was made.
+- The east hold figure at the top has no failing case of its own: the damaged fast view raises the hold constraints of the inputs only, so it fails the west, AXI and AHB inputs, and no view with short clock-to-output arcs was made in this run. A later commit adds one to ``make handoff-check-fails`` (run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10).
 - The flat run times the block alone with its hand-off views; no run across a top with other blocks was made, since there is none here.
 - The flat run's figures at TT and FF in func and in shift differ from the sign-off's by the amounts above; only the shift hold difference was traced to its cause.
