@@ -89,6 +89,22 @@ handoff-flat: $(HANDOFF_DIR)/isopod_hmb.v $(HANDOFF_SPEFS) $(HANDOFF_MODES:%=$(H
 # on a fast view whose inputs need 1 ns of hold and on one whose east outputs
 # change 300 ps earlier than the block's, and the flat check on a SPEF with
 # one net taken out.
+# The top check on a damaged fast view: $(1) names the damage (the view is
+# $(1)_FF.lib in the damaged folder), $(2) says what it does, $(3) is the
+# finding that must be in the log, $(4) names it in the verdict
+define damaged_fast_view
+@if cmp -s $(HANDOFF_DIR)/isopod_hmb_FF.lib $(HANDOFF_DAMAGED)/$(1)_FF.lib; then echo "$(1): the damage was not made"; exit 1; fi
+@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_CORNER=FF HANDOFF_TOP_LIB=$(HANDOFF_DAMAGED)/$(1)_FF.lib \
+  HANDOFF_TOP_DIR=$(HANDOFF_DAMAGED)/top_$(1) \
+  $(OPENROAD) -log $(HANDOFF_DAMAGED)/top_$(1).log flow/handoff_top.tcl > /dev/null; then \
+  echo "$(1): the top check passed a view whose $(2)"; exit 1; fi
+@grep -E "^TOP timing:" $(HANDOFF_DAMAGED)/top_$(1).log | head -n 4
+@grep -E "^TOP (FAIL|PASS)" $(HANDOFF_DAMAGED)/top_$(1).log
+@if ! grep -qE "^$(3)" $(HANDOFF_DAMAGED)/top_$(1).log; then \
+  echo "$(1): the top check failed, but not on $(4)"; exit 1; fi
+@echo "$(1): the top check failed on $(4) at FF, as it must"
+endef
+
 HANDOFF_DAMAGED = $(HANDOFF_DIR)/damaged
 handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.lib $(HANDOFF_DIR)/isopod_hmb_FF.lib \
   $(HANDOFF_DIR)/isopod_hmb.v $(HANDOFF_DIR)/isopod_hmb_SS.spef $(HANDOFF_DIR)/isopod_hmb_func.sdc
@@ -117,31 +133,13 @@ handoff-check-fails: $(HANDOFF_DIR)/isopod_hmb.lef $(HANDOFF_DIR)/isopod_hmb_SS.
 	done
 	awk '/timing_type : hold_rising;/ {hold = 1} hold && /values\(/ {sub(/values\("[^"]*"\)/, "values(\"1000.0\")")} hold && /^      }$$/ {hold = 0} {print}' \
 	  $(HANDOFF_DIR)/isopod_hmb_FF.lib > $(HANDOFF_DAMAGED)/long_hold_FF.lib
-	@if cmp -s $(HANDOFF_DIR)/isopod_hmb_FF.lib $(HANDOFF_DAMAGED)/long_hold_FF.lib; then echo "long_hold: the damage was not made"; exit 1; fi
-	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_CORNER=FF HANDOFF_TOP_LIB=$(HANDOFF_DAMAGED)/long_hold_FF.lib \
-	  HANDOFF_TOP_DIR=$(HANDOFF_DAMAGED)/top_long_hold \
-	  $(OPENROAD) -log $(HANDOFF_DAMAGED)/top_long_hold.log flow/handoff_top.tcl > /dev/null; then \
-	  echo "long_hold: the top check passed a view whose inputs need 1 ns of hold"; exit 1; fi
-	@grep -E "^TOP timing:" $(HANDOFF_DAMAGED)/top_long_hold.log | head -n 4
-	@grep -E "^TOP (FAIL|PASS)" $(HANDOFF_DAMAGED)/top_long_hold.log
-	@if ! grep -qE "^TOP timing: .* hold budget" $(HANDOFF_DAMAGED)/top_long_hold.log; then \
-	  echo "long_hold: the top check failed, but not on hold"; exit 1; fi
-	@echo "long_hold: the top check failed on hold at FF, as it must"
+	$(call damaged_fast_view,long_hold,inputs need 1 ns of hold,TOP timing: .* hold budget,hold)
 	awk '/^    pin\(/ {east = ($$0 ~ /^    pin\("rsp/)} /^        cell_(rise|fall)\(/ {arc = east} \
 	  arc && /^          values\(/ {n = split($$0, v, /"/); split(v[2], x, ","); line = ""; \
 	    for (i = 1; i <= length(x); i++) line = line (i > 1 ? "," : "") sprintf("%.5f", x[i] - 300); \
 	    $$0 = "          values(\"" line "\");"; arc = 0} {print}' \
 	  $(HANDOFF_DIR)/isopod_hmb_FF.lib > $(HANDOFF_DAMAGED)/short_output_FF.lib
-	@if cmp -s $(HANDOFF_DIR)/isopod_hmb_FF.lib $(HANDOFF_DAMAGED)/short_output_FF.lib; then echo "short_output: the damage was not made"; exit 1; fi
-	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_CORNER=FF HANDOFF_TOP_LIB=$(HANDOFF_DAMAGED)/short_output_FF.lib \
-	  HANDOFF_TOP_DIR=$(HANDOFF_DAMAGED)/top_short_output \
-	  $(OPENROAD) -log $(HANDOFF_DAMAGED)/top_short_output.log flow/handoff_top.tcl > /dev/null; then \
-	  echo "short_output: the top check passed a view whose east outputs change 300 ps early"; exit 1; fi
-	@grep -E "^TOP timing:" $(HANDOFF_DAMAGED)/top_short_output.log | head -n 4
-	@grep -E "^TOP (FAIL|PASS)" $(HANDOFF_DAMAGED)/top_short_output.log
-	@if ! grep -qE "^TOP timing: the east ports miss their hold budget" $(HANDOFF_DAMAGED)/top_short_output.log; then \
-	  echo "short_output: the top check failed, but not on east hold"; exit 1; fi
-	@echo "short_output: the top check failed on east hold at FF, as it must"
+	$(call damaged_fast_view,short_output,east outputs change 300 ps early,TOP timing: the east ports miss their hold budget,east hold)
 	awk '/^\*D_NET / && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
 	  $(HANDOFF_DIR)/isopod_hmb_SS.spef > $(HANDOFF_DAMAGED)/one_net_less_SS.spef
 	@if cmp -s $(HANDOFF_DIR)/isopod_hmb_SS.spef $(HANDOFF_DAMAGED)/one_net_less_SS.spef; then echo "one_net_less: the damage was not made"; exit 1; fi
