@@ -21,6 +21,32 @@ Two probes ran beside the build, each in a folder of its own at the stage's pinn
 
 So the clock tree stage now gives the same placement from the same input, but not the same database; the first point at which the flow's results part is the first repair round of the global route stage.
 
+A later probe of the placement stage (after the release run, at commit 0c804e3, whose placement inputs are 2970345's) ran ``flow/place.tcl`` twice at once from final 10's ``pdn.odb``, at 7 threads each, with one line added that writes the database after ``detailed_placement`` (``place_dpl.odb``), ahead of ``optimize_mirroring``. It then ran ``optimize_mirroring``, the placement check and ``global_connect`` alone on each ``place_dpl.odb``, in fresh sessions at 7 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells mirrored
+     - MD5
+   * - ``place.odb`` of the two probe runs
+     - 33,182
+     - ``cb9bdedb...``, the same in both
+   * - ``place_dpl.odb`` of the two probe runs
+     - -
+     - ``e6d56d01...``, the same in both
+   * - the mirroring alone in fresh sessions, on each ``place_dpl.odb``
+     - 33,182
+     - ``cb9bdedb...``, the same in both
+   * - final 9's ``place.odb`` (8 threads)
+     - 33,182
+     - ``cb9bdedb...``
+   * - final 10's ``place.odb`` (8 threads)
+     - 33,183
+     - ``6cdab420...``
+
+A dump of every instance (name, master, location, orientation) of final 10's ``place.odb`` and the probe's differs in one line: ``_105181_`` (OR3x1) stands in MY in final 10 and in R0 in the others, at the same location. So the two probe placements at 7 threads, final 9's at 8 and the mirroring step alone in two fresh sessions gave one database, and final 10's differs from it by one cell's orientation. The step is not shown to depend on the session here, unlike at the end of the clock tree stage, and moving it into a session of its own is not shown to help; what made final 10's run differ was not found. Final 10's placement ran while the release run of final 9 used 7 threads beside it.
+
 Stages
 ------
 
