@@ -311,7 +311,7 @@ In the views written so far no port arc passes through a macro, so the Liberty p
 Hand-off views
 --------------
 
-The top places and routes the block with the LEF abstract and the pin order, and times it as one cell with the Liberty view of each corner. A flat timing run across both levels uses the block's netlist and SPEF with the SDC of each mode. The kit's sequential libraries condition the clock arcs of the clock-gate cells on ``(ENA) + (!ENA * SE)``; with them as they are, a flat run in ``shift`` reports hold up to 16 ps better than the block's sign-off, which times those arcs without the condition (9.9 ps at SS against 26.3 ps; the run record "Hand-off views and the top-level check, final 8"). On final 10 the flat run in ``shift`` at SS reads hold +22.7 ps against the sign-off's +0.2 ps, and +0.2 ps on the sign-off's path once it reads the sign-off's own copies of the sequential libraries; which condition hides that path was not traced (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10). The top should time shift hold with the sequential cells' timing arcs unconditional, and keep in mind that the block's own hold margin in both modes at SS is 0.2 ps beyond its 8 ps of hold uncertainty.
+The top places and routes the block with the LEF abstract and the pin order, and times it as one cell with the Liberty view of each corner. A flat timing run across both levels uses the block's netlist and SPEF with the SDC of each mode. The kit's sequential libraries condition the clock arcs of the clock-gate cells on ``(ENA) + (!ENA * SE)``; with them as they are, a flat run in ``shift`` reports hold up to 16 ps better than the block's sign-off, which times those arcs without the condition (9.9 ps at SS against 26.3 ps; the run record "Hand-off views and the top-level check, final 8"). On final 10 the flat run in ``shift`` at SS reads hold +22.7 ps against the sign-off's +0.2 ps, and +0.2 ps on the sign-off's path once it reads the sign-off's own copies of the sequential libraries, which differ from the kit's only in that condition; with the condition the flat run does not clock the path's launching register, which sits behind a clock gate (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10). The top should time shift hold with the clock-gate cells' clock arcs unconditional, and keep in mind that the block's own hold margin in both modes at SS is 0.2 ps beyond its 8 ps of hold uncertainty.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~

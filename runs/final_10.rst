@@ -247,7 +247,7 @@ The flat timing of the hand-off netlist, SPEF and SDC passed at every corner and
      - -
      - 2.9
 
-In func at SS the flat run gives the sign-off's figures on the sign-off's two paths. Its shift setup figure is that of a reset input to an AHB output under its maximum delay, which the sign-off's record leaves out. In shift at SS the flat run reads hold 22.5 ps better than the sign-off: the sign-off's worst shift hold path (``u_host_port.u_r_buffer.entry_q[364]`` to ``g_bank[1].u_bank.u_fill_buffer.second_q[102]``, as in func) does not appear as worst in the flat run. A probe ran the flat check at SS in shift with the sign-off run's own copies of the kit's sequential libraries in place of the kit's (the rest unchanged) and read hold +0.2 ps on that path, the sign-off's figure. So the difference comes from the kit's sequential libraries, as on final 8 (``runs/handoff_final.rst``); which conditions in them hide this path was not traced further. The differences at TT and FF (up to 1.5 ps) were not traced.
+In func at SS the flat run gives the sign-off's figures on the sign-off's two paths. Its shift setup figure is that of a reset input to an AHB output under its maximum delay, which the sign-off's record leaves out. In shift at SS the flat run reads hold 22.5 ps better than the sign-off: the sign-off's worst shift hold path (``u_host_port.u_r_buffer.entry_q[364]`` to ``g_bank[1].u_bank.u_fill_buffer.second_q[102]``, as in func) does not appear as worst in the flat run. A probe ran the flat check at SS in shift with the sign-off run's own copies of the kit's sequential libraries in place of the kit's (the rest unchanged) and read hold +0.2 ps on that path, the sign-off's figure. So the difference comes from the kit's sequential libraries, as on final 8 (``runs/handoff_final.rst``). The sign-off's copies differ from the kit's sequential libraries (RVT and LVT at SS) in ten lines each, and in nothing else: the ``when : "(ENA) + (!ENA * SE)"`` of the clock-gate cells' clock arcs, which the copies leave out. A second probe, with the kit's libraries, found no path at all from the launching register's clock pin (``u_host_port.u_r_buffer.entry_q[364]``, clocked through a clone of a clock gate) to that endpoint, even with ``-unconstrained``; so with the condition the flat run does not clock that register in shift. Which constant on the gate's pins makes the condition false there was not read out. The differences at TT and FF (up to 1.5 ps) were not traced.
 
 ``make handoff-check-fails`` then failed on every damaged input, as it must: the abstract with ``rsp2_valid`` deleted (top check, LEF check and pin order check, one finding each), the abstract of half height (1,284, 690 and 688 findings), the fast view with 1 ns hold constraints (west, AXI and AHB inputs miss hold by 755.9 to 783.0 ps at FF) and the SPEF with one net taken out (one driver without parasitics).
 
