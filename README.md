@@ -56,32 +56,6 @@ Worst setup slack of each hit pipeline stage in each bank in final 10, in ps, ex
 
 The west request ports have 12.0 ps, the ready outputs 54.7 ps and the east response ports 282.5 ps.
 
-## Release 1.2
-
-Release 1.2 is commit 812bd01: RTL 01cc8b7, flow 2970345 (from there to 812bd01 only records, documents and a comment in the CI make file changed), and final 10's figures in `runs/signoff.csv`. `make signoff THREADS=13 SIGNOFF_FLAGS=--release` at 812bd01, in final 10's build folder, found every stage's stamp equal to its inputs, built nothing, and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending and the record check's 19 items matching `runs/signoff.csv`; our own checks passed after it (`runs/final_10.rst`, section Release run on final 10). This database is the one that one `make signoff` built from a clean checkout of 2970345 (final 10); since the flow does not repeat exactly past the global route's first repair round (below), a second such build would give another database.
-
-What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks. What stays open is listed below; the thinnest margins are hold 0.2 ps and setup 5.7 ps at SS.
-
-Views handed over with release 1.2, built by `make handoff` from final 10's database into `build/flow/handoff/` and none committed: the same set as release 1.0 (below), with the Liberty views' output pins carrying no capacitance. `make handoff-check` passes at SS, TT and FF (setup at SS: west 87.1 ps, east 232.8 ps, AXI 53.7 ps, AHB 1,262.7 ps; worst hold 33.0 ps, east at FF), `make handoff-flat` passes at every corner and mode (func SS setup +5.7 ps, hold +0.2 ps, as sign-off), and `make handoff-check-fails` fails on every damaged input, as it must (`runs/final_10.rst`, section Hand-off views of final 10).
-
-## Release 1.1
-
-Release 1.1 is commit 15e9725: RTL 01cc8b7, the database of final 9 (stages to ECO round 2 built from an empty build folder at 349cd9c, the swap and final stages and the GDS at 1cee9cd), the hand-off views of 2d6882e, and final 9's figures in `runs/signoff.csv`. `make signoff THREADS=7 SIGNOFF_FLAGS=--release` at 15e9725 rebuilt nothing and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending and the record check's 19 items within 2% of the recorded figures; our own checks passed after it (`runs/clean_build.rst`). The next commit, 2970345, changes the clock tree stage, so the present flow does not build release 1.1's database.
-
-What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks. What stays open is listed below; the thinnest margins are setup 2.9 ps at SS and hold 1.9 ps at FF.
-
-Views handed over with release 1.1, built by `make handoff` from final 9's database into `build/flow/handoff/` and none committed: the same set as release 1.0 (below), with the Liberty views' output pins carrying no capacitance (commit 2d6882e). `make handoff-flat` passes at every corner and mode (func SS setup +2.9 ps, hold +7.6 ps, as sign-off), `make handoff-check` passes at SS, TT and FF (setup at SS: west 112.4 ps, east 227.8 ps, AXI 33.2 ps, AHB 1,266.9 ps; worst hold 35.2 ps, east at FF), and `make handoff-check-fails` fails on every damaged input, as it must (`runs/clean_build.rst`).
-
-## Release 1.0
-
-Release 1.0 is commit 2a91fc5: RTL 01cc8b7, flow 31f104e, and the figures of final 8 in `runs/signoff.csv`. `signoff run --release` gave SIGNOFF PASS on it with nothing pending. Later commits up to 349cd9c change documents and records, add the hand-off checks at every corner and the flat timing of the views, and pin the backend stages' thread counts; no stage's input files changed in them. Commit 1cee9cd changed the swap stage and 2d6882e the Liberty views' output pins (both for final 9, below), so the release's database and views are not what the present flow builds. The database it judged was built by `make` in one build folder, stage by stage as each stage's inputs changed (`runs/final_4.rst` to `runs/final_8.rst`), at 6 threads up to the clock tree, 8 for global route, 12 for detailed route, 8 for ECO round 1 and 13 from ECO round 2 on; it was not built from an empty build folder. Final 9 is (`runs/clean_build.rst`).
-
-What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks.
-
-Views handed over with release 1.0, all built by `make handoff` from its signed-off final database into `build/flow/handoff/` and none committed: the GDS; the LEF abstract (outline, every signal pin with its layer and shape on its edge, the supply pins on M8 and M9, obstructions over the routed layers); Liberty timing models at SS, TT and FF, each written in a session with its corner alone; the Verilog netlist; SPEF for each corner; a self-contained SDC for each mode; and the pin order. `make handoff-check` places the block in a top-level die from the LEF and one Liberty view, once for each corner, checks placement and pin access and times one setup and one hold path per interface against the port budgets: it passes at every corner (setup at SS: west 90.7 ps, east 221.9 ps, AXI 51.4 ps, AHB 1,262.1 ps; worst hold 32.8 ps, east at FF) and fails on two damaged abstracts and on a fast view with 1 ns hold constraints, as it must. `make handoff-flat` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode: it passes, with setup +6.3 ps and hold +9.9 ps in func at SS as at sign-off, and fails on a SPEF with a net taken out (`runs/handoff_final.rst`). The integration notes are in `doc/integration.rst`.
-
-What stays open is listed below.
-
 ## What is closed and what is open
 
 Closed:
@@ -105,6 +79,32 @@ Open:
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,260 s on the landing of 812bd01 and 1,666 s on an earlier one with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
 - Weaknesses of the bench are listed in `doc/verification.rst`; 3 of the 30 mutants of the sign-off's draw survive.
+
+## Release 1.2
+
+Release 1.2 is commit 812bd01: RTL 01cc8b7, flow 2970345 (from there to 812bd01 only records, documents and a comment in the CI make file changed), and final 10's figures in `runs/signoff.csv`. `make signoff THREADS=13 SIGNOFF_FLAGS=--release` at 812bd01, in final 10's build folder, found every stage's stamp equal to its inputs, built nothing, and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending and the record check's 19 items matching `runs/signoff.csv`; our own checks passed after it (`runs/final_10.rst`, section Release run on final 10). This database is the one that one `make signoff` built from a clean checkout of 2970345 (final 10); since the flow does not repeat exactly past the global route's first repair round (What is closed and what is open), a second such build would give another database.
+
+What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks. What stays open is listed under What is closed and what is open; the thinnest margins are hold 0.2 ps and setup 5.7 ps at SS.
+
+Views handed over with release 1.2, built by `make handoff` from final 10's database into `build/flow/handoff/` and none committed: the same set as release 1.0 (below), with the Liberty views' output pins carrying no capacitance. `make handoff-check` passes at SS, TT and FF (setup at SS: west 87.1 ps, east 232.8 ps, AXI 53.7 ps, AHB 1,262.7 ps; worst hold 33.0 ps, east at FF), `make handoff-flat` passes at every corner and mode (func SS setup +5.7 ps, hold +0.2 ps, as sign-off), and `make handoff-check-fails` fails on every damaged input, as it must (`runs/final_10.rst`, section Hand-off views of final 10).
+
+## Release 1.1
+
+Release 1.1 is commit 15e9725: RTL 01cc8b7, the database of final 9 (stages to ECO round 2 built from an empty build folder at 349cd9c, the swap and final stages and the GDS at 1cee9cd), the hand-off views of 2d6882e, and final 9's figures in `runs/signoff.csv`. `make signoff THREADS=7 SIGNOFF_FLAGS=--release` at 15e9725 rebuilt nothing and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending and the record check's 19 items within 2% of the recorded figures; our own checks passed after it (`runs/clean_build.rst`). The next commit, 2970345, changes the clock tree stage, so the present flow does not build release 1.1's database.
+
+What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks. What stays open is listed under What is closed and what is open; the thinnest margins are setup 2.9 ps at SS and hold 1.9 ps at FF.
+
+Views handed over with release 1.1, built by `make handoff` from final 9's database into `build/flow/handoff/` and none committed: the same set as release 1.0 (below), with the Liberty views' output pins carrying no capacitance (commit 2d6882e). `make handoff-flat` passes at every corner and mode (func SS setup +2.9 ps, hold +7.6 ps, as sign-off), `make handoff-check` passes at SS, TT and FF (setup at SS: west 112.4 ps, east 227.8 ps, AXI 33.2 ps, AHB 1,266.9 ps; worst hold 35.2 ps, east at FF), and `make handoff-check-fails` fails on every damaged input, as it must (`runs/clean_build.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit 2a91fc5: RTL 01cc8b7, flow 31f104e, and the figures of final 8 in `runs/signoff.csv`. `signoff run --release` gave SIGNOFF PASS on it with nothing pending. Later commits up to 349cd9c change documents and records, add the hand-off checks at every corner and the flat timing of the views, and pin the backend stages' thread counts; no stage's input files changed in them. Commit 1cee9cd changed the swap stage and 2d6882e the Liberty views' output pins (both for final 9, release 1.1 above), so the release's database and views are not what the present flow builds. The database it judged was built by `make` in one build folder, stage by stage as each stage's inputs changed (`runs/final_4.rst` to `runs/final_8.rst`), at 6 threads up to the clock tree, 8 for global route, 12 for detailed route, 8 for ECO round 1 and 13 from ECO round 2 on; it was not built from an empty build folder. Final 9 is (`runs/clean_build.rst`).
+
+What was signed off: the block in both modes (func and shift) at SS, TT and FF, every check above, and our own checks.
+
+Views handed over with release 1.0, all built by `make handoff` from its signed-off final database into `build/flow/handoff/` and none committed: the GDS; the LEF abstract (outline, every signal pin with its layer and shape on its edge, the supply pins on M8 and M9, obstructions over the routed layers); Liberty timing models at SS, TT and FF, each written in a session with its corner alone; the Verilog netlist; SPEF for each corner; a self-contained SDC for each mode; and the pin order. `make handoff-check` places the block in a top-level die from the LEF and one Liberty view, once for each corner, checks placement and pin access and times one setup and one hold path per interface against the port budgets: it passes at every corner (setup at SS: west 90.7 ps, east 221.9 ps, AXI 51.4 ps, AHB 1,262.1 ps; worst hold 32.8 ps, east at FF) and fails on two damaged abstracts and on a fast view with 1 ns hold constraints, as it must. `make handoff-flat` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode: it passes, with setup +6.3 ps and hold +9.9 ps in func at SS as at sign-off, and fails on a SPEF with a net taken out (`runs/handoff_final.rst`). The integration notes are in `doc/integration.rst`.
+
+What stays open is listed under What is closed and what is open.
 
 ## Tools
 
