@@ -20,6 +20,7 @@
     "rtl/hmb_port_slot.sv",
     "rtl/hmb_reset_sync.sv",
     "rtl/hmb_sync.sv",
+    "rtl/hmb_tie_bit.sv",
     "rtl/hmb_tag_ram.sv",
     "rtl/hmb_translator.sv",
     "rtl/hmb_wb_ram.sv",

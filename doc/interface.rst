@@ -218,7 +218,7 @@ The slave may reorder read data between IDs and interleave their beats. Reads wi
 South AHB-Lite slave
 --------------------
 
-The register slave is synchronous to ``fabric_clk``. It supports 32-bit single transfers. A transfer with ``ahb_hsize`` other than 2 (word), or to an address outside the map, gets an ERROR response. The slave inserts wait states while each access crosses to the core clock and back, typically 3 to 5 fabric cycles.
+The register slave is synchronous to ``fabric_clk``. It supports 32-bit single transfers. The registers take the word addresses 0x00 to 0x20. A transfer with ``ahb_hsize`` other than 2 (word), or to any other address, gets an ERROR response. The slave inserts wait states while each access crosses to the core clock and back, typically 3 to 5 fabric cycles.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +394,28 @@ Registers
      - RO
      - 0
      - Total size of the loaded list in 4 KiB pages
+   * - 0x20
+     - ``REVISION``
+     - 31:16 ``part_number``
+     - RO
+     - 0x4842
+     - Part number of the block
+   * -
+     -
+     - 15:8 ``base_revision``
+     - RO
+     - 0x13
+     - Release of the base layers, major in bits 15:12 and minor in bits 11:8. 0x13 is release 1.3.
+   * -
+     -
+     - 7:0 ``metal_revision``
+     - RO
+     - 0x00
+     - Incremented by each metal-only fix
 
 Unused bits read as 0 and ignore writes. ``LIST_ADDR_LO``, ``LIST_ADDR_HI`` and ``LIST_COUNT`` are read only when a load starts.
+
+``REVISION`` is a constant of the layout and reads 0x48421300 in this one. Neither reset changes it, and a write is answered OKAY and has no effect. Each of its bits is driven by its own tie cell, with a tie of the other polarity placed beside it, so a metal-only fix can change any bit of the register. Firmware reads ``metal_revision`` to see whether a metal-only fix is present.
 
 Descriptor list and translation
 -------------------------------

@@ -40,6 +40,7 @@ module hmb_ahb_slave (
   logic   accepting;
   logic   start;
   logic   legal;
+  logic   in_map;
   logic   launch;
   logic   complete;
   logic   unused_htrans;
@@ -61,7 +62,8 @@ module hmb_ahb_slave (
   // rst_n qualifies the start because the held flops below have no reset.
   assign accepting = (state_q == IDLE) || (state_q == ERROR_LAST);
   assign start     = rst_n & accepting & ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign legal     = (ahb_hsize == 3'd2) & (ahb_haddr[7:5] == 3'd0) & (ahb_haddr[1:0] == 2'd0) & core_rst_n;
+  assign in_map    = (ahb_haddr[7:5] == 3'd0) | (ahb_haddr[7:2] == 6'h08);
+  assign legal     = (ahb_hsize == 3'd2) & in_map & (ahb_haddr[1:0] == 2'd0) & core_rst_n;
 
   // The held address, write flag and write data load only when a transfer
   // starts outside reset. An asynchronous fabric reset then cannot change

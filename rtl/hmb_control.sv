@@ -51,6 +51,10 @@ module hmb_control (
   localparam logic [4:0] ADDR_HIT_COUNT    = 5'd5;
   localparam logic [4:0] ADDR_MISS_COUNT   = 5'd6;
   localparam logic [4:0] ADDR_MAPPED_PAGES = 5'd7;
+  localparam logic [4:0] ADDR_REVISION     = 5'd8;
+
+  // Part number, base revision and metal revision of this layout
+  localparam logic [31:0] REVISION = 32'h4842_1300;
 
   typedef enum logic [2:0] {
     DISABLED,
@@ -411,6 +415,19 @@ module hmb_control (
     end
   end
 
+  // REVISION
+  // Each bit comes from its own tie cell, so that a metal-only fix can
+  // change the metal revision field by moving one bit's connection.
+  logic [31:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_revision
+    hmb_tie_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
+  end
+
   // READ DATA
   logic [31:0] read_value;
   logic        rdata_clk;
@@ -427,6 +444,7 @@ module hmb_control (
       ADDR_HIT_COUNT:    read_value = hit_count_q;
       ADDR_MISS_COUNT:   read_value = miss_count_q;
       ADDR_MAPPED_PAGES: read_value = {15'd0, mapped_pages};
+      ADDR_REVISION:     read_value = revision;
       default:           read_value = '0;
     endcase
   end

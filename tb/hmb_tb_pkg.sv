@@ -59,6 +59,7 @@ package hmb_tb_pkg;
   localparam bit [7:0] HIT_COUNT    = 8'h14;
   localparam bit [7:0] MISS_COUNT   = 8'h18;
   localparam bit [7:0] MAPPED_PAGES = 8'h1C;
+  localparam bit [7:0] REVISION     = 8'h20;
 
   localparam bit [1:0] IDLE   = 2'b00;
   localparam bit [1:0] BUSY   = 2'b01;
@@ -74,6 +75,9 @@ package hmb_tb_pkg;
   localparam bit [31:0] STATUS_PARITY_ERROR    = 32'h0000_0400;
   localparam bit [31:0] STATUS_WRITEBACK_ERROR = 32'h0000_0800;
   localparam bit [31:0] STATUS_FILL_ERROR      = 32'h0000_1000;
+
+  // Part number 0x4842, base revision 1.3, metal revision 0
+  localparam bit [31:0] REVISION_VALUE = 32'h4842_1300;
 
   // AXI4
   localparam bit [1:0] OKAY   = 2'b00;

@@ -1174,6 +1174,7 @@
     reg_expect(HIT_COUNT, 32'h0);
     reg_expect(MISS_COUNT, 32'h0);
     reg_expect(MAPPED_PAGES, 32'h0);
+    reg_expect(REVISION, REVISION_VALUE);
 
     // Ports stay closed until the next load
     drive_enable = 1'b1;
@@ -1343,6 +1344,7 @@
     reg_expect(HIT_COUNT, 32'h0);
     reg_expect(MISS_COUNT, 32'h0);
     reg_expect(MAPPED_PAGES, 32'h0);
+    reg_expect(REVISION, REVISION_VALUE);
 
     // Writable bits
     reg_write(LIST_ADDR_LO, 32'hFFFF_FFFF);
@@ -1372,6 +1374,12 @@
     reg_write(MAPPED_PAGES, 32'hFFFF);
     reg_expect(MAPPED_PAGES, 32'h0);
 
+    // REVISION ignores writes
+    reg_write(REVISION, 32'hFFFF_FFFF);
+    reg_expect(REVISION, REVISION_VALUE);
+    reg_write(REVISION, 32'h0);
+    reg_expect(REVISION, REVISION_VALUE);
+
     // ERROR for a size other than a word and for addresses outside the map
     for (int size = 0; size < 8; size++) begin
       if (size == 2)
@@ -1384,7 +1392,15 @@
         fail($sformatf("AHB read with HSIZE %0d answered OKAY", size));
     end
     reg_expect(LIST_ADDR_HI, 32'hA5A5_5A5A);
+    ahb_transfer(1'b0, 8'h24, 32'h0, 3'd2, NONSEQ, rdata, error, aborted);
+    if (!error)
+      fail("AHB read of unmapped address 24 answered OKAY");
+    ahb_transfer(1'b1, 8'h24, 32'hFFFF_FFFF, 3'd2, NONSEQ, rdata, error, aborted);
+    if (!error)
+      fail("AHB write of unmapped address 24 answered OKAY");
     for (int address = 'h20; address < 'h100; address += 'h14) begin
+      if (address == REVISION)
+        continue;
       ahb_transfer(1'b0, 8'(address & 8'hFC), 32'h0, 3'd2, NONSEQ, rdata, error, aborted);
       if (!error)
         fail($sformatf("AHB read of unmapped address %h answered OKAY", address & 8'hFC));
