@@ -5,7 +5,7 @@ SYNTH_INPUTS = flow/synth.tcl flow/settings.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/settings.tcl flow/libraries.tcl \
   constraints/isopod_hmb_func.sdc $(FLOW_DIR)/synth.v
 PDN_INPUTS = flow/pdn.tcl flow/settings.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb
-PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl flow/settings.tcl flow/libraries.tcl \
+PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/settings.tcl flow/libraries.tcl \
   constraints/isopod_hmb_func.sdc $(FLOW_DIR)/pdn.odb
 BACKEND = flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/timing_setup.tcl flow/report.tcl \
   constraints/isopod_hmb_func.sdc

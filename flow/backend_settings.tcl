@@ -34,6 +34,17 @@ set hold_margin 10
 set repair_tns_percent 30
 set repair_iterations 4000
 
+# CLOSURE TARGETS
+# The flow's own aims at SS, above the sign-off limits: each covers the loss
+# of the routes that follow it and the spread between builds, as the plan
+# derives them.
+set eco1_setup_margin 20
+set eco1_hold_margin 8
+set eco2_setup_margin 25
+set eco2_hold_margin 12
+set swap_setup_margin 15.0
+set swap_hold_margin 5.0
+
 # ROUTING
 set gr_congestion_iterations 50
 # FILL

@@ -60,7 +60,9 @@ set gates [lmap inst [$block getInsts] {
 }]
 set clones 0
 foreach gate $gates {
+  # Spare gates drive nothing
   set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
   set sinks [lmap iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} continue
     set iterm

@@ -56,12 +56,10 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_repair_tns_percent 100
 set eco_repair_iterations 4000
-# On final 3 the stage read hold 9 ps worse than sign-off did, and a margin
-# of 10 ps gave 818 hold buffers; 5 ps keeps the change small.
-set eco_hold_margin 5
 # New and resized cells' nets are timed on placement estimates, which miss
-# the detours of the routed nets; 10 ps of setup margin covers some of that.
-set eco_setup_margin 10
+# the detours of the routed nets; the margins cover that and the route.
+set eco_hold_margin $eco1_hold_margin
+set eco_setup_margin $eco1_setup_margin
 eco_hook before_repair
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 eco_slew_repeaters $flow_dir/${eco_tag}_slew_misses.rpt BUFx12f_ASAP7_75t_R 200 4
@@ -87,10 +85,22 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# New and changed cells keep one site clear on either side. The router
+# chooses the access points of the cells in a row together, and a new cell
+# that abutted an untouched one could leave that one's pin with none
+# (DRT-1231 on pins that the repair did not touch).
+set placed_anew [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  sta::find_instance [$inst getName]
+}]
+if {[llength $placed_anew] > 0} {
+  set_placement_padding -instances $placed_anew -left 1 -right 1
+}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+puts "ECO [llength $placed_anew] new or changed cells legalised with one site clear on either side"
 check_placement -verbose
 
 # CHANGED NETS

@@ -32,8 +32,8 @@ proc eco_db_name {name} {
 # (median +2%). So a net of more than 16 loads gets repeaters from 240 ps
 # (25% under the limit), every other net from 288 ps.
 proc eco_fix_before_repair {} {
-  set ::eco_setup_margin 15
-  set ::eco_hold_margin 8
+  set ::eco_setup_margin $::eco2_setup_margin
+  set ::eco_hold_margin $::eco2_hold_margin
   eco_port_skew_buffers 0.05 8.0 BUFx4_ASAP7_75t_R
   set_max_transition 240 [current_design]
   report_check_types -max_slew -violators > $::flow_dir/${::eco_tag}_slew_240.rpt

@@ -24,8 +24,6 @@ foreach corner {slow fast} {
 }
 report_stage swap_before
 
-set swap_setup_margin 5.0
-set swap_hold_margin 3.0
 set swap_passes 20
 set block [ord::get_db_block]
 set db [ord::get_db]

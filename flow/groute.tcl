@@ -46,37 +46,57 @@ proc repair_round {round} {
   report_stage groute_round$round
 }
 
-# A round is one repair and one whole global route, about 45 minutes.
+# ANTENNAS AND ROUND DATABASES
+# Every round ends with its antenna repair and is saved, so that the stage
+# can keep its best round rather than its last: on final 10 the second round
+# ended at -32.0 ps against the first round's -23.8 ps.
+proc save_round {round} {
+  global flow_dir
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+  write_guides $flow_dir/route_round$round.guide
+  write_db $flow_dir/groute_round$round.odb
+}
+
+# A round is one repair and one whole global route, about 45 minutes. The
+# rounds stop on their own figures alone, never on elapsed time, so that two
+# builds at the same thread count run the same rounds.
 set gr_repair_rounds 3
-set gr_rounds_minutes 40
 set gr_repair_tns_percent 100
 set gr_repair_iterations 4000
 set previous_tns [total_negative_slack -max]
-set rounds_start [clock seconds]
+set best_round 0
 for {set round 1} {$round <= $gr_repair_rounds} {incr round} {
   repair_round $round
+  save_round $round
+  set last_round $round
   set tns [total_negative_slack -max]
   set wns [worst_slack -max]
   set hold [worst_slack -min]
   puts [format "GROUTE round %d: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round $wns $tns $hold]
+  # The best round has the best setup WNS, then the best TNS
+  if {$best_round == 0 || $wns > $best_wns || ($wns == $best_wns && $tns > $best_tns)} {
+    set best_round $round
+    set best_wns $wns
+    set best_tns $tns
+    set best_hold $hold
+  }
   if {$wns >= 0 && $hold >= 0} break
   if {$tns < 0.7 * $previous_tns} {
     puts "GROUTE total negative slack fell by less than 30% in round $round, no further round"
     break
   }
-  if {[clock seconds] - $rounds_start > 60 * $gr_rounds_minutes} {
-    puts "GROUTE repair rounds past $gr_rounds_minutes minutes, no further round"
-    break
-  }
   set previous_tns $tns
 }
-
-# ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 10
-check_placement -verbose
-global_connect
-write_guides $flow_dir/route.guide
-write_db $flow_dir/groute.odb
+puts [format "GROUTE keeps round %d of %d: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  $best_round $last_round $best_wns $best_tns $best_hold]
+file copy -force $flow_dir/route_round$best_round.guide $flow_dir/route.guide
+file copy -force $flow_dir/groute_round$best_round.odb $flow_dir/groute.odb
+if {$best_round != $last_round} {
+  puts "GROUTE the reports below are of round $last_round, not of the kept round"
+}
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -20,7 +20,14 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_pnr
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Synthesis buffers are rebuilt from the placement
+# Synthesis buffers are rebuilt from the placement. The revision bits'
+# tie cells keep their own, one for each bit, for metal-only fixes.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match "u_control.g_revision*u_tie" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 remove_buffers
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
@@ -31,6 +38,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# SPARE CELLS
+# After the chains, so that no spare flop joins one
+source flow/spares.tcl
+
 # PORT BUFFERS
 # Ports are buffered after stitching. Buffered before it, each scan_out kept
 # a buffer from its tie cell on a net of the port's name, which the netlist
@@ -38,7 +49,6 @@ source flow/scan_stitch.tcl
 # under case analysis, so those get theirs from insert_buffer. The clock
 # ports are left to the tree.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set block [ord::get_db_block]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
