@@ -1,6 +1,6 @@
 # Isopod-HMB
 
-Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD controller. It maps a 28-bit host-buffer offset space onto up to 64 host memory chunks, caches 32 KiB of it in four 4-way banks with write-back and miss merging, and answers every hit within 9 cycles of the 900 MHz core clock. Four request ports enter on the west edge, four response ports leave on the east edge, an AXI4 master to host memory sits on the north edge and an AHB-Lite register slave on the south edge. It is one flat ASAP7 block of 104,983 standard cells (taps and fill apart) and 19 SRAM macros, built by our own Yosys and OpenROAD scripts.
+Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD controller. It maps a 28-bit host-buffer offset space onto up to 64 host memory chunks, caches 32 KiB of it in four 4-way banks with write-back and miss merging, and answers every hit within 9 cycles of the 900 MHz core clock. Four request ports enter on the west edge, four response ports leave on the east edge, an AXI4 master to host memory sits on the north edge and an AHB-Lite register slave on the south edge. It is one flat ASAP7 block of 105,072 standard cells in final 10's netlist (every logic, clock, repair, tie and antenna cell, with taps, fillers and decaps left out) and 19 SRAM macros, built by our own Yosys and OpenROAD scripts.
 
 ![Routed layout](runs/final_10.png)
 
