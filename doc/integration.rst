@@ -225,7 +225,7 @@ Chain lengths in the current build (flow commit 95a429b, chain order written by 
    * - 1, 3, 5, 7, 8, 10, 12, 14, 15
      - 1,336
 
-Chain 15 holds 1,254 ``core_clk`` flops, then the block's one lockup latch, then the 82 ``fabric_clk`` flops, and ends on a ``fabric_clk`` flop. The latch is not a shift stage, so every chain loads in at most 1,336 shift cycles.
+Chain 15 holds 1,254 ``core_clk`` flops, then the block's one lockup latch, then the 82 ``fabric_clk`` flops, and ends on a ``fabric_clk`` flop. The latch is not a shift stage, so every chain loads in at most 1,336 shift cycles. The spare flops for metal-only fixes (below) are on no chain.
 
 Power
 -----
@@ -307,6 +307,17 @@ The kit's SRAM views are typical only and are derated by 10% at every corner. Th
 - the SRAM power, the current drawn and the IR drop.
 
 In the views written so far no port arc passes through a macro, so the Liberty port timing does not rest on the SRAM estimates.
+
+Metal-only fixes
+----------------
+
+The base layers carry spare cells and a ``REVISION`` register for fixes made in metal alone (the design plan, section Metal-only fixes). Both come with the present RTL and flow, and a layout built from them reads 0x13 in ``base_revision``. The databases of release 1.2 have neither. The following holds for a fix on a layout that has them.
+
+- The placement log lists every island and its position in um (lines beginning ``SPARES``), and names the four islands that hold a bank's spare clock gate. Island n holds ``spare_<n>_0`` to ``spare_<n>_15`` in the order of the island table of the design plan, the tie cells ``spare_<n>_tie_lo_0_cell``, ``spare_<n>_tie_lo_1_cell`` and ``spare_<n>_tie_hi_cell`` on the nets of those names without ``_cell``, and, in four islands, ``spare_<n>_gate``.
+- The spare logic cells and clock gates (all but the flops), the tie cells, the tie nets, the revision ties with their twins and the revision bit nets are dont_touch. odb refuses to connect a dont_touch cell (ODB-0369), so a fix clears the flag on the cells and nets that it changes.
+- A spare flop is already on a leaf driver of the clock tree. A fix connects its D, QN and reset pins and changes no clock net. Such a flop is not scanned (see Scan).
+- A spare clock gate's clock pin is already a balanced sink of the tree. A fix connects ENA, connects SE to ``scan_en`` and hangs at most 16 registers on GCLK, which then arrive one gate delay after the gate's clock pin like every gated register.
+- Bit i of ``REVISION`` comes from the tie cell under ``u_control.g_revision[i].u_bit`` (``g_low.u_tie`` or ``g_high.u_tie``), and a tie of the other polarity stands beside it under the same name with ``_twin`` added. A fix sets ``metal_revision`` to its new value by moving the net of each bit that changes from its tie to the twin. The first fix flips bit 0 only.
 
 Hand-off views
 --------------

@@ -3,7 +3,7 @@ Isopod-HMB design plan
 
 Isopod-HMB is the host memory buffer cache of our DRAM-less NVMe SSD controller. The controller keeps its translation tables in a buffer in host memory, and this block holds 32 KiB of that buffer on chip, in front of the flash back end. The command front end sends 16-byte reads and writes by host-buffer offset on four request ports on the west edge. Each answer leaves on the response port of the same number on the east edge. Misses and write-backs go to host memory over an AXI4 master on the north edge, and firmware reaches the registers over an AHB-Lite slave on the south edge.
 
-The block is one flat ASAP7 macro, ``isopod_hmb``, clocked at 900 MHz, with 19 SRAM macros and about 72,000 cells at synthesis, 103,000 routed (taps and fill apart), by the budget below. Its central promise is the hit latency. A hit leaves the east edge at most 9 cycles after it enters the west edge, in every bank, because the back end schedules flash commands on that figure. Misses return later, by tag. What is seen at the ports and registers, including the ordering rules, is in the interface specification. This plan describes how the block meets it.
+The block is one flat ASAP7 macro, ``isopod_hmb``, clocked at 900 MHz, with 19 SRAM macros and about 72,000 cells at synthesis, 103,000 routed (taps and fill apart), by the budget below. About 1,000 spare cells for metal-only fixes come on top. Its central promise is the hit latency. A hit leaves the east edge at most 9 cycles after it enters the west edge, in every bank, because the back end schedules flash commands on that figure. Misses return later, by tag. What is seen at the ports and registers, including the ordering rules, is in the interface specification. This plan describes how the block meets it.
 
 We follow the Cache Controller of "CXL AnySSD: A Composable CXL SSD Using a CXL Type-2 Device and Any SSDs" for the hashed set lookup, the miss status registers, the pseudo-LRU victim choice and the rule that a dirty victim leaves before its refill (Section IV-D, Memory-Semantic Access Handling, and Section V, Implementation, paragraphs Cache and Cache Controller). We leave out its Bloom filter ahead of the tag lookup. It saves a DRAM access there (Section VI-D, Design Space Exploration), while our tags are on chip and read in one cycle.
 
@@ -144,11 +144,13 @@ Units
      - AHB-Lite slave and the fabric side of the register crossing
      - South band, west end
    * - Wrappers
-     - ``hmb_clock_gate``, ``hmb_sync``, ``hmb_reset_sync`` and the four SRAM wrappers
+     - ``hmb_clock_gate``, ``hmb_sync``, ``hmb_reset_sync``, ``hmb_tie_bit`` and the four SRAM wrappers
      - The only modules that name kit cells or macros
      - With their users
 
 An MSHR holds the line address, the victim way, the victim's line address and dirty flag, the write-back buffer line, its state and four read slots (port, tag, word). A park entry holds a whole request (port, write flag, tag, ``offset[27:4]`` and write data) with its valid, ready and failed flags and its place in the line's order.
+
+The spare cells belong to no unit. The placement stage adds them to the flat netlist (see Metal-only fixes).
 
 ``MSHRS_PER_BANK`` is a parameter of ``isopod_hmb`` and is passed to ``hmb_bank`` and ``hmb_host_port``. Every unit takes ``test_en`` (``scan_en``) for its clock gates.
 
@@ -521,12 +523,13 @@ Clocks, scan and modes
 - The SRAM clock pins hang on the ungated register tree, so a macro and the registers that feed it see the same insertion.
 - Wide data registers whose valid bit guards them (slot and park data, fill buffer, crossing data) have no reset, to save area.
 
-Scan is inserted by our own scripts in the placement stage. Every plain flop is swapped for its scan twin (SDFH), and each of the 3,352 flops with an asynchronous reset gets an AO22 scan mux in front of D, since no scan flop has a reset. After global placement the 21,369 flops are ordered along a serpentine over 6 um stripes, core clock first, and cut into 16 chains of 1,335 or 1,336 flops, so a load takes about 13.4 us at 100 MHz. A lockup latch (DLL, open while its launching clock is low) sits where a chain passes from one clock to the other, since the two trees are balanced only in their mean arrival. This happens once, in chain 15. No chain ends on the first stage of a synchroniser. The chain order is written to ``scan_chains.tsv`` in the build folder, and the scan shift simulation reads it.
+Scan is inserted by our own scripts in the placement stage. Every plain flop is swapped for its scan twin (SDFH), and each of the 3,352 flops with an asynchronous reset gets an AO22 scan mux in front of D, since no scan flop has a reset. After global placement the 21,369 flops are ordered along a serpentine over 6 um stripes, core clock first, and cut into 16 chains of 1,335 or 1,336 flops, so a load takes about 13.4 us at 100 MHz. A lockup latch (DLL, open while its launching clock is low) sits where a chain passes from one clock to the other, since the two trees are balanced only in their mean arrival. This happens once, in chain 15. No chain ends on the first stage of a synchroniser. The chain order is written to ``scan_chains.tsv`` in the build folder, and the scan shift simulation reads it. The spare flops join none of the chains (see Metal-only fixes).
 
-In the clock tree each clock gate is cloned, one clone for each group of at most 32 nearby registers, and drives its registers with no buffer in between. A buffer tree below a gate delays its registers against the gate's own clock pin, and every gate enable path pays that delay.
+In the clock tree each clock gate becomes an ICGx5 and is cloned, one clone for each group of at most 16 registers within 20 um (half perimeter), as many as the clock pin slew limit allows. Each clone drives its registers with no buffer in between. A buffer tree below a gate delays its registers against the gate's own clock pin, and every gate enable path pays that delay.
 
-- The tree builder sees a gate clone as a sink and does not count the stage below it. The ungated registers (about a tenth of them) are grouped the same way, 32 at most, and each group hangs on a leaf driver (BUFx4) at the level of the gate clones. Without it they and the SRAMs were clocked 150 to 250 ps ahead of the gated registers, and the paths from gated registers into them were the worst of the routed design.
-- The SRAM clock pins are taken off before the tree and hung on the nearest leaf driver's net afterwards.
+- The tree builder sees a gate clone as a sink and does not count the stage below it. The ungated registers (about a tenth of them) are grouped the same way, 16 at most, and each group hangs on a leaf driver (BUFx4) at the level of the gate clones. Without it they and the SRAMs were clocked 150 to 250 ps ahead of the gated registers, and the paths from gated registers into them were the worst of the routed design.
+- Each SRAM clock pin gets a leaf driver of its own beside the pin, which the tree builder balances with the other leaves. Hung on a register leaf after the tree, the SRAMs came late by that leaf's wire and missed hold at their inputs.
+- The spare flops and spare clock gates are clocked like the design's own ungated registers and gates (see Metal-only fixes).
 - In shift both clock ports carry the tester's clock in phase. The fabric tree is short, so a chain of clock buffers at its root brings its mean arrival at the slow corner to the core tree's. In ``func`` the crossings ignore clock latency and the fabric port budgets count from the fabric tree's own mean arrival, so the delay costs nothing there.
 
 .. list-table::
@@ -561,7 +564,7 @@ The recomputed cell budget below comes to about 10,400 um2, which would give abo
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. One change followed the freeze, for a failing test: at a failed fill the park queue marks every entry of the line, not only those waiting on its MSHR (``test=parked_errors``, see the verification notes). The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
+The RTL is frozen. Two changes followed the freeze. The first fixed a failing test. At a failed fill the park queue now marks every entry of the line, not only those waiting on its MSHR (``test=parked_errors``, see the verification notes). The second added the ``REVISION`` register, whose bits come from tie cells (see Metal-only fixes). The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
 
 .. list-table::
    :header-rows: 1
@@ -659,6 +662,106 @@ The three wide flows are kept apart.
 - Responses run over the macro row on M6, the only horizontal layer there that the macros leave free (M5 and M7 run north to south). Banks 0 to 2 need 3 x 137 = 411 wires, against 84 / 0.064 = 1,312 M6 tracks, about 1,100 after the straps.
 - Fill data (256 bits to every bank) and victim words (a 128-bit bus from each bank) run in the north band on M4 and M6.
 
+Metal-only fixes
+----------------
+
+The base layers of the block are meant to take later fixes made in metal alone. The placement stage therefore adds spare cells over the standard-cell area, and every bit of the ``REVISION`` register comes from a tie cell with a tie of the other polarity beside it.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are created after global placement and after scan stitching (``flow/spares.tcl``, sourced by the placement stage), so no spare flop joins a scan chain and the 16 chains are unchanged. They stand in islands, which follow the logic:
+
+- an island on each site of a 30 um grid over the standard-cell rows where placed cells cover more than 5% of the 30 x 30 um window around the site,
+- an extra island between four grid sites where that cover is above 30%, so the islands are denser where the logic is dense,
+- no island within the macro halo plus 2 um (4 um in all) of any macro.
+
+Legalisation spreads the cells of an island around its site. A trial placement of this netlist gave 53 islands and 1,043 spare cells, about 1% of the routed cell count. The 1,043 are the 19 cells of each island, the 4 spare clock gates and the 32 twin ties of the revision register. The islands fell in the south band (registers and crossing), the four bank channels, the park queue and fill buffer areas, the north band (host port and translator) and the east column. The run record of each build gives its own count.
+
+Each island holds the cells below. The mix follows the fixes this design would need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Use
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - Polarity and drive
+   * - ``INVx4_ASAP7_75t_R``
+     - 1
+     - Polarity and drive
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - Hold delay and repeaters
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - Hold delay and repeaters
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - Enable and decode fixes
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - Enable and decode fixes
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - Enable and decode fixes
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - Enable and decode fixes
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - Parity and compare fixes
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 2:1 select, with a spare inverter. The kit has no mux cell, and the scan muxes of the reset flops use the same pair.
+   * - ``DFFASRHQNx1_ASAP7_75t_R``
+     - 2
+     - Flops with asynchronous set and reset, the design's own reset kind
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - Ties for D and the gate inputs
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - Tie for SETN and RESETN
+
+Each bank also has one spare ``ICGx5_ASAP7_75t_R`` clock gate, at the island nearest the middle of the bank's channel, 4 in all.
+
+Every input other than a clock pin is tied (D and the gate inputs low, SETN and RESETN high), and every output is open. The gates, the tie cells and the tie nets are dont_touch, so no repair, resizing, Vt swap or buffer removal changes them. The spare flops are left free, because the tree builder stops on a dont_touch flop. They sit on no timing path (constant D, open output), so no repair sizes them either.
+
+Clocks of the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pins of the spare flops are on ``core_clk`` before the tree. The clock tree stage puts them on leaf drivers with the other ungated registers and balances them like any register. A fix that uses a spare flop connects only its D, QN and reset pins and changes no clock net.
+
+The spare clock gates take CLK from ``core_clk``, and the tree balances that pin as a sink like that of every design gate. ENA and SE are tied low and GCLK is open. A fix that uses a spare gate connects its ENA to the new enable and its SE to ``scan_en``, and hangs up to 16 registers on GCLK directly, as the tree does with each clone of a design gate. Those registers then arrive one gate delay after the gate's clock pin like every gated register, and the tree above the gate is not changed.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` at 0x20 identifies the layout (the interface specification, section Registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:16
+     - ``part_number``
+     - 0x4842
+   * - 15:8
+     - ``base_revision``
+     - 0x13
+   * - 7:0
+     - ``metal_revision``
+     - 0x00
+
+Each of the 32 bits comes from its own tie cell in an ``hmb_tie_bit`` wrapper. These are the only kit tie cells named in the RTL. The placement stage sets the 32 tie cells dont_touch before it removes the synthesis buffers and repairs the tie fanout, so that both leave them alone. After global placement it places a tie of the other polarity at the spot of each, and legalisation puts the two next to each other. The twins and the bit nets are dont_touch from then on.
+
+A metal-only fix that changes a bit disconnects the bit's net from its tie and connects it to the twin, which is one short net. The first such fix sets ``metal_revision`` to 1 in this way, which flips bit 0 only.
+
 Timing budgets
 --------------
 
@@ -731,6 +834,43 @@ Hold
 ~~~~
 
 Hold is checked at the fast corner with 8 ps uncertainty. The SRAM hold of 50 ps, derated to 55 ps, is the main cost. A register that feeds a macro pin has a clock-to-output of about 38 ps at the fast corner, so each such pin needs about 25 ps more, that is, about two delay cells. The register-fed macro input pins number 8 x 138 (data) + 8 x 53 (tag) + 2 x 36 (base) + 264 (write-back buffer) = 1,864, so hold repair adds about 3,700 cells after placement.
+
+Closure targets
+~~~~~~~~~~~~~~~
+
+Sign-off asks for zero slack beyond the uncertainties above. The ECO rounds and the swap stage aim higher (``flow/backend_settings.tcl``, CLOSURE TARGETS), because the ECO rounds time the nets they create on placement estimates before they route them, and because two builds of one design do not end at the same slack. These targets are the flow's own aims and not sign-off limits. The setup targets apply at SS and the hold targets at SS and FF.
+
+The figures behind them come from final 10 and final 9, two builds of the same design (the run records "Final 10: one make signoff from a clean checkout" and "Build from a clean checkout").
+
+- In final 10 the route of every wire in ECO round 1 lost 33 ps of setup against the round's plan (-13.5 ps planned, -46.5 ps routed). In round 2 it lost 22 ps of setup (+15.2 ps planned, -6.8 ps routed) and 7.8 ps of hold (+8.0 ps planned, +0.2 ps routed).
+- The two builds differed by 11.4 ps of setup at detailed route (-86.2 ps in final 9 against -97.6 ps in final 10) and by 22.7 ps after ECO round 2 (-29.5 ps against -6.8 ps).
+
+Round 2 is the last stage that routes, so its targets must cover a route of every wire. Less the losses of final 10, 25 ps of setup leaves about 3 ps and 12 ps of hold about 4 ps. Round 1 need not cover its whole loss, because round 2 repairs again on the extracted parasitics of round 1's route. Its 20 ps less a loss like final 10's 33 ps leaves about -13 ps for round 2 to repair, where final 10's round 1 left -46.5 ps, and its 8 ps of hold covers the 7.8 ps that round 2's route lost. The swap stage changes no wire, so what it times is what the layout keeps at sign-off. Its target only needs to cover the sign-off extraction and the spread between builds, and 15 ps covers the 11.4 ps measured at detailed route with a few ps for the extraction. The spread grew to 22.7 ps through the ECO routes. Final 9's round 2 lost 44.5 ps (+15.0 ps planned, -29.5 ps routed), and in both builds the swap stage took up what round 2 left (final 9 from -29.5 ps to +2.9 ps, final 10 from -6.8 ps to +5.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup target
+     - Hold target
+     - What it covers
+   * - ECO round 1
+     - 20 ps
+     - 8 ps
+     - Its own route, down to what round 2 can repair (33 ps of setup lost in final 10)
+   * - ECO round 2
+     - 25 ps
+     - 12 ps
+     - Its route of every wire (22 ps of setup and 7.8 ps of hold lost in final 10)
+   * - Swap stage
+     - 15 ps
+     - 5 ps
+     - Sign-off extraction and the spread between builds (11.4 ps at detailed route)
+
+Two stage rules serve the same end.
+
+- The global route stage runs up to three repair rounds and keeps the best of them by setup WNS, then TNS. Every round ends with its own antenna repair and a saved database, so the kept round is complete. The rounds stop on their own figures only (setup and hold met, or TNS improved by less than 30% in a round) and never on elapsed time, so that builds at the same thread count run the same rounds. In final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps, and the stage, which then kept its last round, handed on the worse one.
+- ECO legalisation keeps one site clear on either side of new and changed cells. The router chooses the access points of the cells of a row together, and a new cell that abuts an untouched one could leave that cell's pin without an access point (DRT-1231 on pins that the repair did not touch). This is the cause that the next build tests, not a result. Round 2 still routes every wire from the guides.
 
 Power and IR drop
 -----------------
@@ -944,7 +1084,7 @@ The placement stage was counted again on a placement of the present flow (flow c
    * - Placed
      - 85,521
 
-Routed, the block has 103,273 standard cells besides the taps, with 2,026 hold buffers among them, and 110,792 cells besides fill. We plan on these figures, about 72,000 cells at synthesis and about 103,000 routed, well above the requirement's estimate of 50,000. The synthesised netlist is well within the sign-off size check, which allows 1.5 times the locked figure of 100,000 cells.
+Routed, the block has 103,273 standard cells besides the taps, with 2,026 hold buffers among them, and 110,792 cells besides fill. We plan on these figures, about 72,000 cells at synthesis and about 103,000 routed, well above the requirement's estimate of 50,000. The spare cells add about 1,000 more at placement (see Metal-only fixes). The synthesised netlist is well within the sign-off size check, which allows 1.5 times the locked figure of 100,000 cells.
 
 Miss registers per bank
 ~~~~~~~~~~~~~~~~~~~~~~~
