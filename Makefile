@@ -130,11 +130,12 @@ endef
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call eco_round,1,eco,1 2 3,$(ECO_THREADS))
 
-# Round 2 routes every wire at once: on final 4's database both rounds'
-# first tries stopped on DRT-1231 at pins of cells that the repair had not
-# touched (runs/final_5.rst), and only the try that routes every wire ended.
+# Round 2 routed every wire at once up to final 10, after both rounds' first
+# tries on final 4's database stopped on DRT-1231 at pins of cells that the
+# repair had not touched (runs/final_5.rst). With one site kept clear beside
+# new and changed cells it takes the same tries as round 1.
 $(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.hash
-	$(call eco_round,2,eco2,3,$(ECO2_THREADS))
+	$(call eco_round,2,eco2,1 2 3,$(ECO2_THREADS))
 
 # Threshold-voltage swaps on the routed database, with no route change
 $(FLOW_DIR)/swap.odb: $(FLOW_DIR)/swap.hash
