@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it step by step: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Budgets were recomputed, and a fault was kept only with a case that shows it. The plan was then fixed. A second pass over the fixed plan found six more cases (rows 17 to 22). Later work that changes the architecture gets the same review.
+The plan was reviewed before any design work by engineers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it step by step: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Budgets were recomputed, and a fault was kept only with a case that shows it. The plan was then fixed. A second pass over the fixed plan found six more cases (rows 17 to 22). Later work that changes the architecture gets the same review. So do later changes to the design, and row 23 is the first of them.
 
 Every fix below is part of the design plan. The last column names the testbench run (by its plusarg), the protocol model (``make model``) or the layout run that covers the case.
 
@@ -124,3 +124,8 @@ Every fix below is part of the design plan. The last column names the testbench 
      - serious
      - The held address, write flag and data flops of the crossing have no reset and load only when a new transfer starts outside reset. Only the handshake flops are reset.
      - ``test=resets`` (fabric reset during a write of ``CONTROL``, core reset during a read)
+   * - 23
+     - The ``REVISION`` register at 0x20 was worked case by case, and no case failed. Every address from 0x00 to 0xFF at every ``hsize``, read and write, gets the same response as before except a word access to 0x20, which now gets OKAY. Addresses 0x21 to 0x23 and every address from 0x24 up still get ERROR, 0x80 to 0xA0 among them, whose five-bit word addresses fall on the registers. Writes of all ones, all zeros and other patterns to 0x20 change no register, counter, sticky bit or enable, because every write decode compares all five address bits. A read of 0x20 during a core reset gets ERROR, and the first read after either reset returns 0x48421300. Synthesis keeps all 32 tie cells, each driving one load whose fan-out reaches only its own bit of the read data, so moving one bit's net to its twin changes that bit alone.
+     - none
+     - None needed.
+     - ``test=registers`` (read of ``REVISION``, ignored writes, ERROR at 0x24 and at a spread of higher addresses), ``test=resets`` (read after a core reset)
