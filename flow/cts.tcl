@@ -6,6 +6,16 @@ set ::clock_tree_built 0
 source flow/timing_setup.tcl
 set block [ord::get_db_block]
 
+# SPARE CLOCK GATES
+# They are dont_touch from the placement stage on, but the tree builder
+# reconnects their clock pins and stops on a dont_touch cell (ODB-0370), so
+# they are free in this session and held again in the next.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_gate [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # CLOCK GATE CLONES
 # A tree below each clock gate made its registers late against the gate's own
 # clock pin, and the enable paths paid for it. Each gate is cloned instead,

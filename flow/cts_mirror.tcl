@@ -9,6 +9,17 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/report.tcl
 read_db $flow_dir/cts_dpl.odb
+
+# Spare clock gates are held again now that the tree is built
+set spare_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_gate [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_gates
+  }
+}
+puts "CTS $spare_gates spare clock gates set dont_touch"
+
 optimize_mirroring
 check_placement -verbose
 global_connect
