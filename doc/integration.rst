@@ -322,7 +322,7 @@ The base layers carry spare cells and a ``REVISION`` register for fixes made in 
 Hand-off views
 --------------
 
-The top places and routes the block with the LEF abstract and the pin order, and times it as one cell with the Liberty view of each corner. A flat timing run across both levels uses the block's netlist and SPEF with the SDC of each mode. The kit's sequential libraries condition the clock arcs of the clock-gate cells on ``(ENA) + (!ENA * SE)``; with them as they are, a flat run in ``shift`` reports hold up to 16 ps better than the block's sign-off, which times those arcs without the condition (9.9 ps at SS against 26.3 ps; the run record "Hand-off views and the top-level check, final 8"). On final 10 the flat run in ``shift`` at SS reads hold +22.7 ps against the sign-off's +0.2 ps, and +0.2 ps on the sign-off's path once it reads the sign-off's own copies of the sequential libraries, which differ from the kit's only in that condition; with the condition the flat run does not clock the path's launching register, which sits behind a clock gate (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10). The top should time shift hold with the clock-gate cells' clock arcs unconditional, and keep in mind that the block's own hold margin in both modes at SS is 0.2 ps beyond its 8 ps of hold uncertainty.
+The top places and routes the block with the LEF abstract and the pin order, and times it as one cell with the Liberty view of each corner. A flat timing run across both levels uses the block's netlist and SPEF with the SDC of each mode. The kit's sequential libraries condition the clock arcs of the clock-gate cells on ``(ENA) + (!ENA * SE)``; with them as they are, a flat run in ``shift`` reports hold up to 16 ps better than the block's sign-off, which times those arcs without the condition (9.9 ps at SS against 26.3 ps; the run record "Hand-off views and the top-level check, final 8"). On final 10 the flat run in ``shift`` at SS reads hold +22.7 ps against the sign-off's +0.2 ps, and +0.2 ps on the sign-off's path once it reads the sign-off's own copies of the sequential libraries, which differ from the kit's only in that condition; with the condition the flat run does not clock the path's launching register, which sits behind a clock gate (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10). The cause is the timer's reading of the cell and not the netlist. Every one of the 2,475 clock gates and gate clones of the design takes SE from ``scan_en`` through buffers only, with no inversion, and SE is 1 in ``shift`` (read on the clock-tree database of the build of commit 44b0fd0, with the kit's slow libraries and the shift SDC). With SE held at 1, OpenSTA disables each gate's unconditioned rising CLK to GCLK arc as constant (``report_disabled_edges`` gives ``CLK GCLK constant SE=1`` for all 2,475) and its second falling arc by its condition ``!ENA*!SE``. So no rising edge passes any gate in ``shift``, and every gated register is unclocked there, the launching register of the sign-off's path among them (``u_host_port.u_r_buffer.entry_q[364]``, behind ``u_host_port.u_r_buffer.g_entry[0].g_gated.u_gate.u_icg_clone14``). The probe is ``runs/gate_arc_probe.tcl``. The top should time shift hold with the clock-gate cells' clock arcs unconditional, and keep in mind that the block's own hold margin in both modes at SS is 0.2 ps beyond its 8 ps of hold uncertainty.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
