@@ -728,7 +728,7 @@ Each island holds the cells below. The mix follows the fixes this design would n
 
 Each bank also has one spare ``ICGx5_ASAP7_75t_R`` clock gate, at the island nearest the middle of the bank's channel, 4 in all.
 
-Every input other than a clock pin is tied (D and the gate inputs low, SETN and RESETN high), and every output is open. The gates, the tie cells and the tie nets are dont_touch, so no repair, resizing, Vt swap or buffer removal changes them. The spare flops are left free, because the tree builder stops on a dont_touch flop. They sit on no timing path (constant D, open output), so no repair sizes them either.
+Every input other than a clock pin is tied (D and the gate inputs low, SETN and RESETN high), and every output is open. The gates, the tie cells and the tie nets are dont_touch, so no repair, resizing, Vt swap or buffer removal changes them. The spare clock gates are freed for the clock tree session and held again in the tree stage's second session, because the tree builder reconnects their clock pins and stops on a dont_touch cell (ODB-0370). The spare flops are left free for the same reason. They sit on no timing path (constant D, open output), so no repair sizes them either.
 
 Clocks of the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
