@@ -57,6 +57,10 @@ if {$try >= 3} {
   puts "ECO ROUTE try $try: [llength $pins] pins without access named, $destroyed more wires removed"
 }
 
+if {$try < 3} {
+  source flow/eco_access.tcl
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/${eco_tag}_drc.rpt -verbose 1
 write_db $flow_dir/${eco_tag}.odb
