@@ -14,6 +14,7 @@ styles = {
     "tap": ("#c0c0c0", "#c0c0c0"),
     "macro": ("#303030", "#707070"),
     "pin": ("#ff0000", "#ff0000"),
+    "spare": ("#000000", "#000000"),
 }
 
 layout = db.Layout()
@@ -33,6 +34,9 @@ with open(boxes_file) as rows:
             layers[name] = layout.layer(len(layers) + 1, 0, name)
         top.shapes(layers[name]).insert(db.Box(*[int(value) for value in corners]))
 
+# Spare cells are drawn last, on top of the logic
+if "spare" in layers:
+    layers.move_to_end("spare")
 named_units = [unit for unit, count in units.most_common(len(palette) - 1)]
 view = lay.LayoutView()
 view.show_layout(layout, False)

@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     box_line $channel macro - [$inst getBBox]
+  } elseif {[string match spare_* [$inst getName]] || [string match *_twin [$inst getName]]} {
+    box_line $channel spare - [$inst getBBox]
   } elseif {[$master getType] eq "CORE"} {
     box_line $channel cell [unit_of [$inst getName]] [$inst getBBox]
   } else {
