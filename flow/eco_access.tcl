@@ -33,3 +33,50 @@ dict for {iterm points} $kept_points {
   }
 }
 puts "ECO ACCESS [dict size $kept_points] pins of kept wires, $moved_points with a new preferred access point, $access_nets more wires removed"
+
+# KEPT WIRES ON A PIN AT A WORKER EDGE
+# The router's first pass works in boxes of 7 by 7 gcells from the grid's
+# origin, and cuts a kept wire at their edges. A kept wire with a vertex on
+# such an edge inside one of its own pins makes the box on the other side
+# take that pin, and the router stops with DRT-1231 when none of the pin's
+# access points lies in that box. On final 11 both stops of ECO round 1
+# were scan-enable pins whose kept M2 wire had a vertex exactly on an edge
+# (x = 154 and 161 gcells). Those nets lose their wires as well.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set box_x [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+set box_y [expr {7 * ([lindex $grid_y 1] - [lindex $grid_y 0])}]
+set decoder [odb::dbWireDecoder]
+set edge_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set edge_points {}
+  $decoder begin [$net getWire]
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {$x % $box_x == 0 || $y % $box_y == 0} {
+        lappend edge_points [list $x $y]
+      }
+    }
+  }
+  set hit ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach point $edge_points {
+      lassign $point x y
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set hit "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $x $y"
+      }
+    }
+  }
+  if {$hit ne ""} {
+    odb::dbWire_destroy [$net getWire]
+    incr edge_nets
+    puts "ECO EDGE [$net getName] on $hit routed again"
+  }
+}
+puts "ECO EDGE $edge_nets kept wires with a vertex on a first-pass box edge inside their own pin removed"
