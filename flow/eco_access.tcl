@@ -35,18 +35,21 @@ dict for {iterm points} $kept_points {
 puts "ECO ACCESS [dict size $kept_points] pins of kept wires, $moved_points with a new preferred access point, $access_nets more wires removed"
 
 # KEPT WIRES ON A PIN AT A WORKER EDGE
-# The router's first pass works in boxes of 7 by 7 gcells from the grid's
-# origin, and cuts a kept wire at their edges. A kept wire with a vertex on
-# such an edge inside one of its own pins makes the box on the other side
-# take that pin, and the router stops with DRT-1231 when none of the pin's
-# access points lies in that box. On final 11 both stops of ECO round 1
-# were scan-enable pins whose kept M2 wire had a vertex exactly on an edge
-# (x = 154 and 161 gcells). Those nets lose their wires as well.
+# The router's first three passes work in boxes of 7 by 7 gcells, shifted
+# by 0, 2 and 5 gcells, and keep the wires of unchanged nets in them. A kept
+# wire with a vertex on a box edge inside one of its own pins makes the box
+# beyond the edge take that pin, and the router stops with DRT-1231 when
+# none of the pin's access points lies in that box. On final 11 the three
+# stops of ECO round 1 were such vertices at gcell 154 and 161 (first pass)
+# and 100 (third pass). Those nets lose their wires as well.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
-set box_x [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-set box_y [expr {7 * ([lindex $grid_y 1] - [lindex $grid_y 0])}]
+set gcell_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set gcell_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+proc on_box_edge {value gcell} {
+  return [expr {$value % $gcell == 0 && ($value / $gcell) % 7 in {0 2 5}}]
+}
 set decoder [odb::dbWireDecoder]
 set edge_nets 0
 foreach net [$block getNets] {
@@ -58,7 +61,7 @@ foreach net [$block getNets] {
     if {$op == $odb::dbWireDecoder_END_DECODE} break
     if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       lassign [$decoder getPoint] x y
-      if {$x % $box_x == 0 || $y % $box_y == 0} {
+      if {[on_box_edge $x $gcell_x] || [on_box_edge $y $gcell_y]} {
         lappend edge_points [list $x $y]
       }
     }
@@ -79,4 +82,4 @@ foreach net [$block getNets] {
     puts "ECO EDGE [$net getName] on $hit routed again"
   }
 }
-puts "ECO EDGE $edge_nets kept wires with a vertex on a first-pass box edge inside their own pin removed"
+puts "ECO EDGE $edge_nets kept wires with a vertex on a box edge of the first three passes inside their own pin removed"
