@@ -80,6 +80,16 @@ Open:
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
 - Weaknesses of the bench are listed in `doc/verification.rst`; 3 of the 30 mutants of the sign-off's draw survive.
 
+## Release 1.3 base, in progress
+
+Release 1.3 is to be the base for metal-only fixes. It is not signed off yet, and the figures above stay those of release 1.2. What is in the repository for it:
+
+- The `REVISION` register at 0x20 (part number 0x4842, base revision 0x13, metal revision 0), each bit from its own tie cell with a tie of the other polarity beside it (RTL commit d844475, review table row 23; the bench reads it in `test=registers` and `test=resets`, and the CI side of the sign-off passes on it: lock, design, bench, coverage and mutants, with the same 3 survivors).
+- Spare-cell islands over the standard-cell rows, made after global placement: 54 islands and 1,062 spare cells in final 11 (INV, BUF, NAND2, NOR2, AOI21, OAI21, XOR2, AO22 as the 2:1 select, DFFASRHQNx1 flops, ties, and one ICGx5 spare clock gate in each bank), the gates dont_touch, off every scan chain; the plan (section Metal-only fixes) gives their mix, placement and clocks.
+- Closure targets at SS for the ECO rounds and the swap stage (plan, section Closure targets), a global route stage that keeps its best round and stops its rounds on their figures only, and an ECO route that also reroutes the kept wires that stop the router with DRT-1231.
+
+Final 11 (`runs/final_11.rst`) is the first build of that base, from an empty build folder; it was not built at one commit, since three faults found on the way were fixed between its stages. FINAL11_STATUS
+
 ## Release 1.2
 
 Release 1.2 is commit 812bd01: RTL 01cc8b7, flow 2970345 (from there to 812bd01 only records, documents and a comment in the CI make file changed), and final 10's figures in `runs/signoff.csv`. `make signoff THREADS=13 SIGNOFF_FLAGS=--release` at 812bd01, in final 10's build folder, found every stage's stamp equal to its inputs, built nothing, and gave `SIGNOFF PASS isopod_hmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with nothing pending and the record check's 19 items matching `runs/signoff.csv`; our own checks passed after it (`runs/final_10.rst`, section Release run on final 10). This database is the one that one `make signoff` built from a clean checkout of 2970345 (final 10); since the flow does not repeat exactly past the global route's first repair round (What is closed and what is open), a second such build would give another database.
