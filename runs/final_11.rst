@@ -103,3 +103,29 @@ ECO round 1 repaired A's routed database to its target (+20.1 ps planned, hold +
 For each of these cells the database before the route and the detailed route's own database give the same place, orientation, neighbours, pin access index and preferred access point, so neither the one-site clearance nor a change of access points explains the stops. The preferred access points of all 334,383 pins of kept wires were compared before and after a new pin access: one pin had moved (``_116170_/Y``). What the three nets share is a vertex of their kept wire exactly on an edge of the router's worker boxes, inside their own pin: the first pass works in boxes of 7 by 7 gcells (570 nm) from the grid's origin, so its edges lie at gcells 154 and 161, and the third pass in boxes shifted by 5 gcells, whose edges lie at gcell 100. The router builds the pins of a kept net from the wire ends that touch them inside each box, and a box that gets a pin with none of its access points inside stops with DRT-1231 (the error is raised in the worker's net setup, ``FlexDRWorker::initNet_term_helper``, read in the router's source). The nets of the first two stops had wires through the middle of the pin's bar; 180 kept wires of round 1's database have such a vertex on an edge of the first three passes.
 
 ``flow/eco_access.tcl`` (commits 2957ebc, a93dada and 8873688) therefore removes, before each route of changed nets, the wires of kept nets whose preferred access point moved and of kept nets with a vertex on a box edge of the first three passes inside one of their own pins.
+
+With both rules (commit 8873688; the make chain ran ECO round 1 again from its extraction, which gave the same repair, 1,076 cells and 7,882 nets), try 1 removed 1 more wire for a moved access point and 180 for box edges, and the router passed all its passes without a stop and ended with 0 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round 1
+     - Final 11, try 1, changed nets only
+     - Final 10, try 3, every wire
+   * - Nets routed
+     - 8,063 of about 105,000 (7,882 changed or on neighbours' pins, 181 by the two rules)
+     - every signal net
+   * - Route session
+     - 26.1 min (two pin accesses of about 4.5 min each, detailed route 16.3 min)
+     - 35.3 min, after two stopped tries
+   * - Round, from extraction to routed database
+     - 2,122 s
+     - 4,200 s
+   * - Planned (placement estimates for changed nets)
+     - +20.1 ps / 0 / 0, hold +8.0 ps
+     - -13.5 ps / -0.053 ns / 7
+   * - Routed, extracted
+     - -14.5 ps / -0.046 ns / 5, hold +3.5 ps
+     - -46.5 ps / -0.280 ns / 24, hold -12.8 ps
+
+The route of changed nets alone lost 34.6 ps of setup against the plan, as much as the route of every wire lost in final 10 (33 ps). So the loss comes from timing the changed nets on placement estimates, not from rerouting the rest. The worst routed path is bank 0's data macro read data to ``rsp0_rdata[62]`` (-14.5 ps), then the bank 3 arbiter select into ``tc_wdata`` (-11.4 ps). Round 1's target of 20 ps was set on final 10's loss of 33 ps and now leaves -14.5 ps for round 2 to repair, where final 10 left -46.5 ps.
