@@ -346,5 +346,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (ECO route)
      - 105,072
      - -
+   * - final 11 (base for metal-only fixes, from an empty build folder, commits 05b938c to 8873688)
+     - d844475
+     - spare cells and revision ties at placement, global route keeping round 1 of 2, detailed route, ECO round 1 routing its changed nets alone; ECO round 2 routing when recorded; not signed off (runs/final_11.rst)
+     - -14.5 (ECO round 1)
+     - -0.046
+     - +3.5
+     - 0
+     - 0 (ECO route)
+     - -
+     - -
 
 Area is cells and macros after placement. The records of each run are beside this file.

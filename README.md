@@ -6,7 +6,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 10 (RTL commit 01cc8b7, flow commit 2970345), built by one `make signoff` from a clean checkout, routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: signed off.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. Nothing is pending. Release 1.2 (commit 812bd01) is final 10: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
+**Status: release 1.2 is signed off; the head of the repository, which adds the base for metal-only fixes (the `REVISION` register, spare cells and flow changes, section Release 1.3 base, in progress), is not.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. Nothing is pending. Release 1.2 (commit 812bd01) is final 10: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
 The RTL was frozen at commit 8c4f304. Two changes followed the freeze. The first fixed a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 8's netlist. The second, after release 1.2, added the read-only `REVISION` register at 0x20, whose bits come from tie cells so that a metal-only fix can change them (commit d844475, with its own row in the review table).
 
@@ -73,9 +73,9 @@ Closed:
 
 Open:
 - The margins are thin: in final 10 hold 0.2 ps at SS and 2.9 ps at FF (shift), setup 5.7 ps at SS, core_clk port skew 5.2 ps under its bar (release 1.1, final 9: setup 2.9 ps, hold 1.9 ps). Round 2 routes every wire again and lost 22 ps of its planned slack in final 10, so a change to the flow before round 2 can lose any of them (`runs/final_10.rst`).
-- The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; a later probe gave final 9's placement database byte for byte in two runs of the stage and in the mirroring step alone in two fresh sessions, so the one-cell difference of final 10 is not explained and the stage is not changed (`runs/final_10.rst`). The global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`).
-- The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but differs elsewhere: on final 10 by up to 1.5 ps in func at TT and FF (not traced) and by 22.5 ps in shift hold at SS, where the flat run reads +22.7 ps and the sign-off +0.2 ps. With the sign-off's own copies of the kit's sequential libraries the flat run reads +0.2 ps on the sign-off's path, so a top that times the block flat with the kit's libraries as they are sees shift hold better than it is (16.4 ps on final 8; on both the two library sets differ only in the clock-gate cells' condition on their clock arcs, and on final 10 the flat run with the kit's libraries does not clock the sign-off's launching register in shift).
-- The reroute of the changed nets alone did not complete after final 3: final 4's first two route tries and a round-2 trial's first try stopped on DRT-1231 at pins of cells that the repair had not touched. Round 1 routes every wire at its third try, round 2 from the start.
+- The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; a later probe gave final 9's placement database byte for byte in two runs of the stage and in the mirroring step alone in two fresh sessions, so the one-cell difference of final 10 is not explained and the stage is not changed (`runs/final_10.rst`). In release 1.2 the global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`); the flow at the head keeps its best. Final 11's two builds were the same through the clock tree and parted in global route round 1 at `optimize_mirroring`, which the stage runs at the end of each round inside one long session; the repair and legalisation before it repeat, and the mirroring step repeats in fresh sessions (`runs/final_11.rst`). Splitting the rounds into sessions of their own was not done.
+- The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but differs elsewhere: on final 10 by up to 1.5 ps in func at TT and FF (not traced) and by 22.5 ps in shift hold at SS, where the flat run reads +22.7 ps and the sign-off +0.2 ps. With the sign-off's own copies of the kit's sequential libraries the flat run reads +0.2 ps on the sign-off's path, so a top that times the block flat with the kit's libraries as they are sees shift hold better than it is (16.4 ps on final 8; on both the two library sets differ only in the clock-gate cells' condition on their clock arcs, and on final 10 the flat run with the kit's libraries does not clock the sign-off's launching register in shift). This is the timer's reading of the kit's cells, not a netlist fault: every gate and gate clone takes SE from `scan_en` through buffers alone, and with SE at 1 OpenSTA disables each gate's rising clock arc as constant, so no gated register is clocked in a flat shift run with the kit's libraries (`doc/integration.rst`, `runs/gate_arc_probe.tcl`).
+- In release 1.2 the reroute of the changed nets alone did not complete after final 3: route tries stopped on DRT-1231 at pins of cells that the repair had not touched, and round 1 routed every wire at its third try, round 2 from the start. The cause is now found (a kept wire with a vertex exactly on an edge of the router's worker boxes inside its own pin, `runs/final_11.rst`), and the flow at the head of the repository reroutes those wires too, which let final 11's round 1 route its changed nets alone. That flow is not yet in a signed-off build.
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,260 s on the landing of 812bd01 and 1,666 s on an earlier one with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
 - Weaknesses of the bench are listed in `doc/verification.rst`; 3 of the 30 mutants of the sign-off's draw survive.
@@ -88,7 +88,7 @@ Release 1.3 is to be the base for metal-only fixes. It is not signed off yet, an
 - Spare-cell islands over the standard-cell rows, made after global placement: 54 islands and 1,062 spare cells in final 11 (INV, BUF, NAND2, NOR2, AOI21, OAI21, XOR2, AO22 as the 2:1 select, DFFASRHQNx1 flops, ties, and one ICGx5 spare clock gate in each bank), the gates dont_touch, off every scan chain; the plan (section Metal-only fixes) gives their mix, placement and clocks.
 - Closure targets at SS for the ECO rounds and the swap stage (plan, section Closure targets), a global route stage that keeps its best round and stops its rounds on their figures only, and an ECO route that also reroutes the kept wires that stop the router with DRT-1231.
 
-Final 11 (`runs/final_11.rst`) is the first build of that base, from an empty build folder; it was not built at one commit, since three faults found on the way were fixed between its stages. FINAL11_STATUS
+Final 11 (`runs/final_11.rst`) is the first build of that base, from an empty build folder; it was not built at one commit, since three faults found on the way were fixed between its stages. Its stages repeat between two builds through the clock tree and first part in the global route stage's first round, at the mirroring step that the stage runs inside its one session (a fresh session repeats it); global route kept round 1 (-18.9 ps) over round 2 (-40.0 ps); detailed route extracted at -80.3 ps (final 10: -97.6 ps); ECO round 1 routed only its changed nets and the wires that the two rules add (8,063 nets, 26 minutes, 0 violations) at -14.5 ps against +20.1 ps planned; ECO round 2 was routing when this was written. Release 1.3 therefore still needs: final 11 through ECO round 2, swap, final and `make signoff`; the global route rounds split into one session each so that the flow repeats; two `make signoff` runs of one commit from clean checkouts; and the hand-off views of that release.
 
 ## Release 1.2
 
