@@ -227,6 +227,9 @@ foreach inst [$block getInsts] {
 if {$revision_bits != 32} {
   error "found $revision_bits revision bit tie cells, not 32"
 }
+# Supply pins are joined here, since global_connect passes over dont_touch
+# cells and left every held spare without supplies
+global_connect
 foreach inst $held_insts {
   $inst setDoNotTouch 1
 }
