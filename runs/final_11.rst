@@ -129,3 +129,8 @@ With both rules (commit 8873688; the make chain ran ECO round 1 again from its e
      - -46.5 ps / -0.280 ns / 24, hold -12.8 ps
 
 The route of changed nets alone lost 34.6 ps of setup against the plan, as much as the route of every wire lost in final 10 (33 ps). So the loss comes from timing the changed nets on placement estimates, not from rerouting the rest. The worst routed path is bank 0's data macro read data to ``rsp0_rdata[62]`` (-14.5 ps), then the bank 3 arbiter select into ``tc_wdata`` (-11.4 ps). Round 1's target of 20 ps was set on final 10's loss of 33 ps and now leaves -14.5 ps for round 2 to repair, where final 10 left -46.5 ps.
+
+Supply pins of the spare cells
+------------------------------
+
+The floorplan check, run on A's placement before this landing, failed: ``FAIL 1908 supply pins unconnected``. Every held spare and twin tie lacked VDD and VSS, while the spare flops, which are not held, had both. ``global_connect`` passes over dont_touch cells, and the placement stage's ``global_connect`` came after the spares were set dont_touch. Commit after 8873688 joins the supplies in ``flow/spares.tcl`` before the flag is set; on a trial placement of the same netlist no supply pin is left open. Final 11's databases keep the fault, so final 11 cannot be signed off and serves as the record of the repeat, global route and ECO route results above. Every other line of the check passed on A's placement: utilisation, keep-outs, macro places and orientations, pin sides and order, 16 chains of 1,335 to 1,336 flops, and the routing layers.
