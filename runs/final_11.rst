@@ -134,3 +134,5 @@ Supply pins of the spare cells
 ------------------------------
 
 The floorplan check, run on A's placement before this landing, failed: ``FAIL 1908 supply pins unconnected``. Every held spare and twin tie lacked VDD and VSS, while the spare flops, which are not held, had both. ``global_connect`` passes over dont_touch cells, and the placement stage's ``global_connect`` came after the spares were set dont_touch. Commit after 8873688 joins the supplies in ``flow/spares.tcl`` before the flag is set; on a trial placement of the same netlist no supply pin is left open. Final 11's databases keep the fault, so final 11 cannot be signed off and serves as the record of the repeat, global route and ECO route results above. Every other line of the check passed on A's placement: utilisation, keep-outs, macro places and orientations, pin sides and order, 16 chains of 1,335 to 1,336 flops, and the routing layers.
+
+The early sign-off run that CI makes, ``signoff run --early`` on A's placement (with the spares, before the supply fix), passed lock, placement, exceptions, constrained and sdc: the spare flops, whose inputs are tied, add no unconstrained endpoint. The floorplan check and the early run were not repeated on a placement with the supply fix before this landing; CI builds that placement from the landed commit.
