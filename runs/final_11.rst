@@ -136,3 +136,8 @@ Supply pins of the spare cells
 The floorplan check, run on A's placement before this landing, failed: ``FAIL 1908 supply pins unconnected``. Every held spare and twin tie lacked VDD and VSS, while the spare flops, which are not held, had both. ``global_connect`` passes over dont_touch cells, and the placement stage's ``global_connect`` came after the spares were set dont_touch. Commit after 8873688 joins the supplies in ``flow/spares.tcl`` before the flag is set; on a trial placement of the same netlist no supply pin is left open. Final 11's databases keep the fault, so final 11 cannot be signed off and serves as the record of the repeat, global route and ECO route results above. Every other line of the check passed on A's placement: utilisation, keep-outs, macro places and orientations, pin sides and order, 16 chains of 1,335 to 1,336 flops, and the routing layers.
 
 The early sign-off run that CI makes, ``signoff run --early`` on A's placement (with the spares, before the supply fix), passed lock, placement, exceptions, constrained and sdc: the spare flops, whose inputs are tied, add no unconstrained endpoint. The floorplan check and the early run were not repeated on a placement with the supply fix before this landing; CI builds that placement from the landed commit.
+
+ECO round 2
+-----------
+
+Round 2 repaired round 1's routed database on its extracted parasitics to +25.0 ps planned (its target), with 2,188 cells new or changed and 14,153 nets to route (9,663 on neighbours' pins). Before its first route try the pre-pass found no moved access point among 309,131 pins of kept wires and removed 123 kept wires with a vertex on a box edge. The router passed its first three passes without a stop (44,063 violations after the first, 4,591 after the second) and had 71 violations left after its seventh pass when this record was written, about 30 minutes into the route session. The round had not ended at this landing, so its routed slack, the swap stage, the final stage and a sign-off run of final 11 are not recorded.
