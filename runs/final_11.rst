@@ -140,4 +140,4 @@ The early sign-off run that CI makes, ``signoff run --early`` on A's placement (
 ECO round 2
 -----------
 
-Round 2 repaired round 1's routed database on its extracted parasitics to +25.0 ps planned (its target), with 2,188 cells new or changed and 14,153 nets to route (9,663 on neighbours' pins). Before its first route try the pre-pass found no moved access point among 309,131 pins of kept wires and removed 123 kept wires with a vertex on a box edge. The router passed its first three passes without a stop (44,063 violations after the first, 4,591 after the second) and had 71 violations left after its seventh pass when this record was written, about 30 minutes into the route session. The round had not ended at this landing, so its routed slack, the swap stage, the final stage and a sign-off run of final 11 are not recorded.
+Round 2 repaired round 1's routed database on its extracted parasitics to +25.0 ps planned (its target), with 2,188 cells new or changed and 14,153 nets to route (9,663 on neighbours' pins). Before its first route try the pre-pass found no moved access point among 309,131 pins of kept wires and removed 123 kept wires with a vertex on a box edge. The router passed its first three passes without a stop (44,063 violations after the first, 4,591 after the second) and had 71 violations left after its later passes when this record was written, about 30 minutes into the route session. The round had not ended at this landing, so its routed slack, the swap stage, the final stage and a sign-off run of final 11 are not recorded.
