@@ -10,7 +10,7 @@ PLACE_INPUTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare
 BACKEND = flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/timing_setup.tcl flow/report.tcl \
   constraints/isopod_hmb_func.sdc
 CTS_INPUTS = flow/cts.tcl flow/cts_mirror.tcl $(BACKEND) $(FLOW_DIR)/place.odb
-GROUTE_INPUTS = flow/groute.tcl flow/crossing_hold.tcl $(BACKEND) $(FLOW_DIR)/cts.odb
+GROUTE_INPUTS = flow/groute.tcl flow/groute_route.tcl flow/groute_common.tcl flow/crossing_hold.tcl $(BACKEND) $(FLOW_DIR)/cts.odb
 DROUTE_INPUTS = flow/droute.tcl $(BACKEND) $(FLOW_DIR)/groute.odb
 ECO_SCRIPTS = flow/eco.tcl flow/eco_round.tcl flow/eco_repeaters.tcl flow/eco_route.tcl flow/eco_access.tcl flow/eco_extract.tcl flow/crossing_hold.tcl $(BACKEND)
 ECO_INPUTS = $(ECO_SCRIPTS) $(FLOW_DIR)/droute.odb
@@ -99,7 +99,14 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
 	@date +%s > $(FLOW_DIR)/groute.start
-	$(call openroad_at,$(GROUTE_THREADS)) -log $(FLOW_DIR)/groute.log flow/groute.tcl > /dev/null
+	@rm -f $(FLOW_DIR)/groute.odb $(FLOW_DIR)/groute_rounds.txt
+	@for round in 1 2 3; do \
+	  echo "groute round $$round"; \
+	  GROUTE_ROUND=$$round $(call openroad_at,$(GROUTE_THREADS)) -log $(FLOW_DIR)/groute_repair$$round.log flow/groute.tcl > /dev/null || exit 1; \
+	  GROUTE_ROUND=$$round $(call openroad_at,$(GROUTE_THREADS)) -log $(FLOW_DIR)/groute_route$$round.log flow/groute_route.tcl > /dev/null || exit 1; \
+	  grep "^GROUTE" $(FLOW_DIR)/groute_route$$round.log; \
+	  test -f $(FLOW_DIR)/groute.odb && break; \
+	done; test -f $(FLOW_DIR)/groute.odb
 	@echo "groute $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/groute.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
 $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.hash
@@ -107,35 +114,42 @@ $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.hash
 	$(call openroad_at,$(DROUTE_THREADS)) -log $(FLOW_DIR)/droute.log flow/droute.tcl > /dev/null
 	@echo "droute $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/droute.start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
-# ECO rounds: $(1) is the round, $(2) its name, $(3) its route tries, $(4)
-# its thread count. A try
+# ECO rounds: $(1) is the round, $(2) its name, $(3) its thread count. A try
 # that the router stops on a pin without access point is followed by the
-# next (flow/eco_route.tcl); try 3 routes every wire from the guides.
+# next (flow/eco_route.tcl); try 3 routes every wire from the guides, and
+# follows at once a try that ends with violations or fails otherwise. Only a
+# failed try 3 stops the stage.
 define eco_round
 	@date +%s > $(FLOW_DIR)/$(2).start
-	ECO_ROUND=$(1) $(call openroad_at,$(4)) -log $(FLOW_DIR)/$(2)_extract.log flow/eco_extract.tcl > /dev/null
-	ECO_ROUND=$(1) $(call openroad_at,$(4)) -log $(FLOW_DIR)/$(2).log flow/eco.tcl > /dev/null
+	ECO_ROUND=$(1) $(call openroad_at,$(3)) -log $(FLOW_DIR)/$(2)_extract.log flow/eco_extract.tcl > /dev/null
+	ECO_ROUND=$(1) $(call openroad_at,$(3)) -log $(FLOW_DIR)/$(2).log flow/eco.tcl > /dev/null
 	@rm -f $(FLOW_DIR)/$(2)_retry.txt $(FLOW_DIR)/$(2).odb
-	@for try in $(3); do \
-	  if ECO_ROUND=$(1) ECO_TRY=$$try $(call openroad_at,$(4)) -log $(FLOW_DIR)/$(2)_route_$$try.log flow/eco_route.tcl > /dev/null; then \
+	@try=1; while :; do \
+	  if ECO_ROUND=$(1) ECO_TRY=$$try $(call openroad_at,$(3)) -log $(FLOW_DIR)/$(2)_route_$$try.log flow/eco_route.tcl > /dev/null; then \
 	    test -f $(FLOW_DIR)/$(2).odb && break; fi; \
 	  rm -f $(FLOW_DIR)/$(2).odb; \
-	  if [ $$try = 3 ] || ! grep -o "DRT-1231\] Pin [^ ]*" $(FLOW_DIR)/$(2)_route_$$try.log | cut -d" " -f3 >> $(FLOW_DIR)/$(2)_retry.txt; then \
-	    echo "ECO route try $$try failed: see $(FLOW_DIR)/$(2)_route_$$try.log"; exit 1; fi; \
-	  echo "ECO route try $$try stopped on a pin without access point; trying again"; \
+	  if [ $$try = 3 ]; then echo "ECO route try 3 failed: see $(FLOW_DIR)/$(2)_route_3.log"; exit 1; fi; \
+	  if grep -q "DRT-1231\] Pin " $(FLOW_DIR)/$(2)_route_$$try.log; then \
+	    grep -o "DRT-1231\] Pin [^ ]*" $(FLOW_DIR)/$(2)_route_$$try.log | cut -d" " -f3 >> $(FLOW_DIR)/$(2)_retry.txt; \
+	    echo "ECO route try $$try stopped on a pin without access point; trying again"; try=$$((try + 1)); \
+	  elif grep -q "^ECO ROUTE try $$try left" $(FLOW_DIR)/$(2)_route_$$try.log; then \
+	    echo "ECO route try $$try left violations; try 3 routes every wire"; try=3; \
+	  else \
+	    echo "ECO route try $$try failed (see $(FLOW_DIR)/$(2)_route_$$try.log); try 3 routes every wire"; try=3; \
+	  fi; \
 	done
 	@echo "$(2) $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/$(2).start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 endef
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
-	$(call eco_round,1,eco,1 2 3,$(ECO_THREADS))
+	$(call eco_round,1,eco,$(ECO_THREADS))
 
 # Round 2 routed every wire at once up to final 10, after both rounds' first
 # tries on final 4's database stopped on DRT-1231 at pins of cells that the
 # repair had not touched (runs/final_5.rst). With one site kept clear beside
 # new and changed cells it takes the same tries as round 1.
 $(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.hash
-	$(call eco_round,2,eco2,1 2 3,$(ECO2_THREADS))
+	$(call eco_round,2,eco2,$(ECO2_THREADS))
 
 # Threshold-voltage swaps on the routed database, with no route change
 $(FLOW_DIR)/swap.odb: $(FLOW_DIR)/swap.hash

@@ -3,7 +3,8 @@
 # without an access point) names the pin; the make rule keeps those names in
 # eco_retry.txt, and the next try also removes the wires of every net on
 # that cell and on the cells beside it. The third try removes every signal
-# wire and routes the whole design from the guides.
+# wire and routes the whole design from the guides; a try that ends with
+# violations is followed by the third at once.
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/report.tcl
@@ -63,6 +64,15 @@ if {$try < 3} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/${eco_tag}_drc.rpt -verbose 1
+# A route of the changed nets that ends with violations is not kept: the make
+# rule then goes on to try 3, which routes every wire. What try 3 leaves is
+# kept and the sign-off run's DRC judges it.
+set drvs [detailed_route_num_drvs]
+puts "ECO ROUTE try $try ended with $drvs violations"
+if {$drvs > 0 && $try < 3} {
+  puts "ECO ROUTE try $try left $drvs violations"
+  exit 1
+}
 write_db $flow_dir/${eco_tag}.odb
 
 # REPORTS
