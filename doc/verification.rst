@@ -67,7 +67,7 @@ Failed fill behind a parked write
 
 That is 8 requests in the 4 banks, each reported by the model's rule and by the case itself. The cause is in the park queue. A request that parks behind another parked request of a line with no MSHR waits for nothing (``park_wait`` is 0 in ``hmb_bank``), and only the head's own wait takes the MSHR that its retry allocates. At a failed retire ``hmb_park_queue`` marks ``failed_q`` only in entries whose wait holds the retiring MSHR, so the entries behind the head keep no mark. Once the head has left with its error they retry as new lookups, miss and fetch the line again, and the new fill succeeds.
 
-Commit 01cc8b7 marks every valid entry of the retiring line at a failed retire: the park queue compares each entry's line with the retiring MSHR's line. With it all twelve runs pass, and so does ``test=random`` with seeds 4 to 20. The frozen RTL also failed ``test=random`` with seed 6, which is not among the listed runs, by the same rule. This was the first change to the RTL after the freeze. The second added the ``REVISION`` register for metal-only fixes (commit d844475), which ``test=registers`` and ``test=resets`` read. Final 4 was its first layout; the sign-off gate simulation passes all 24 items, test=parked_errors among them, on the final netlists of final 4, final 5 and final 8 (the run records "Final 4", "Final 5" and "Final 8").
+Commit 01cc8b7 marks every valid entry of the retiring line at a failed retire: the park queue compares each entry's line with the retiring MSHR's line. With it all twelve runs pass, and so does ``test=random`` with seeds 4 to 20. The frozen RTL also failed ``test=random`` with seed 6, which is not among the listed runs, by the same rule. This was the first change to the RTL after the freeze. The second added the ``REVISION`` register for metal-only fixes (commit d844475), which ``test=registers`` and ``test=resets`` read and compare with the reference model's ``revision()``, the value that the interface specification gives. With the model's metal revision set to 1 as a probe, both runs failed ("register 20 reads 48421300, expected 48421301") and the other ten passed. Final 4 was its first layout; the sign-off gate simulation passes all 24 items, test=parked_errors among them, on the final netlists of final 4, final 5 and final 8 (the run records "Final 4", "Final 5" and "Final 8").
 
 Netlist checks of our own
 -------------------------

@@ -112,6 +112,13 @@ package hmb_model_pkg;
       last_reason  = "";
     endfunction
 
+    // REGISTERS
+    // REVISION: part number, base revision and metal revision of this release
+    // (interface specification, register map: 0x4842, 0x13, metal revision 0)
+    function bit [31:0] revision();
+      return {16'h4842, 8'h13, 8'h00};
+    endfunction
+
     // HOST MEMORY
 
     static function bit [127:0] host_pattern(bit [63:4] word_address);

@@ -76,9 +76,6 @@ package hmb_tb_pkg;
   localparam bit [31:0] STATUS_WRITEBACK_ERROR = 32'h0000_0800;
   localparam bit [31:0] STATUS_FILL_ERROR      = 32'h0000_1000;
 
-  // Part number 0x4842, base revision 1.3, metal revision 0
-  localparam bit [31:0] REVISION_VALUE = 32'h4842_1300;
-
   // AXI4
   localparam bit [1:0] OKAY   = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;

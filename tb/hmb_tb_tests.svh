@@ -1174,7 +1174,7 @@
     reg_expect(HIT_COUNT, 32'h0);
     reg_expect(MISS_COUNT, 32'h0);
     reg_expect(MAPPED_PAGES, 32'h0);
-    reg_expect(REVISION, REVISION_VALUE);
+    reg_expect(REVISION, model.revision());
 
     // Ports stay closed until the next load
     drive_enable = 1'b1;
@@ -1344,7 +1344,7 @@
     reg_expect(HIT_COUNT, 32'h0);
     reg_expect(MISS_COUNT, 32'h0);
     reg_expect(MAPPED_PAGES, 32'h0);
-    reg_expect(REVISION, REVISION_VALUE);
+    reg_expect(REVISION, model.revision());
 
     // Writable bits
     reg_write(LIST_ADDR_LO, 32'hFFFF_FFFF);
@@ -1376,9 +1376,9 @@
 
     // REVISION ignores writes
     reg_write(REVISION, 32'hFFFF_FFFF);
-    reg_expect(REVISION, REVISION_VALUE);
+    reg_expect(REVISION, model.revision());
     reg_write(REVISION, 32'h0);
-    reg_expect(REVISION, REVISION_VALUE);
+    reg_expect(REVISION, model.revision());
 
     // ERROR for a size other than a word and for addresses outside the map
     for (int size = 0; size < 8; size++) begin
