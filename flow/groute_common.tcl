@@ -23,11 +23,13 @@ set gr_repair_iterations 4000
 # their bounding box, mostly on M2 and M3, and the stage began at -800 ps.
 set gr_options {-critical_nets_percentage 10 -resistance_aware}
 
+# The timing setup files run at the top level, since they read and set the
+# flow's global settings
 proc read_stage_db {file} {
   read_db $file
   set ::clock_tree_built 1
-  source flow/timing_setup.tcl
-  source flow/crossing_hold.tcl
+  uplevel #0 source flow/timing_setup.tcl
+  uplevel #0 source flow/crossing_hold.tcl
   set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer $::routing_adjustment
 }
 
