@@ -116,26 +116,30 @@ $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.hash
 
 # ECO rounds: $(1) is the round, $(2) its name, $(3) its thread count. A try
 # that the router stops on a pin without access point is followed by the
-# next (flow/eco_route.tcl); try 3 routes every wire from the guides, and
-# follows at once a try that ends with violations or fails otherwise. Only a
-# failed try 3 stops the stage.
+# next (flow/eco_route.tcl). A try 1 that ends with violations is followed
+# by a try 2 that starts from its routed database and reroutes the nets
+# around them. Try 3 routes every wire from the guides, and follows a try 2
+# that ends with violations and any try that fails otherwise. Only a failed
+# try 3 stops the stage.
 define eco_round
 	@date +%s > $(FLOW_DIR)/$(2).start
 	ECO_ROUND=$(1) $(call openroad_at,$(3)) -log $(FLOW_DIR)/$(2)_extract.log flow/eco_extract.tcl > /dev/null
 	ECO_ROUND=$(1) $(call openroad_at,$(3)) -log $(FLOW_DIR)/$(2).log flow/eco.tcl > /dev/null
 	@rm -f $(FLOW_DIR)/$(2)_retry.txt $(FLOW_DIR)/$(2).odb
-	@try=1; while :; do \
-	  if ECO_ROUND=$(1) ECO_TRY=$$try $(call openroad_at,$(3)) -log $(FLOW_DIR)/$(2)_route_$$try.log flow/eco_route.tcl > /dev/null; then \
+	@try=1; after=; while :; do \
+	  if ECO_ROUND=$(1) ECO_TRY=$$try ECO_AFTER=$$after $(call openroad_at,$(3)) -log $(FLOW_DIR)/$(2)_route_$$try.log flow/eco_route.tcl > /dev/null; then \
 	    test -f $(FLOW_DIR)/$(2).odb && break; fi; \
 	  rm -f $(FLOW_DIR)/$(2).odb; \
 	  if [ $$try = 3 ]; then echo "ECO route try 3 failed: see $(FLOW_DIR)/$(2)_route_3.log"; exit 1; fi; \
 	  if grep -q "DRT-1231\] Pin " $(FLOW_DIR)/$(2)_route_$$try.log; then \
 	    grep -o "DRT-1231\] Pin [^ ]*" $(FLOW_DIR)/$(2)_route_$$try.log | cut -d" " -f3 >> $(FLOW_DIR)/$(2)_retry.txt; \
-	    echo "ECO route try $$try stopped on a pin without access point; trying again"; try=$$((try + 1)); \
+	    echo "ECO route try $$try stopped on a pin without access point; trying again"; after=; try=$$((try + 1)); \
+	  elif grep -q "^ECO ROUTE try $$try left" $(FLOW_DIR)/$(2)_route_$$try.log && [ $$try = 1 ]; then \
+	    echo "ECO route try 1 left violations; try 2 reroutes the nets around them"; after=1; try=2; \
 	  elif grep -q "^ECO ROUTE try $$try left" $(FLOW_DIR)/$(2)_route_$$try.log; then \
-	    echo "ECO route try $$try left violations; try 3 routes every wire"; try=3; \
+	    echo "ECO route try $$try left violations; try 3 routes every wire"; after=; try=3; \
 	  else \
-	    echo "ECO route try $$try failed (see $(FLOW_DIR)/$(2)_route_$$try.log); try 3 routes every wire"; try=3; \
+	    echo "ECO route try $$try failed (see $(FLOW_DIR)/$(2)_route_$$try.log); try 3 routes every wire"; after=; try=3; \
 	  fi; \
 	done
 	@echo "$(2) $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/$(2).start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
