@@ -356,5 +356,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (ECO route)
      - -
      - -
+   * - final 12 (two builds A and B from empty build folders, commits a22f975 and fe3b904)
+     - d844475
+     - A and B the same through global route (two sessions a round, kept round 1 of 2, -15.9 ps); A: detailed route -82.1 ps, ECO round 1 routed its changed nets alone; ECO round 2's route stopped before landing; not signed off (runs/final_12.rst)
+     - -35.2 (ECO round 1)
+     - -0.103
+     - -1.5
+     - 0
+     - 0 (ECO round 1 route)
+     - -
+     - -
 
 Area is cells and macros after placement. The records of each run are beside this file.

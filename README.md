@@ -64,7 +64,7 @@ Closed:
 - Self-checking testbench with its reference model (`tb/`, `model/`), twelve runs, all passing, among them directed tests of AHB transfers during and just after a fabric reset (`test=resets`), of the parked request behind a failed fill (`test=parked_errors`) and of the read that the bank 2 MSHR mutant answers wrongly (`test=misses`); mutants pass (27 of 30 killed in the sign-off's draw), line coverage 98.7% and branch coverage 97.5%, checked in CI and in the sign-off run.
 - Two Murphi models of the protocol and of the bank pipeline (`protocol/`, `make model`).
 - Constraints for the functional and shift modes (`constraints/`) and crossing schemes in the sign-off configuration.
-- The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, port buffers after stitching, a clock tree with cloned clock gates, leaf drivers for registers and SRAMs and a shift-balanced fabric root, a power grid up to M9 with M7 straps, global route with critical nets first and resistance-aware layers and repair rounds (`runs/route_study.rst`), hold repair on the AHB crossing as shift times it, detailed route, two ECO rounds on the routed database in the make chain (repair on the extracted parasitics, repeaters by slew for detoured nets and chains of repeaters for nets of more than four loads, and in round 2 repeaters from 240 ps on nets of more than 16 loads before the route of every wire, clock buffers for port registers clocked early, reroute of the changed nets and their neighbours, retried on DRT-1231), a swap stage that moves cells on paths under 5 ps and drivers of slew misses to LVT without touching a wire, fill, extraction and streaming. The backend stages share one timing setup file.
+- The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, port buffers after stitching, a clock tree with cloned clock gates, leaf drivers for registers and SRAMs and a shift-balanced fabric root, a power grid up to M9 with M7 straps, global route with critical nets first and resistance-aware layers and repair rounds, each round in two fresh OpenROAD sessions, keeping its best round (`runs/route_study.rst`), hold repair on the AHB crossing as shift times it, detailed route, two ECO rounds on the routed database in the make chain (repair on the extracted parasitics, repeaters by slew for detoured nets and chains of repeaters for nets of more than four loads, and in round 2 repeaters from 240 ps on nets of more than 16 loads before the route of every wire, clock buffers for port registers clocked early, reroute of the changed nets and their neighbours with the kept wires that would stop the router with DRT-1231, retried on DRT-1231, and a route of every wire after a try that ends with violations), a swap stage that moves cells on paths under 5 ps and drivers of slew misses to LVT without touching a wire, fill, extraction and streaming. The backend stages share one timing setup file.
 - Netlist: structure, equiv, rtl and gatesim pass on the final netlist, and the workload runs for power; power and IR drop pass.
 - Timing and electrical: setup, hold, recovery and removal, output budgets and pulse widths are met at SS, TT and FF in func and shift with no slew, capacitance or fanout miss; port skew and clock pin slew pass; every hit-path stage of every bank has positive slack (final 10, `runs/final_10.rst`; final 9, `runs/clean_build.rst`; release 1.0, `runs/final_8.rst`).
 - One `make signoff` from a clean checkout, every stage at one commit: final 10, signed off (above). Final 9, built from an empty build folder over two commits, is signed off and released as 1.1.
@@ -73,9 +73,9 @@ Closed:
 
 Open:
 - The margins are thin: in final 10 hold 0.2 ps at SS and 2.9 ps at FF (shift), setup 5.7 ps at SS, core_clk port skew 5.2 ps under its bar (release 1.1, final 9: setup 2.9 ps, hold 1.9 ps). Round 2 routes every wire again and lost 22 ps of its planned slack in final 10, so a change to the flow before round 2 can lose any of them (`runs/final_10.rst`).
-- The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; a later probe gave final 9's placement database byte for byte in two runs of the stage and in the mirroring step alone in two fresh sessions, so the one-cell difference of final 10 is not explained and the stage is not changed (`runs/final_10.rst`). In release 1.2 the global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`); the flow at the head keeps its best. Final 11's two builds were the same through the clock tree and parted in global route round 1 at `optimize_mirroring`, which the stage runs at the end of each round inside one long session; the repair and legalisation before it repeat, and the mirroring step repeats in fresh sessions (`runs/final_11.rst`). Splitting the rounds into sessions of their own was not done.
+- The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; a later probe gave final 9's placement database byte for byte in two runs of the stage and in the mirroring step alone in two fresh sessions, so the one-cell difference of final 10 is not explained and the stage is not changed (`runs/final_10.rst`). In release 1.2 the global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`); the flow at the head keeps its best. Final 11's two builds were the same through the clock tree and parted in global route round 1 at `optimize_mirroring`, which the stage ran at the end of each round inside one long session (`runs/final_11.rst`). The stage now runs each round in two fresh sessions, the mirroring in the second, and final 12's two builds gave the same global route database and route guides, byte for byte, after the same two rounds (`runs/final_12.rst`). Whether detailed route and the ECO rounds repeat is not known: final 12's second build was stopped early in detailed route, since the two routes held 42 of the machine's 47 GB and shared its cores; up to there the two detailed route logs agree line for line but for times and memory.
 - The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but differs elsewhere: on final 10 by up to 1.5 ps in func at TT and FF (not traced) and by 22.5 ps in shift hold at SS, where the flat run reads +22.7 ps and the sign-off +0.2 ps. With the sign-off's own copies of the kit's sequential libraries the flat run reads +0.2 ps on the sign-off's path, so a top that times the block flat with the kit's libraries as they are sees shift hold better than it is (16.4 ps on final 8; on both the two library sets differ only in the clock-gate cells' condition on their clock arcs, and on final 10 the flat run with the kit's libraries does not clock the sign-off's launching register in shift). This is the timer's reading of the kit's cells, not a netlist fault: every gate and gate clone takes SE from `scan_en` through buffers alone, and with SE at 1 OpenSTA disables each gate's rising clock arc as constant, so no gated register is clocked in a flat shift run with the kit's libraries (`doc/integration.rst`, `runs/gate_arc_probe.tcl`).
-- In release 1.2 the reroute of the changed nets alone did not complete after final 3: route tries stopped on DRT-1231 at pins of cells that the repair had not touched, and round 1 routed every wire at its third try, round 2 from the start. The cause is now found (a kept wire with a vertex exactly on an edge of the router's worker boxes inside its own pin, `runs/final_11.rst`), and the flow at the head of the repository reroutes those wires too, which let final 11's round 1 route its changed nets alone. That flow is not yet in a signed-off build.
+- In release 1.2 the reroute of the changed nets alone did not complete after final 3: route tries stopped on DRT-1231 at pins of cells that the repair had not touched, and round 1 routed every wire at its third try, round 2 from the start. The cause is now found (a kept wire with a vertex exactly on an edge of the router's worker boxes inside its own pin, `runs/final_11.rst`), and the flow at the head of the repository reroutes those wires too, which let the first rounds of final 11 and final 12 route their changed nets alone at their first try, and final 12's round 2 route its changed nets without a stop. That flow is not yet in a signed-off build.
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,260 s on the landing of 812bd01 and 1,666 s on an earlier one with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
 - Weaknesses of the bench are listed in `doc/verification.rst`; 3 of the 30 mutants of the sign-off's draw survive.
@@ -84,11 +84,19 @@ Open:
 
 Release 1.3 is to be the base for metal-only fixes. It is not signed off yet, and the figures above stay those of release 1.2. What is in the repository for it:
 
-- The `REVISION` register at 0x20 (part number 0x4842, base revision 0x13, metal revision 0), each bit from its own tie cell with a tie of the other polarity beside it (RTL commit d844475, review table row 23; the bench reads it in `test=registers` and `test=resets`, and the CI side of the sign-off passes on it: lock, design, bench, coverage and mutants, with the same 3 survivors).
+- The `REVISION` register at 0x20 (part number 0x4842, base revision 0x13, metal revision 0), each bit from its own tie cell with a tie of the other polarity beside it (RTL commit d844475, review table row 23; `test=registers` and `test=resets` read it and compare it with the reference model's value, and the CI side of the sign-off passes on it: lock, design, bench, coverage and mutants, with the same 3 survivors).
 - Spare-cell islands over the standard-cell rows, made after global placement: 54 islands and 1,062 spare cells in final 11 (INV, BUF, NAND2, NOR2, AOI21, OAI21, XOR2, AO22 as the 2:1 select, DFFASRHQNx1 flops, ties, and one ICGx5 spare clock gate in each bank), the gates dont_touch, off every scan chain; the plan (section Metal-only fixes) gives their mix, placement and clocks.
 - Closure targets at SS for the ECO rounds and the swap stage (plan, section Closure targets), a global route stage that keeps its best round and stops its rounds on their figures only, and an ECO route that also reroutes the kept wires that stop the router with DRT-1231.
 
-Final 11 (`runs/final_11.rst`) is the first build of that base, from an empty build folder; it was not built at one commit, since three faults found on the way were fixed between its stages. Its stages repeat between two builds through the clock tree and first part in the global route stage's first round, at the mirroring step that the stage runs inside its one session (a fresh session repeats it); global route kept round 1 (-18.9 ps) over round 2 (-40.0 ps); detailed route extracted at -80.3 ps (final 10: -97.6 ps); ECO round 1 routed only its changed nets and the wires that the two rules add (8,063 nets, 26 minutes, 0 violations) at -14.5 ps against +20.1 ps planned; ECO round 2 was routing when this was written. Release 1.3 therefore still needs: final 11 through ECO round 2, swap, final and `make signoff`; the global route rounds split into one session each so that the flow repeats; two `make signoff` runs of one commit from clean checkouts; and the hand-off views of that release.
+Final 11 (`runs/final_11.rst`) was the first build of that base; three faults found on the way were fixed between its stages, and it could not be signed off, since its placement left the held spares' supply pins open.
+
+Final 12 (`runs/final_12.rst`) built it again in two checkouts side by side, A and B, each into an empty build folder, the synthesis to clock tree stages at commit a22f975 and the later stages at fe3b904 (a fault of the new global route sessions stopped both builds at the start of that stage). It is therefore not one `make signoff` at one commit, and it did not reach sign-off:
+
+- The spare cells' supplies are joined: the floorplan check passes on A's placement with 0 supply pins open, and the early sign-off run passes on it (lock, placement, exceptions, constrained, sdc).
+- A and B gave byte-identical databases through placement, the clock tree and the whole global route stage, which now runs each round in two fresh sessions (kept round 1 of 2 at -15.9 ps). B was stopped in detailed route, for memory and cores, so whether detailed route and the ECO rounds repeat was not compared.
+- In A, detailed route extracted at -82.1 ps, hold -16.9 ps. ECO round 1 planned +20.0 ps, routed its changed nets alone at its first try (0 violations, about 30 minutes) and extracted at -35.2 ps, hold -1.5 ps: the route lost 55.2 ps against the plan (final 11: 34.6 ps), more than the closure targets allow for. ECO round 2 planned +25.3 ps, hold +12.0 ps; its route of the changed nets ended after all its passes with one violation, and the route of every wire that then followed was stopped before this landing, so round 2 has no routed result, and the swap stage, the final stage and the sign-off run of final 12 did not run.
+
+Since then the ECO route keeps a first try that ends with violations and routes again from it around each violation (commit 96d2ecb; a probe on final 12's round 1 database with round 2's violation is in `runs/final_12.rst`). Release 1.3 still needs: a build through ECO round 2 that signs off, with closure targets that cover the route loss measured in final 12; two `make signoff` runs of one commit from clean checkouts (one at a time, since two routes at once need more memory than the machine has); and the hand-off views of that release.
 
 ## Release 1.2
 
