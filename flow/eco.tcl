@@ -173,9 +173,14 @@ proc eco_restore_extraction {pass} {
   file delete $kept_spef
   puts "ECO pass $pass: $kept nets on their extracted parasitics, [llength $reconnected] new or reconnected nets on estimates"
 }
+# The given-back parasitics show the slew of every kept net whose driver or
+# loads the repair resized, so each pass repairs slew and capacitance first.
+# On final 13 a net that round 2 had split kept 334 ps of slew to sign-off,
+# against 320 ps, because its estimate had read it under the limit.
 for {set pass 1} {$pass <= $eco_restore_passes} {incr pass} {
   eco_restore_extraction $pass
   report_stage ${eco_tag}_restored$pass
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -repair_tns $eco_repair_tns_percent \
     -max_iterations $eco_repair_iterations
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
