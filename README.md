@@ -25,7 +25,7 @@ Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of fina
 | Electrical | no slew, capacitance or fanout miss | no miss; worst slew 300.7 ps at SS, 288.3 ps at TT, 289.6 ps at FF against 320 ps (final 2: 1,512 misses); worst capacitance 12.57 fF against 23.04 fF | electrical |
 | Clock pin slew | 60 ps at TT (the kit's bar) | 42.0 ps at TT, 0 of 21,370 clock pins over (final 1: 379 ps) | clocks |
 | Port skew | within the sign-off bar | core_clk 50.4 ps at SS in func against 55.6 ps, no port register over; 36.6 ps at TT, 29.2 ps at FF; fabric_clk 4.7 ps | clocks |
-| Cells | planned budget of the plan | 74,168 cells at synthesis; 68,685 in the sign-off's size count; 105,072 standard cells routed, taps and fill apart | size, final netlist |
+| Cells | about 50,000 cell instances | missed: 74,168 cells at synthesis (1.5 times); 68,685 in the sign-off's size count; 105,072 standard cells routed, taps and fill apart (2.1 times). The host port needs 3,372 flops against the 1,400 first budgeted because the write-back buffer macro has no bit mask, the logic takes about 2.4 cells per flop against 1.7 because the banks and the east column steer 128-bit words with few registers, and the flow adds tie, scan, port buffer, repair and clock tree cells after synthesis. | size, final netlist |
 | Outline | 1.5:1, 52% starting utilization | die 275.400 x 183.600 um (50,563 um2), core 271.080 x 179.280 um, fixed at RTL freeze; 52.0% at the floorplan, 63% routed | size, goals, own outline check |
 | Routing layers | M1 to M7 signal, M8 and M9 power | routed on M2 to M7, no overflow at global route, no violation after the ECO routes; routing, drc and lvs pass | routing, drc, lvs |
 | SLVT share | at most 25% of cells | 0% (1,794 LVT of 105,072, the rest RVT) | own check |
@@ -35,6 +35,8 @@ Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of fina
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (record run of final 10); 29 in the release runs of release 1.1 (final 9) and release 1.0 (final 8) | `make signoff` |
 
 Figures that rest on the SRAM macros are estimates, because the kit's SRAM views are typical-only abstracts.
+
+`MSHRS_PER_BANK` is 4, where the requirements plan 6 and allow 4 to 8. Each MSHR per bank costs about 4,400 cells at synthesis, so we chose the smallest allowed value as the nearest to the 50,000-cell estimate. Miss throughput scales with it.
 
 The sign-off run, check by check:
 
