@@ -30,7 +30,7 @@ Clocks and resets
 West request ports
 ------------------
 
-There are four request ports, p = 0 to 3. A request is accepted on a rising edge of ``core_clk`` at which ``req<p>_valid`` and ``req<p>_ready`` are both high. ``req<p>_ready`` does not depend on ``req<p>_valid``, and the sender may hold ``req<p>_valid`` low for any number of cycles.
+There are four request ports, p = 0 to 3. A request is accepted on a rising edge of ``core_clk`` at which ``req<p>_valid`` and ``req<p>_ready`` are both high. ``req<p>_ready`` does not depend on ``req<p>_valid``, and the sender may hold ``req<p>_valid`` low for any number of cycles. A request that has not been accepted may be changed or withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ There are four request ports, p = 0 to 3. A request is accepted on a rising edge
    * - ``req<p>_wdata``
      - in
      - 128
-     - Write data. A write replaces the whole word. Ignored for a read.
+     - Write data. A write replaces the whole word. Ignored for a read. Byte k of the word (offset + k) is bits 8k+7:8k, here and in ``rsp<p>_rdata``, as on the AXI data bus.
 
 East response ports
 -------------------
@@ -83,7 +83,7 @@ Port p answers the requests accepted on west port p. A response is one cycle wit
    * - ``rsp<p>_write``
      - out
      - 1
-     - 1 for a write acknowledgement, 0 for read data
+     - 1 for a write acknowledgement, 0 for read data. It is the request's write bit, also with ``rsp<p>_error``.
    * - ``rsp<p>_error``
      - out
      - 1
@@ -104,12 +104,12 @@ Hit latency
 
 Cycle 0 is the cycle of the accepting edge. A request that hits, and a request that is answered with an error for its offset, is answered with ``rsp<p>_valid`` high in cycle 5 + w, where w is the number of cycles that the request waited for its bank. w is 0 when no other port addresses the same bank and the bank takes no forced bubble for its own work. w is at most 4, so the latency is at most 9 cycles, the same bound for every bank.
 
-A request hits when its line is valid in the cache, no miss of that line is pending and no request to that line is waiting in the bank. Every other request is a miss, and its response comes later, by tag and in any order relative to other responses of the port.
+A request hits when its line is valid in the cache, no miss of that line is pending and no request to that line is waiting in the bank. Every other request is a miss, and its response comes later, by tag and in any order relative to other responses of the port. A line filled by a miss hits once its tag is installed, which follows the answers to its merged reads. Until then a request to it is a miss.
 
 Address map of the cache
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The line address is ``offset[27:6]`` (64-byte lines), the bank is ``offset[7:6]`` and the set is ``offset[12:8] ^ offset[17:13]``. The cache holds 32 KiB: four banks of 32 sets and four ways. A victim is chosen by tree pseudo-LRU among the ways that no pending miss of the set has reserved, and invalid ways are taken first. The mapping is visible only in timing and in which lines stay resident, never in data.
+The line address is ``offset[27:6]`` (64-byte lines), the bank is ``offset[7:6]`` and the set is ``offset[12:8] ^ offset[17:13]``. The cache holds 32 KiB: four banks of 32 sets and four ways. A victim is chosen by tree pseudo-LRU among the ways that no pending miss of the set has reserved, and invalid ways are taken first, the lowest-numbered one first. The mapping is visible only in timing and in which lines stay resident, never in data.
 
 Ordering
 ~~~~~~~~
@@ -262,7 +262,7 @@ The register slave is synchronous to ``fabric_clk``. It supports 32-bit single t
    * - ``ahb_hreadyout``
      - out
      - 1
-     - Transfer complete
+     - Transfer complete. High while no transfer of this slave is in its data phase.
    * - ``ahb_hresp``
      - out
      - 1
@@ -387,13 +387,13 @@ Registers
      - 31:0
      - RO, write clears
      - 0
-     - Requests that did not hit at their first lookup, errors excluded. Wraps.
+     - Requests that did not hit at their first lookup, errors at that lookup excluded. A miss whose fill fails later is counted. Wraps.
    * - 0x1C
      - ``MAPPED_PAGES``
      - 16:0
      - RO
      - 0
-     - Total size of the loaded list in 4 KiB pages
+     - Total size of the loaded list in 4 KiB pages. Reads 0 from the start of a load until it completes, and after a failed load. A flush or a disable leaves it unchanged.
    * - 0x20
      - ``REVISION``
      - 31:16 ``part_number``
@@ -413,7 +413,13 @@ Registers
      - 0x00
      - Incremented by each metal-only fix
 
-Unused bits read as 0 and ignore writes. ``LIST_ADDR_LO``, ``LIST_ADDR_HI`` and ``LIST_COUNT`` are read only when a load starts.
+Unused bits read as 0 and ignore writes. ``LIST_ADDR_LO``, ``LIST_ADDR_HI`` and ``LIST_COUNT`` are read only when a load starts. ``HIT_COUNT`` and ``MISS_COUNT`` are cleared only by a write to them or by a core reset, and keep their values through a flush, a disable and a load.
+
+The sticky error bits of ``STATUS`` are set no later than the points below, and an AHB read of ``STATUS`` whose address phase ends later returns them:
+
+- ``load_error`` at most 6 core cycles after the last R beat of the failing descriptor read.
+- ``writeback_error`` at most 2 core cycles after the failing B response, and one cycle later for each write-back ahead of it that was dropped for a base parity failure and is not yet released.
+- ``fill_error`` and ``parity_error`` before the first ``rsp<p>_error`` that the failure causes. A failing fill beat can wait in the host port for a bank's fill buffer, so no delay from the beat is given.
 
 ``REVISION`` is a constant of the layout and reads 0x48421300 in this one. Neither reset changes it, and a write is answered OKAY and has no effect. Each of its bits is driven by its own tie cell, with a tie of the other polarity placed beside it, so a metal-only fix can change any bit of the register. Firmware reads ``metal_revision`` to see whether a metal-only fix is present.
 
@@ -448,12 +454,12 @@ Operation
 Enable and load
 ~~~~~~~~~~~~~~~
 
-Writing ``enable`` from 0 to 1 while ``disabled`` is set starts a load. ``loading`` is set until the list is in, then ``open`` is set and the ports accept requests. The cache starts empty. If ``enable`` is written to 1 while a disable is still in progress, the load starts once ``disabled`` is set. After a load error the ports stay closed until ``enable`` is written to 0 and then to 1 again.
+Writing ``enable`` from 0 to 1 while ``disabled`` is set starts a load. ``loading`` is set until the list is in, then ``open`` is set and the ports accept requests. The cache starts empty. If ``enable`` is written to 1 while a disable is still in progress, the load starts once ``disabled`` is set. After a load error the ports stay closed until ``enable`` is written to 0 and then to 1 again, and none of ``open``, ``loading``, ``flushing`` and ``disabled`` is set until ``enable`` is written to 0. If ``enable`` is written to 0 while a load runs, the load first ends, with ``load_error`` if it fails, and then the disable sequence runs. The ports do not open.
 
 Flush and disable
 ~~~~~~~~~~~~~~~~~
 
-A flush closes the ports, answers every outstanding request, writes back every dirty line, waits for the write response of every write-back, invalidates the cache, sets ``flush_done`` and opens the ports again. ``flush_done`` is set only after every write-back has been answered, so ``writeback_error`` is final when ``flush_done`` is seen.
+A flush closes the ports, answers every outstanding request, writes back every dirty line, waits for the write response of every write-back, invalidates the cache, sets ``flush_done`` and opens the ports again. ``flush_done`` is set only after every write-back has been answered, so ``writeback_error`` is final when ``flush_done`` is seen. No request is accepted after the AHB write that starts a flush or a disable has completed, until the ports open again.
 
 Writing ``enable`` to 0 runs the same sequence and then sets ``disabled`` instead of reopening. A later enable starts from an empty cache with the list that is then programmed.
 
@@ -468,7 +474,7 @@ Errors
    * - Offset out of range
      - ``rsp<p>_error`` at the hit latency. Nothing changes and no counter counts it.
    * - Fill answered with SLVERR or DECERR
-     - Every request waiting for that line gets ``rsp<p>_error``. These are the reads merged into its miss and every request parked on the line, including one that waits only behind another parked request of the line. A request accepted 9 or more cycles before the last beat of the failing read and not answered by then is one of them. A request accepted later may fail as well or be answered from a new fill. The line is not installed. ``fill_error`` is set.
+     - Every request waiting for that line gets ``rsp<p>_error``. These are the reads merged into its miss and every request parked on the line, including one that waits only behind another parked request of the line. A request accepted 9 or more cycles before the last beat of the failing read and not answered by then is one of them. A request of the line accepted 110 or more core cycles after the last of these error responses is answered from a new fill, and one accepted earlier may fail as well. The line is not installed. ``fill_error`` is set.
    * - Write-back answered with SLVERR or DECERR
      - ``writeback_error`` is set. The host copy of the line is lost. A fill of the same line that was held behind the write-back fails as above. A fill of that line that reaches the host port after the error response reads the host's old copy and returns it without an error.
    * - Tag parity failure in a valid way of the looked-up set

@@ -445,7 +445,7 @@ Miss handling
 #. Victim read-out. The four victim words are read from the data macro and sent to the write-back buffer against credits. Only then does the MSHR request its fill, so a dirty victim always leaves before its refill. The write-back itself need not complete first, unlike in the reference (Section IV-D, Cache eviction), because the hold rules below keep the order that matters.
 #. Victim-line hold. The bank holds the fill request of any line that equals the victim line of another MSHR of the same bank whose read-out has not yet completed. Without it, a read of a dirty victim V that is still waiting for a buffer line would miss, allocate and fetch the host's old copy of V.
 #. Write-back buffer hold. The host port holds a fill whose line equals a line in the write-back buffer until that line's B response. If the B response is an error, the held fill fails without an AXI read. So no host read of a line overtakes a pending write-back of that line.
-#. Translation and fill. The translator finds the chunk and adds the base. The fill is one AXI read of two 256-bit beats with the bank number as its ID. Reads of one ID return in issue order, so one bank's data can neither interleave nor reorder, and beats of different banks go to different fill buffers. The host port keeps at most four reads of each bank outstanding, the figure that the interface specification gives the slave.
+#. Translation and fill. The translator finds the chunk and adds the base. The fill is one AXI read of two 256-bit beats with the bank number as its ID. Reads of one ID return in issue order, so one bank's data can neither interleave nor reorder, and beats of different banks go to different fill buffers. The host port keeps at most ``MSHRS_PER_BANK`` reads of each bank outstanding, one for each pending miss.
 #. Install. The beats fill the bank's one-line buffer. The bank writes the four words into the data macro, answers the merged reads from the buffer, and then installs the tag. The tag macro has no bit mask and each word holds two ways, so the install reads the tag word and writes it back with the new way. With one fill buffer per bank, two installs of one bank never overlap. The write cycle sets valid and retires the MSHR, and the parked requests of the line then retry and hit in order.
 #. Failure. An error on either beat, or a base parity failure, fails the fill. The line is not installed, merged reads and parked requests of the line get ``rsp_error`` and ``fill_error`` is reported. A write-back answered with an error sets ``writeback_error``, and a fill held behind it fails the same way.
 
@@ -1092,7 +1092,7 @@ Routed, the block has 103,273 standard cells besides the taps, with 2,026 hold b
 Miss registers per bank
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``MSHRS_PER_BANK`` is 4, and 4 to 8 are allowed. Miss throughput scales with it, as the reference shows for its own MSHR count (Section VI-D, Number of MSHRs). A step of one MSHR per bank also moves the park depth by one, so it changes about 4 x (95 + 165) = 1,040 flops. With at most four reads of a bank on AXI, the MSHRs beyond four hold misses that wait for a victim read-out, a hold or a read slot, so the gain above four depends on the host latency.
+``MSHRS_PER_BANK`` is 4, and 4 to 8 are allowed. Miss throughput scales with it, as the reference shows for its own MSHR count (Section VI-D, Number of MSHRs). A step of one MSHR per bank also moves the park depth by one, so it changes about 4 x (95 + 165) = 1,040 flops. The host port can keep a read on AXI for every pending miss of a bank, so each added MSHR lets one more miss overlap the host latency.
 
 The first synthesis with six MSHRs per bank gave 80,836 cells and 23,506 flops, and with four it gave 72,051 cells and 21,335 flops, so one step of one MSHR per bank costs about 4,400 cells. Four is the smallest allowed value and the nearest to the requirement's estimate of 50,000 cells, and the budget above is set at four. No function was cut to come closer to the estimate.
 
