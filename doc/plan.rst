@@ -188,7 +188,7 @@ One set of these signals runs to each bank. Direction is seen from the bank.
      - That work has waited 8 cycles or more
    * - ``bubble_want``
      - out, flop
-     - Other bank work has waited 8 cycles or more, and the bank asks for a cycle without a slot grant
+     - Other bank work has waited 8 cycles or more with no XQ cycle given to any bank work, and the bank asks for a cycle without a slot grant
    * - ``throttle``
      - out, flop
      - The next-state count of TC leaves fewer than 7 free park entries
@@ -430,7 +430,7 @@ Every responding operation takes exactly one XQ cycle and loads its east registe
 
 Two starvation cases are closed by forced bubbles and reservations.
 
-- Non-responding work that has waited 8 cycles raises ``bubble_want``. The bank's next permitted bubble leaves an XQ cycle free for it.
+- Non-responding work that has waited 8 cycles raises ``bubble_want``. The count restarts whenever any bank work gets an XQ cycle before then, such as a victim read-out word, so a retire can wait through the read-outs of the other MSHRs. The bank's next permitted bubble leaves an XQ cycle free for it.
 - Responding work that has waited 8 cycles raises ``resp_urgent`` and reserves its port p. The ready flop of port p goes low and stays low. Once slot p is empty, the bank takes its next permitted bubble. In that cycle no bank has a grant for p and the reserving bank comes first, so the mask is sure to allow the work. The reservation ends when the bank drops ``resp_urgent``. One bank at a time reserves a port, the lowest bank number first.
 
 The reservation is needed because a bubble and a one-cycle drop of ready can otherwise miss each other for ever. With port 0 hitting bank 1 every cycle, port 1 hitting bank 0 every cycle and a merged answer for port 0 waiting in bank 0, bank 0's bubbles fall in cycles in which port 0 has a grant in bank 1. Holding ready low until the slot drains removes that grant.
