@@ -76,9 +76,9 @@
       "+test=resets",
       "+test=registers",
       "+test=parked_errors",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seeds=3",
+      "+test=set_conflict",
+      "+test=ahb_shared_bus"
     ]
   },
   "spec": "doc/interface.rst",

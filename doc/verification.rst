@@ -3,12 +3,14 @@ Verification
 
 The testbench checks the block at its ports against the interface specification. It was written from the specification, not from the RTL. A reference model (``model/hmb_model_pkg.sv``) holds the host memory, the chunk list and the value of every word, and follows the ordering rules of the specification. The scoreboard checks every response for tag, write flag, error flag and data, and at the end checks that every accepted request was answered exactly once, except those that a core reset discarded. The model also records each fill that the host fails, and the scoreboard then requires an error of every request of that line that was accepted 9 or more cycles before the failing beat and was still waiting for it.
 
-The AXI slave model reorders read data between IDs, interleaves the beats of different IDs, has random and programmable latency on every channel, and answers SLVERR on chosen fills, write-backs and descriptor reads. It also checks the host side: channel stability, burst lengths, IDs and bank numbers, that no fill overtakes a pending write-back of its line, and that every write-back carries only values its word has held.
+The AXI slave model reorders read data between IDs, interleaves the beats of different IDs, has random and programmable latency on every channel, and answers SLVERR on chosen fills, write-backs and descriptor reads. A directed test can instead hold every ready high and return each read at a fixed latency, with its two beats back to back. It also checks the host side: channel stability, burst lengths, IDs and bank numbers, that no fill overtakes a pending write-back of its line, and that every write-back carries only values its word has held.
+
+In most runs the block is the only slave on its AHB bus, so its ``ahb_hready`` input is its own ``ahb_hreadyout``. For ``test=ahb_shared_bus`` the testbench adds a second slave, which holds one word and inserts a set number of wait states, and an interconnect that returns the HREADYOUT of the slave owning the current data phase. HREADY is high when that data phase is an IDLE, so an address phase to the block can end while the block is in reset. On the shared bus the block's ``ahb_hreadyout`` must also be high at every edge at which it is out of reset and owns no data phase.
 
 Runs
 ----
 
-The sign-off tool runs the bench with Verilator, once per run. All twelve runs take about 5 s of simulation together.
+The sign-off tool runs the bench with Verilator, once per run, and takes at most twelve runs. The three seeds of ``test=random`` therefore share one run, each seed starting from a new reference model and both resets. All twelve runs take about 5 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +35,17 @@ The sign-off tool runs the bench with Verilator, once per run. All twelve runs t
      - In every bank, with every MSHR busy, a write parks for want of one and a read and a write of the same line park behind it, from its own port and another. The write's retry allocates the line's MSHR, one more request parks on that MSHR, and the fill fails. All four must get an error, and a read sent afterwards must not.
    * - ``test=registers``
      - Reset values, writable bits, unmapped addresses and wrong sizes, IDLE and BUSY transfers, counters under traffic, write-one-to-clear bits.
-   * - ``test=random`` with seeds 1 to 3
-     - Every phase of the other runs in random order with reordering hosts and random fill and write-back errors.
+   * - ``test=random`` with ``seeds=3``
+     - Seeds 1, 2 and 3 in turn. Every phase of the other runs in random order with reordering hosts and random fill and write-back errors.
+   * - ``test=set_conflict``
+     - Nine write misses to nine lines of bank 1, set 10, from ports 0 to 2 over 7 cycles into an empty cache, with every AXI ready high, both read beats 4 cycles after the AR and B 1 to 20 cycles after the last W beat. All nine must be acknowledged within 500 cycles, each line must be filled exactly once, and the data must read back. The same pattern at fixed read latencies of 1 to 8 cycles, with a flush between cases. Then random reads and writes from all ports to 7, 8 and up to 12 lines of one set, each case answered within 1,000 cycles.
+   * - ``test=ahb_shared_bus``
+     - Back-to-back transfers of the block and a second slave with 0 to 2 wait states. Writes and reads of ``LIST_ADDR_HI`` whose address phase ends during a fabric reset, released 1 or 2 cycles later, and ones presented in the first cycle after the release whose address phase ends at the first or second edge after it. Each transfer sits behind an IDLE cycle or a transfer of the other slave and is followed directly by a read of the register. Each must complete with OKAY, a write must take effect exactly once and a read must return the register's value. The core reset stays high.
 
 Results
 -------
 
-All twelve runs pass on the RTL of commit 01cc8b7. ``test=parked_errors`` failed on the frozen RTL of commit 8c4f304, and the park queue was changed for it (below). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
+With the three seeds of ``test=random`` as separate runs, all twelve runs of that list pass on the RTL of commit 01cc8b7. Of the present list, ``test=set_conflict`` and ``test=ahb_shared_bus`` fail on the RTL of commit d844475 and the other ten pass (below). ``test=parked_errors`` failed on the frozen RTL of commit 8c4f304, and the park queue was changed for it (below). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
 
 Sign-off (``signoff run --only design,bench,coverage,mutants``) on the RTL of commit 01cc8b7 passes all four: 27 of 30 mutants caught over all modules and 18 of 20 in control logic, 98.7% of lines and 97.5% of branches covered. Before that change the tool judged neither coverage nor mutants, since it requires every run to pass first; on the other eleven runs and the RTL of commit 8c4f304 coverage was 98.7% of lines and 97.5% of branches. The survivors, and why no port-level test reaches them:
 
@@ -68,6 +74,32 @@ Failed fill behind a parked write
 That is 8 requests in the 4 banks, each reported by the model's rule and by the case itself. The cause is in the park queue. A request that parks behind another parked request of a line with no MSHR waits for nothing (``park_wait`` is 0 in ``hmb_bank``), and only the head's own wait takes the MSHR that its retry allocates. At a failed retire ``hmb_park_queue`` marks ``failed_q`` only in entries whose wait holds the retiring MSHR, so the entries behind the head keep no mark. Once the head has left with its error they retry as new lookups, miss and fetch the line again, and the new fill succeeds.
 
 Commit 01cc8b7 marks every valid entry of the retiring line at a failed retire: the park queue compares each entry's line with the retiring MSHR's line. With it all twelve runs pass, and so does ``test=random`` with seeds 4 to 20. The frozen RTL also failed ``test=random`` with seed 6, which is not among the listed runs, by the same rule. This was the first change to the RTL after the freeze. The second added the ``REVISION`` register for metal-only fixes (commit d844475), which ``test=registers`` and ``test=resets`` read and compare with the reference model's ``revision()``, the value that the interface specification gives. With the model's metal revision set to 1 as a probe, both runs failed ("register 20 reads 48421300, expected 48421301") and the other ten passed. Final 4 was its first layout; the sign-off gate simulation passes all 24 items, test=parked_errors among them, on the final netlists of final 4, final 5 and final 8 (the run records "Final 4", "Final 5" and "Final 8").
+
+Set conflict and shared AHB bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs fail on the RTL of commit d844475, and both stay in the list as misses.
+
+In ``test=set_conflict`` the bank refills the lines of the set in rotation. At a read latency of 4 cycles all nine writes are acknowledged, the last one about 250 cycles after the first acceptance, but eight of the nine lines are fetched two to four times. At 5 cycles only the first write is acknowledged within 500 cycles and the rotation does not end, so the run stops there:
+
+::
+
+    ERROR at 515.4 ns, core cycle 464: set conflict at read latency 4: the nine lines were filled 1 3 3 2 3 2 4 3 2 times, expected once each
+    ERROR at 3523.4 ns, core cycle 3169: set conflict at read latency 5: 1 of 9 writes acknowledged within 500 cycles, none for offsets 06e1a7b 0498664 006fd44 018af5f 06fd456 000484f 07de548 027125f
+    ERROR at 3523.4 ns, core cycle 3169: set conflict at read latency 5: the nine lines were filled 10 4 1 9 9 1 10 9 4 times, expected once each
+
+After the first case, which follows a flush, ports 0 and 1 drop ready for one cycle after an accepted write, so four of the nine writes are accepted one cycle after the pattern's cycle. The run notes this and goes on, since ready may be low at any time. The mixed cases on 7 to 12 lines are not reached on this RTL. With the nine-line cases left out they pass on it, for seeds 1 to 4.
+
+In ``test=ahb_shared_bus`` the transfers of both slaves pass when no reset is involved. Every case around the fabric reset fails. A write whose address phase ends during the reset, or at the first or second edge after the release, is answered OKAY and lost, and such a read returns 0 with OKAY:
+
+::
+
+    ERROR at 602.4 ns, core cycle 542: LIST_ADDR_HI write presented in fabric reset behind an IDLE cycle, released 1 cycle after its address phase, then a read: returned ce74208b with OKAY, expected 8e5724ae
+    ERROR at 1865.9 ns, core cycle 1678: LIST_ADDR_HI read presented in fabric reset behind an IDLE cycle, released 1 cycle after its address phase: returned 00000000 with OKAY, expected 2b5d6907
+
+The block holds the data phase for 4 or 5 cycles when the address phase ended in reset and for 1 or 2 cycles when it ended after the release, and then answers OKAY without performing the transfer. Nine writes and nine reads fail in all. The block's ``ahb_hreadyout`` was never low outside a data phase of its own.
+
+The sign-off tool judges coverage and mutants only when every run passes, so neither is judged until the RTL passes both runs.
 
 Netlist checks of our own
 -------------------------
@@ -110,6 +142,8 @@ Weaknesses
 - Errors caused by host failures are accepted for requests accepted up to 200 cycles after the failure. An error is required only after a failed fill, of a request accepted 9 or more cycles before its last beat.
 - Reads from different ports to one word are checked only against a floor set by earlier reads, and chains of more than one "took effect earlier" step are not checked.
 - Counter wrap is not tested.
+- The shared-bus cases write and read only ``LIST_ADDR_HI``, and the second slave is never reset.
+- ``test=set_conflict`` places the nine writes by cycle. Where the block drops ready the pattern shifts by a cycle, and the run only notes it.
 - The ``test=misses`` case that fills the write-back buffer depends on which lines earlier traffic left resident. It needed a second round of reads after an RTL change shifted fill timing.
 - The reads around an install are placed by cycle from the last AXI beat. A change in the fill path's depth can move the one cycle that matters out of the 8 that are swept.
 - Verilator 5.046 can return from an event wait at once when the event fired before the wait began. The bench waits for fabric edges by counting them to avoid this.

@@ -5,6 +5,7 @@
   bit     ahb_previous_error_wait;           // the last edge saw the first cycle of an ERROR
   int     fabric_reset_edges;                // edges seen with the fabric reset low
   int     fabric_release_edges;              // edges seen with the pin high since it rose
+  bus_outputs fabric_bus;                    // interconnect as sampled at the last fabric edge
 
   function void ahb_init();
     vif.ahb_hsel   = 1'b0;
@@ -13,6 +14,9 @@
     vif.ahb_hwrite = 1'b0;
     vif.ahb_hsize  = 3'd2;
     vif.ahb_hwdata = '0;
+    vif.ahb_hsel_other = 1'b0;
+    vif.ahb_shared = 1'b0;
+    vif.other_wait_states = 0;
     ahb_busy   = 1'b0;
     fabric_cycle = 0;
     ahb_previous_error_wait = 1'b0;
@@ -23,6 +27,7 @@
   // The master is in the fabric domain and goes idle with its reset
   function void ahb_idle();
     vif.ahb_hsel   = 1'b0;
+    vif.ahb_hsel_other = 1'b0;
     vif.ahb_htrans = IDLE;
   endfunction
 
@@ -38,8 +43,11 @@
   endtask
 
   // Response shape and reset behaviour of the slave, at each fabric edge
-  function void fabric_edge(block_outputs sampled);
+  function void fabric_edge(block_outputs sampled, bus_outputs bus_sampled);
+    bit block_data_phase;
     fabric_out = sampled;
+    fabric_bus = bus_sampled;
+    block_data_phase = vif.ahb_shared && fabric_bus.owner == OWNER_BLOCK;
     fabric_cycle++;
     if (!vif.fabric_rst_n && fabric_reset_edges > 0 && fabric_out.ahb_hreadyout)
       fail_repeated("HREADYOUT in reset", "AHB HREADYOUT high while the fabric domain is in reset");
@@ -57,9 +65,13 @@
       fabric_release_edges++;
       if (fabric_release_edges < 3 && fabric_out.ahb_hreadyout)
         fail_repeated("fabric reset release", $sformatf("AHB HREADYOUT high at fabric edge %0d after the reset pin rose", fabric_release_edges));
-      if (fabric_release_edges == 3 && !fabric_out.ahb_hreadyout)
+      if (fabric_release_edges == 3 && !fabric_out.ahb_hreadyout && !block_data_phase)
         fail_repeated("fabric reset release", "AHB HREADYOUT still low at the third fabric edge after the reset pin rose");
     end
+
+    // On a shared bus a slave out of reset must not hold the bus unless it owns the data phase
+    if (vif.ahb_shared && vif.fabric_rst_n && fabric_release_edges >= 3 && !block_data_phase && !fabric_out.ahb_hreadyout)
+      fail_repeated("HREADYOUT idle", "AHB HREADYOUT low while no transfer of the block is in its data phase");
     fabric_reset_edges = vif.fabric_rst_n ? 0 : fabric_reset_edges + 1;
     -> fabric_tick;
   endfunction
@@ -173,6 +185,98 @@
                      write ? wdata : rdata, error ? " ERROR" : "", address_edge));
     ahb_busy = 1'b0;
   endtask
+
+  // SHARED BUS
+
+  // Transfers run back to back, each address phase in the data phase of the one
+  // before. HREADY is the bus's, so an address phase can end while the block is
+  // in reset. Entries with OWNER_NONE are single IDLE cycles.
+  bus_transfer bus_transfers[$];
+
+  function void bus_drive(int address_index, int data_index);
+    bus_transfer entry;
+    vif.ahb_hsel = 1'b0;
+    vif.ahb_hsel_other = 1'b0;
+    vif.ahb_htrans = IDLE;
+    vif.ahb_haddr = 8'(rng.next32());
+    vif.ahb_hwrite = 1'(rng.range(0, 1));
+    vif.ahb_hsize = 3'd2;
+    if (address_index >= 0 && bus_transfers[address_index].slave != OWNER_NONE) begin
+      entry = bus_transfers[address_index];
+      vif.ahb_hsel = entry.slave == OWNER_BLOCK;
+      vif.ahb_hsel_other = entry.slave == OWNER_OTHER;
+      vif.ahb_htrans = NONSEQ;
+      vif.ahb_haddr = entry.address;
+      vif.ahb_hwrite = entry.write;
+      vif.other_wait_states = entry.waits;
+    end
+    vif.ahb_hwdata = data_index >= 0 ? bus_transfers[data_index].wdata : rng.next32();
+  endfunction
+
+  task bus_run();
+    int next;
+    int address_index;
+    int data_index;
+    int edges;
+    while (ahb_busy)
+      fabric_wait();
+    ahb_busy = 1'b1;
+
+    next = 1;
+    address_index = 0;
+    data_index = -1;
+    #0.2;
+    bus_drive(address_index, data_index);
+
+    edges = 0;
+    while ((address_index >= 0 || data_index >= 0) && edges < 400) begin
+      fabric_wait();
+      edges++;
+      if (!fabric_bus.hready)
+        continue;
+
+      // Data phase ends
+      if (data_index >= 0) begin
+        bus_transfers[data_index].done = 1'b1;
+        bus_transfers[data_index].data_edge = fabric_cycle;
+        bus_transfers[data_index].rdata = bus_transfers[data_index].slave == OWNER_BLOCK ? fabric_out.ahb_hrdata : fabric_bus.other_hrdata;
+        bus_transfers[data_index].error = bus_transfers[data_index].slave == OWNER_BLOCK && fabric_out.ahb_hresp;
+      end
+
+      // Address phase ends
+      data_index = address_index;
+      if (data_index >= 0) begin
+        bus_transfers[data_index].address_edge = fabric_cycle;
+        bus_transfers[data_index].address_in_reset = !vif.fabric_rst_n;
+      end
+      address_index = -1;
+      if (next < bus_transfers.size()) begin
+        address_index = next;
+        next++;
+      end
+      #0.2;
+      bus_drive(address_index, data_index);
+    end
+    if (edges >= 400)
+      fail("AHB transfers on the shared bus never completed");
+    ahb_busy = 1'b0;
+  endtask
+
+  function void bus_add(bit [1:0] slave, bit write, bit [7:0] address, bit [31:0] wdata, int waits = 0);
+    bus_transfer entry;
+    entry.slave = slave;
+    entry.write = write;
+    entry.address = address;
+    entry.wdata = wdata;
+    entry.waits = waits;
+    entry.done = 1'b0;
+    entry.address_edge = 0;
+    entry.data_edge = 0;
+    entry.rdata = '0;
+    entry.error = 1'b0;
+    entry.address_in_reset = 1'b0;
+    bus_transfers.push_back(entry);
+  endfunction
 
   task reg_write(bit [7:0] address, bit [31:0] value);
     bit [31:0] rdata;

@@ -14,6 +14,8 @@
   int        r_latency_max;
   int        b_latency_min;
   int        b_latency_max;
+  int        r_fixed_latency;                // cycles from AR to the first beat, 0 for the random range
+  bit        r_whole_bursts;                 // a read's second beat follows its first
   bit        r_hold[8];
   bit        b_hold;
   int        fill_error_pml;                 // random failures, per thousand
@@ -68,6 +70,8 @@
     r_latency_max = 40;
     b_latency_min = 4;
     b_latency_max = 40;
+    r_fixed_latency = 0;
+    r_whole_bursts = 1'b0;
     for (int i = 0; i < 5; i++)
       r_hold[i] = 1'b0;
     b_hold = 1'b0;
@@ -184,6 +188,8 @@
     end
     entry.data = model.host_line(entry.line);
     entry.ready_at = cycle + longint'(rng.range(r_latency_min, r_latency_max));
+    if (r_fixed_latency > 0)
+      entry.ready_at = cycle + longint'(r_fixed_latency - 1);
     if (r_latency_line.exists(entry.line))
       entry.ready_at = cycle + longint'(r_latency_line[entry.line]);
     read_queue[id].push_back(entry);
@@ -354,6 +360,8 @@
       if (ready_ids.size() > 0 && !rng.percent(r_gap_pct)) begin
         axi_read entry;
         int      beat;
+        if (r_whole_bursts && r_id >= 0 && read_queue[r_id].size() > 0 && read_queue[r_id][0].beat == 1)
+          ready_ids = '{r_id};
         r_id = ready_ids[rng.range(0, ready_ids.size() - 1)];
         entry = read_queue[r_id][0];
         beat = entry.beat;
@@ -385,6 +393,19 @@
         core_in.axi_bresp  = 2'(rng.range(0, 3));
       end
     end
+  endfunction
+
+  // Every handshake at once, reads at a fixed latency with their beats back to
+  // back, and write responses in a range of cycles after the last W beat
+  function void axi_fixed_timing(int read_latency, int b_min, int b_max);
+    ar_ready_pct = 100;
+    aw_ready_pct = 100;
+    w_ready_pct = 100;
+    r_gap_pct = 0;
+    r_fixed_latency = read_latency;
+    r_whole_bursts = 1'b1;
+    b_latency_min = b_min;
+    b_latency_max = b_max;
   endfunction
 
   // UTILITY TASKS

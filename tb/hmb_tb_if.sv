@@ -14,6 +14,9 @@ interface hmb_tb_if;
   logic         ahb_hwrite;
   logic [2:0]   ahb_hsize;
   logic [31:0]  ahb_hwdata;
+  logic         ahb_hsel_other;              // second slave on the bus
+  logic         ahb_shared;                  // HREADY through the interconnect
+  int           other_wait_states;
 
   // SCAN
   logic         scan_en;

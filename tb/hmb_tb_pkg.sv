@@ -30,6 +30,17 @@ package hmb_tb_pkg;
     logic              ahb_hresp;
   } block_outputs;
 
+  // AHB BUS BEYOND THE BLOCK, SAMPLED AT EACH FABRIC EDGE
+  localparam bit [1:0] OWNER_NONE  = 2'd0;
+  localparam bit [1:0] OWNER_BLOCK = 2'd1;
+  localparam bit [1:0] OWNER_OTHER = 2'd2;
+
+  typedef struct packed {
+    logic              hready;
+    logic [1:0]        owner;                // slave in its data phase
+    logic [31:0]       other_hrdata;
+  } bus_outputs;
+
   // CORE-DOMAIN INPUTS OF THE BLOCK, APPLIED AFTER EACH CORE EDGE
   typedef struct packed {
     logic [3:0]        req_valid;
@@ -153,6 +164,20 @@ package hmb_tb_pkg;
     bit [127:0] wdata;
     int         serial;
   } queued_request;
+
+  typedef struct {
+    bit [1:0]   slave;
+    bit         write;
+    bit [7:0]   address;
+    bit [31:0]  wdata;
+    int         waits;                       // wait states of the other slave
+    bit         done;
+    longint     address_edge;                // fabric edge that ended each phase
+    longint     data_edge;
+    bit         address_in_reset;
+    bit [31:0]  rdata;
+    bit         error;
+  } bus_transfer;
 
   typedef enum int {
     STREAM_OFF,

@@ -1656,6 +1656,351 @@
     drain();
   endtask
 
+  // SET CONFLICT
+
+  // A list of 2,048 pages in four chunks, so that every offset below 0x0800000 maps
+  task enable_wide_list();
+    bit [63:0]   bases[];
+    int unsigned pages[];
+    bases = new[4];
+    pages = new[4];
+    bases[0] = 64'h0000_0021_0000_0000;  pages[0] = 512;
+    bases[1] = 64'h0000_0007_4000_0000;  pages[1] = 512;
+    bases[2] = 64'hFFFF_8000_0020_0000;  pages[2] = 512;
+    bases[3] = 64'h0000_0000_1000_0000;  pages[3] = 512;
+    prepare_list(SPARE_LIST, bases, pages, 4);
+    enable_block();
+  endtask
+
+  function longint accept_cycle_of(int serial);
+    if (results.exists(serial))
+      return results[serial].accepted;
+    for (int p = 0; p < 4; p++)
+      for (int t = 0; t < 16; t++)
+        if (pending[p][t].active && pending[p][t].serial == serial)
+          return pending[p][t].accepted;
+    return -1;
+  endfunction
+
+  // A stuck bank would hold every later case, so the run ends there
+  task stop_run(string what);
+    note($sformatf("stopping after %s, %0d requests outstanding", what, outstanding));
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Nine write misses to lines of bank 1, set 10, presented over 7 cycles into an
+  // empty cache. The bound allows each line 50 cycles in turn: the lookup, the
+  // fill at up to 8 cycles, the install and the replayed write, and a victim's
+  // write-back with its response at up to 20 cycles.
+  localparam int CONFLICT_BOUND = 500;
+
+  task set_conflict_case(int read_latency);
+    bit [27:0] offsets[9] = '{28'h06e1a7b, 28'h0498664, 28'h007507e, 28'h006fd44, 28'h018af5f,
+                              28'h06fd456, 28'h000484f, 28'h07de548, 28'h027125f};
+    int        ports[9]   = '{0, 1, 2, 0, 1, 2, 0, 1, 2};
+    int        slots[9]   = '{0, 0, 0, 1, 2, 3, 4, 5, 6};
+    int        serials[9];
+    int        reads[9];
+    int        answered;
+    int        refills;
+    string     missing;
+    longint    since;
+    longint    first;
+    string     what;
+    request_result result;
+
+    what = $sformatf("set conflict at read latency %0d", read_latency);
+    note(what);
+    axi_fixed_timing(read_latency, 1, 20);
+    since = cycle;
+
+    // Presentation, one group per cycle
+    @(core_tick);
+    for (int slot = 0; slot < 7; slot++) begin
+      for (int i = 0; i < 9; i++)
+        if (slots[i] == slot)
+          serials[i] = enqueue(ports[i], 1'b1, offsets[i]);
+      @(core_tick);
+    end
+
+    // Acknowledgements within the bound
+    first = -1;
+    do begin
+      @(core_tick);
+      answered = 0;
+      foreach (serials[i])
+        if (results.exists(serials[i]))
+          answered++;
+      if (first < 0)
+        first = accept_cycle_of(serials[0]);
+    end while (answered < 9 && cycle - (first < 0 ? since : first) < CONFLICT_BOUND);
+
+    missing = "";
+    foreach (serials[i]) begin
+      longint accepted;
+      accepted = accept_cycle_of(serials[i]);
+      if (accepted >= 0 && accepted - first != slots[i])
+        note($sformatf("%s: port %0d write of offset %h accepted in cycle %0d of the pattern, presented in cycle %0d",
+                       what, ports[i], offsets[i], accepted - first, slots[i]));
+      if (!results.exists(serials[i]))
+        missing = {missing, $sformatf(" %h", offsets[i])};
+      reads[i] = ar_count_since(offsets[i], since);
+    end
+    if (answered < 9)
+      fail($sformatf("%s: %0d of 9 writes acknowledged within %0d cycles, none for offsets%s", what, answered,
+                     CONFLICT_BOUND, missing));
+    refills = 0;
+    foreach (reads[i])
+      if (reads[i] != 1)
+        refills++;
+    if (refills > 0)
+      fail($sformatf("%s: the nine lines were filled %0d %0d %0d %0d %0d %0d %0d %0d %0d times, expected once each", what,
+                     reads[0], reads[1], reads[2], reads[3], reads[4], reads[5], reads[6], reads[7], reads[8]));
+    if (answered < 9)
+      stop_run(what);
+
+    // Read back from another port
+    for (int i = 0; i < 9; i++)
+      serials[i] = enqueue((ports[i] + 1 + i % 3) % 4, 1'b0, offsets[i]);
+    for (int i = 0; i < 9; i++)
+      wait_result(serials[i], result);
+
+    // Empty cache for the next case
+    flush_block();
+  endtask
+
+  // Reads and writes from every port to 7 to 12 lines of one set
+  task set_mixed_case(int lines);
+    bit [27:0] line_list[$];
+    int        bank;
+    int        set;
+    int        base;
+    int        read_latency;
+    longint    started;
+    string     what;
+
+    bank = rng.range(0, 3);
+    set = rng.range(0, 31);
+    base = rng.range(0, 1000);
+    read_latency = rng.range(1, 8);
+    what = $sformatf("mixed case on %0d lines of bank %0d set %0d at read latency %0d", lines, bank, set, read_latency);
+    note(what);
+    axi_fixed_timing(read_latency, 1, 20);
+    for (int k = 0; k < lines; k++)
+      line_list.push_back(line_offset(bank, set, base + k, 0));
+
+    started = cycle;
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int p = 0; p < 4; p++)
+        if (rng.percent(60))
+          void'(enqueue(p, rng.percent(50), line_list[rng.range(0, lines - 1)] + 28'(16 * rng.range(0, 3))));
+      @(core_tick);
+    end
+    while (!ports_idle() && cycle - started < 2 * CONFLICT_BOUND)
+      @(core_tick);
+    if (!ports_idle()) begin
+      fail($sformatf("%s: %0d requests unanswered after %0d cycles", what, outstanding, 2 * CONFLICT_BOUND));
+      stop_run(what);
+    end
+  endtask
+
+  task test_set_conflict();
+    int latencies[8] = '{4, 1, 2, 3, 5, 6, 7, 8};
+    bring_up();
+    enable_wide_list();
+    foreach (latencies[i])
+      set_conflict_case(latencies[i]);
+    for (int lines = 7; lines <= 12; lines++)
+      set_mixed_case(lines);
+    drain();
+  endtask
+
+  // SHARED AHB BUS
+
+  // Register writes and reads around a fabric reset on a bus with a second slave,
+  // whose own HREADYOUT ends the block's address phase while the block is in reset
+  bit [31:0] list_high;
+
+  // Returns 0 when the transfer failed
+  function bit shared_bus_check(string what, int index, bit [31:0] value);
+    bus_transfer entry;
+    string       phase;
+    entry = bus_transfers[index];
+    if (!entry.done) begin
+      fail($sformatf("%s: transfer never completed", what));
+      return 1'b0;
+    end
+    phase = "";
+    if (entry.address_in_reset)
+      phase = " in reset";
+    note($sformatf("%s: address phase at fabric edge %0d%s, data phase of %0d cycles", what, entry.address_edge, phase,
+                   entry.data_edge - entry.address_edge));
+    if (entry.error) begin
+      fail($sformatf("%s: answered ERROR", what));
+      return 1'b0;
+    end
+    if (!entry.write && entry.slave == OWNER_BLOCK && entry.rdata != value) begin
+      fail($sformatf("%s: returned %h with OKAY, expected %h", what, entry.rdata, value));
+      return 1'b0;
+    end
+    if (!entry.write && entry.slave == OWNER_OTHER && entry.rdata != value) begin
+      fail($sformatf("%s: the other slave returned %h, expected %h", what, entry.rdata, value));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // One case: 'place' 0 presents the transfer in reset and releases it 'delay'
+  // cycles after its address phase; 1 presents it in the first cycle after the
+  // release. Ahead of it is an IDLE cycle ('leader' -1) or a write to the other
+  // slave with 'leader' wait states, and behind it a read of the same register.
+  task shared_bus_case(int place, int delay, int leader, bit write);
+    bit [31:0] value;
+    bit [31:0] readback;
+    int        target;
+    string     what;
+    string     kind;
+    string     where;
+
+    value = write ? rng.next32() : list_high;
+    kind = "read";
+    if (write)
+      kind = "write";
+    if (leader < 0)
+      where = "an IDLE cycle";
+    else if (leader == 1)
+      where = "a transfer of the other slave with 1 wait state";
+    else
+      where = $sformatf("a transfer of the other slave with %0d wait states", leader);
+    if (place == 0 && delay == 1)
+      what = $sformatf("LIST_ADDR_HI %s presented in fabric reset behind %s, released 1 cycle after its address phase",
+                       kind, where);
+    else if (place == 0)
+      what = $sformatf("LIST_ADDR_HI %s presented in fabric reset behind %s, released %0d cycles after its address phase",
+                       kind, where, delay);
+    else
+      what = $sformatf("LIST_ADDR_HI %s presented in the first cycle after fabric reset behind %s", kind, where);
+
+    fabric_wait();
+    #1.0;
+    vif.fabric_rst_n = 1'b0;
+    repeat (3) fabric_wait();
+
+    bus_transfers.delete();
+    if (leader < 0)
+      bus_add(OWNER_NONE, 1'b0, 8'h00, 32'h0);
+    else
+      bus_add(OWNER_OTHER, 1'b1, 8'h40, rng.next32(), leader);
+    target = bus_transfers.size();
+    bus_add(OWNER_BLOCK, write, LIST_ADDR_HI, value);
+    bus_add(OWNER_BLOCK, 1'b0, LIST_ADDR_HI, 32'h0);
+
+    // The release is placed from the edge that ends an address phase
+    fork
+      bus_run();
+      begin
+        while (bus_transfers[place == 0 ? target : target - 1].address_edge == 0) begin
+          fabric_wait();
+          #0.1;
+        end
+        if (place == 0) begin
+          repeat (delay) fabric_wait();
+          #1.1;
+        end
+        vif.fabric_rst_n = 1'b1;
+      end
+    join
+
+    if (place == 0 && !bus_transfers[target].address_in_reset)
+      fail($sformatf("%s: address phase ended after the release", what));
+    if (place == 1 && bus_transfers[target].address_edge - bus_transfers[target - 1].address_edge > 2)
+      fail($sformatf("%s: address phase ended later than the second edge after the release", what));
+    if (write)
+      list_high = value;
+    if (shared_bus_check(what, target, value) && shared_bus_check({what, ", then a read"}, target + 1, list_high)) begin
+      repeat (12) fabric_wait();
+      reg_read(LIST_ADDR_HI, readback);
+      if (readback != list_high)
+        fail($sformatf("%s: LIST_ADDR_HI reads %h some cycles later, expected %h", what, readback, list_high));
+    end
+
+    // A known value for the next case, which also shows that the write above is not repeated
+    list_high = rng.next32();
+    reg_write(LIST_ADDR_HI, list_high);
+    repeat (12) fabric_wait();
+    reg_expect(LIST_ADDR_HI, list_high);
+  endtask
+
+  task test_ahb_shared_bus();
+    bit [31:0] other_value;
+    bring_up_enabled();
+    for (int p = 0; p < 2; p++)
+      stream_range(p, 28'h0, 256, 30, 50);
+    vif.ahb_shared = 1'b1;
+    list_high = rng.next32();
+    reg_write(LIST_ADDR_HI, list_high);
+
+    // Back-to-back transfers of both slaves, out of reset
+    for (int waits = 0; waits <= 2; waits++) begin
+      other_value = rng.next32();
+      list_high = rng.next32();
+      bus_transfers.delete();
+      bus_add(OWNER_OTHER, 1'b1, 8'h40, other_value, waits);
+      bus_add(OWNER_BLOCK, 1'b1, LIST_ADDR_HI, list_high);
+      bus_add(OWNER_OTHER, 1'b0, 8'h40, 32'h0, waits);
+      bus_add(OWNER_BLOCK, 1'b0, LIST_ADDR_HI, 32'h0);
+      bus_add(OWNER_BLOCK, 1'b0, REVISION, 32'h0);
+      bus_add(OWNER_NONE, 1'b0, 8'h00, 32'h0);
+      bus_add(OWNER_OTHER, 1'b0, 8'h40, 32'h0, waits);
+      bus_run();
+      void'(shared_bus_check($sformatf("shared bus with %0d wait states, write of the other slave", waits), 0, 0));
+      void'(shared_bus_check($sformatf("shared bus with %0d wait states, write of LIST_ADDR_HI", waits), 1, 0));
+      void'(shared_bus_check($sformatf("shared bus with %0d wait states, read of the other slave", waits), 2, other_value));
+      void'(shared_bus_check($sformatf("shared bus with %0d wait states, read of LIST_ADDR_HI", waits), 3, list_high));
+      void'(shared_bus_check($sformatf("shared bus with %0d wait states, read of REVISION", waits), 4, model.revision()));
+      void'(shared_bus_check($sformatf("shared bus with %0d wait states, read of the other slave after IDLE", waits), 6, other_value));
+    end
+
+    // Write, then read, in reset and in the first cycle after it
+    for (int write = 1; write >= 0; write--) begin
+      for (int delay = 1; delay <= 2; delay++) begin
+        shared_bus_case(0, delay, -1, 1'(write));
+        shared_bus_case(0, delay, 0, 1'(write));
+        shared_bus_case(0, delay, 2, 1'(write));
+      end
+      for (int leader = -1; leader <= 1; leader++)
+        shared_bus_case(1, 0, leader, 1'(write));
+    end
+
+    // Back to the block alone on the bus
+    vif.ahb_shared = 1'b0;
+    drain();
+  endtask
+
+  // One run of several seeds, each from a fresh model and both resets. The
+  // first seed draws exactly as a run of that seed alone.
+  task test_random_seeds();
+    int seeds;
+    if (!$value$plusargs("seeds=%d", seeds))
+      seeds = 1;
+    for (int count = 0; count < seeds; count++) begin
+      if (count > 0) begin
+        bit [63:0] mix;
+        seed++;
+        mix = 64'(seed);
+        for (int i = 0; i < test_name.len(); i++)
+          mix = mix * 64'd131 + 64'(test_name[i]);
+        rng = new(mix);
+        model = new();
+        line_failed_at.delete();
+        cycle_limit += 80000;
+        note($sformatf("test %s, seed %0d", test_name, seed));
+      end
+      test_random();
+    end
+  endtask
+
   // MAIN
 
   task run();
@@ -1716,7 +2061,9 @@
       "parked_errors": test_parked_errors();
       "resets":        test_resets();
       "registers":     test_registers();
-      "random":        test_random();
+      "random":        test_random_seeds();
+      "set_conflict":  test_set_conflict();
+      "ahb_shared_bus": test_ahb_shared_bus();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -57,9 +57,54 @@ module isopod_hmb_tb;
   logic         ahb_hresp;
   logic [15:0]  scan_out;
   wire          ahb_hready_bus;
+  bus_outputs   bus;
 
-  // One slave on the bus, so the bus ready is the slave's own
-  assign ahb_hready_bus = ahb_hreadyout;
+  // AHB INTERCONNECT
+
+  // The data phase belongs to the slave whose address phase ended last. With
+  // the shared bus off the block is alone, so the bus ready is its own.
+  logic [1:0]   data_owner;
+  int           other_waits;
+  logic         other_write;
+  logic [31:0]  other_word;
+  wire          other_hreadyout;
+
+  assign other_hreadyout = data_owner != OWNER_OTHER || other_waits == 0;
+
+  assign ahb_hready_bus = !bench_if.ahb_shared       ? ahb_hreadyout   :
+                          data_owner == OWNER_BLOCK  ? ahb_hreadyout   :
+                          data_owner == OWNER_OTHER  ? other_hreadyout :
+                                                       1'b1;
+
+  initial begin
+    data_owner = OWNER_NONE;
+    other_waits = 0;
+    other_write = 1'b0;
+    other_word = 32'h0;
+  end
+
+  always @(posedge bench_if.fabric_clk) begin
+    if (data_owner == OWNER_OTHER && other_hreadyout && other_write)
+      other_word <= bench_if.ahb_hwdata;
+    if (ahb_hready_bus) begin
+      if (bench_if.ahb_hsel && bench_if.ahb_htrans[1])
+        data_owner <= OWNER_BLOCK;
+      else if (bench_if.ahb_hsel_other && bench_if.ahb_htrans[1])
+        data_owner <= OWNER_OTHER;
+      else
+        data_owner <= OWNER_NONE;
+      other_waits <= bench_if.other_wait_states;
+      other_write <= bench_if.ahb_hwrite;
+    end
+    else if (data_owner == OWNER_OTHER && other_waits > 0)
+      other_waits <= other_waits - 1;
+  end
+
+  always_comb begin
+    bus.hready       = ahb_hready_bus;
+    bus.owner        = data_owner;
+    bus.other_hrdata = other_word;
+  end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -104,7 +149,7 @@ module isopod_hmb_tb;
 
   always @(posedge bench_if.fabric_clk)
     if (bench != null)
-      bench.fabric_edge(outputs);
+      bench.fabric_edge(outputs, bus);
 
   always @(negedge bench_if.fabric_rst_n)
     if (bench != null)
