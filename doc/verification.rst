@@ -94,7 +94,7 @@ In ``test=ahb_shared_bus`` the transfers of both slaves pass when no reset is in
 
 ::
 
-    ERROR at 602.4 ns, core cycle 542: LIST_ADDR_HI write presented in fabric reset behind an IDLE cycle, released 1 cycle after its address phase, then a read: returned ce74208b with OKAY, expected 8e5724ae
+    ERROR at 602.4 ns, core cycle 542: LIST_ADDR_HI write presented in fabric reset behind an IDLE cycle, released 1 cycle after its address phase, then a read: returned ce74208b with OKAY, expected 0efcda01
     ERROR at 1865.9 ns, core cycle 1678: LIST_ADDR_HI read presented in fabric reset behind an IDLE cycle, released 1 cycle after its address phase: returned 00000000 with OKAY, expected 2b5d6907
 
 The block holds the data phase for 4 or 5 cycles when the address phase ended in reset and for 1 or 2 cycles when it ended after the release, and then answers OKAY without performing the transfer. Nine writes and nine reads fail in all. The block's ``ahb_hreadyout`` was never low outside a data phase of its own.

@@ -1864,6 +1864,8 @@
     string     where;
 
     value = write ? rng.next32() : list_high;
+    if (write && place == 0 && delay == 1 && leader < 0)
+      value = 32'h0EFC_DA01;
     kind = "read";
     if (write)
       kind = "write";
