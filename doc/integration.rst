@@ -160,8 +160,8 @@ Both resets are active low and asynchronous in assertion. Each is released insid
      - Clears the cache, pending misses, waiting requests, configuration and counters. Drops every outstanding request without a response and abandons every AXI transfer. AHB transfers complete with ERROR until the release reaches the fabric domain.
      - Reset the AXI slave of the host-memory path together with the core domain, and the front end's and back end's record of outstanding requests. Firmware enables the block again after the release, which reloads the descriptor list.
    * - ``fabric_rst_n`` alone
-     - Resets only the AHB slave and its side of the register crossing. The cache keeps running and keeps its configuration. A register write in flight takes effect whole or not at all.
-     - Nothing beyond the register fabric's own reset. An AHB transfer waits in its address phase while the slave is in reset.
+     - Resets only the AHB slave and its side of the register crossing. The cache keeps running and keeps its configuration. A register write in flight takes effect whole or not at all, and its transfer is answered ERROR. ``ahb_hreadyout`` stays high in reset, except that a transfer to the slave whose address phase ends in reset is held with wait states and performed after the release.
+     - Nothing beyond the register fabric's own reset. The fabric may run while the slave is in reset. At power-up both resets must be asserted together, because the slave's record of the address phase has no reset and is cleared while the core domain is in reset.
 
 The block bounds the spread of each reset pin to every register it reaches, ignoring clock latency, and checks no hold on it. In shift mode ``test_mode`` makes both reset synchronisers pass their pins, so the test controller drives the resets directly and changes them only with the clocks stopped.
 

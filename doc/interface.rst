@@ -254,7 +254,7 @@ The register slave is synchronous to ``fabric_clk``. It supports 32-bit single t
    * - ``ahb_hready``
      - in
      - 1
-     - Previous transfer on the bus has completed
+     - Bus ready, from the slave that owns the data phase. An address phase ends at every edge where it is high, also while the fabric domain is in reset.
    * - ``ahb_hrdata``
      - out
      - 32
@@ -262,7 +262,7 @@ The register slave is synchronous to ``fabric_clk``. It supports 32-bit single t
    * - ``ahb_hreadyout``
      - out
      - 1
-     - Transfer complete
+     - High when no transfer of this slave is in its data phase. Low for wait states and in the first cycle of an ERROR response. During the fabric reset it is high unless a transfer of this slave is held (see Resets).
    * - ``ahb_hresp``
      - out
      - 1
@@ -479,22 +479,26 @@ Errors
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. ``req<p>_ready`` is low while the core domain is in reset and until the next load completes. ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer that is started then waits in its address phase.
+No port accepts a transfer while the logic behind it is in reset. ``req<p>_ready`` is low while the core domain is in reset and until the next load completes.
+
+The AHB slave cannot refuse an address phase, because it ends at every edge where ``ahb_hready`` is high, and that comes from the slave that owns the data phase. The slave therefore records every address phase, also in reset. A transfer to it whose address phase ends while the fabric domain is in reset is held in its data phase with wait states until the slave has left reset and the access has crossed to the core and back. As AHB-Lite asks of a slave in reset, ``ahb_hreadyout`` stays high during the fabric reset except while such a transfer is held.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The cache, the pending misses, the waiting requests, the configuration and the counters are cleared, and every outstanding request is discarded without a response. All AXI state is abandoned, so the AXI slave must be reset together with the core domain. ``rsp<p>_valid`` is low during the reset. ``STATUS`` reads ``disabled`` after it. While the core domain is in reset, and until its synchronised release reaches the fabric domain, AHB transfers complete with an ERROR response. The fabric domain keeps running.
+The cache, the pending misses, the waiting requests, the configuration and the counters are cleared, and every outstanding request is discarded without a response. All AXI state is abandoned, so the AXI slave must be reset together with the core domain. ``rsp<p>_valid`` is low during the reset. ``STATUS`` reads ``disabled`` after it. The fabric domain keeps running. It sees the core reset at the second ``fabric_clk`` edge after ``core_rst_n`` falls, and from then until the synchronised release reaches it, AHB transfers complete with an ERROR response.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-Only the AHB slave and its side of the crossing are reset. The cache keeps running and the configuration is kept. A register write that was in flight when the reset asserted either takes effect whole or not at all, and never as a mixture of old and new bits.
+Only the AHB slave and its side of the crossing are reset. The cache keeps running and the configuration is kept. A register write that was in flight when the reset asserted either takes effect whole or not at all, and never as a mixture of old and new bits. The core side sees the fabric reset at the second ``core_clk`` edge after ``fabric_rst_n`` falls and captures no request after that edge. The held address and write data do not change before the slave has left reset, so a request captured before that edge is performed whole.
+
+A transfer of this slave that is in its data phase when ``fabric_rst_n`` falls is answered ERROR. ``ahb_hresp`` rises and ``ahb_hreadyout`` falls at once, and ``ahb_hreadyout`` rises again at the next ``fabric_clk`` edge.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An AHB transfer may be presented while ``fabric_rst_n`` is low or in the first ``fabric_clk`` cycle after it rises. It waits in its address phase until the slave leaves reset. ``ahb_hreadyout`` rises after the second ``fabric_clk`` edge after ``fabric_rst_n`` rises, so the address phase ends at the third edge, and the transfer then completes normally. Nothing of it reaches the registers before that edge, so a write presented during the reset takes effect once, after the release.
+An AHB transfer may be presented while ``fabric_rst_n`` is low or in the first ``fabric_clk`` cycle after it rises. Its address phase ends at the first edge where ``ahb_hready`` is high, and the slave then holds it with ``ahb_hreadyout`` low. The access starts at the third ``fabric_clk`` edge after ``fabric_rst_n`` rises and completes normally, with the usual wait states. Nothing of it reaches the registers before that edge, so a write presented during the reset takes effect once, after the release, and a read returns the register. A transfer that is held while the core domain is in reset is answered ERROR at once.
 
 An AHB transfer presented in the first cycle after ``core_rst_n`` rises completes with ERROR or normally, depending on when the release reaches the fabric domain, but never writes a register partly.
 

@@ -321,7 +321,8 @@ The AHB slave and the control unit talk over a four-phase request and acknowledg
 
 - The fabric side drives ``cross_req`` (a flop reset by the fabric reset) and holds ``cross_write``, ``cross_addr[4:0]`` (word address) and ``cross_wdata[31:0]``. The held flops have no reset and load only when a new transfer starts outside reset.
 - The core side synchronises ``cross_req`` with ``hmb_sync``, makes the access once for each rising request, and drives the held ``cross_rdata[31:0]`` (no reset) and ``cross_ack`` (reset by the core reset). The fabric side synchronises ``cross_ack``.
-- The synchronised core reset goes to the fabric side, which answers ERROR while the core domain is in reset. The synchronised fabric reset goes to the core side, which drops a handshake in progress.
+- The synchronised core reset goes to the fabric side, which answers ERROR while the core domain is in reset. The synchronised fabric reset goes to the core side, which drops a handshake in progress. Each copy asserts at any time, so the receiving side passes it through ``hmb_sync`` before any logic uses it.
+- The AHB slave records every address phase in flops without reset, also during the fabric reset, and holds a transfer whose address phase ended in reset with wait states until it leaves reset.
 
 Hit pipeline
 ------------
@@ -509,7 +510,7 @@ Each reset is asserted asynchronously and released through a two-flop synchronis
    * - Fabric reset alone
      - Resets only the AHB slave and its side of the crossing. The cache keeps running and the configuration is kept. The held crossing flops have no reset, so a register write in flight takes effect whole or not at all.
    * - First cycle after a reset
-     - An AHB transfer presented then waits in its address phase until the slave leaves reset. After a core reset it completes with ERROR or normally, never as a partial write.
+     - An AHB transfer presented then, or during the fabric reset, is held in its data phase until the slave leaves reset and is then performed. After a core reset it completes with ERROR or normally, never as a partial write.
 
 In ``shift`` mode ``test_mode`` makes each reset synchroniser pass its pin, so the tester controls reset directly.
 

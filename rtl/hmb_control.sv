@@ -3,7 +3,7 @@ module hmb_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
-  input  logic        fabric_rst_n,      // fabric reset, synchronised to clk
+  input  logic        fabric_rst_n,      // fabric reset copy, stretched to clk edges
 
   // Register crossing
   input  logic        cross_req,
@@ -71,6 +71,7 @@ module hmb_control (
   // already high when the core left reset is never performed. The fabric side
   // has answered it with ERROR.
   logic        req_sync;
+  logic        fabric_running;
   logic        req_seen_q;
   logic        capture;
   logic        perform_q;
@@ -91,7 +92,19 @@ module hmb_control (
     .q     (req_sync)
   );
 
-  assign capture = req_sync & ~req_seen_q & fabric_rst_n;
+  // The fabric reset copy falls at any time, so it is sampled again before
+  // it reaches the capture, which sets perform_q and opens the gate.
+  hmb_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_fabric_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fabric_rst_n),
+    .q     (fabric_running)
+  );
+
+  assign capture = req_sync & ~req_seen_q & fabric_running;
 
   // The held fabric bus is loaded only through this gate, whose enable comes
   // from the request synchroniser, and the access runs a cycle later from
@@ -120,7 +133,7 @@ module hmb_control (
     end else begin
       req_seen_q <= req_sync;
       perform_q  <= capture;
-      cross_ack  <= fabric_rst_n & req_sync & (cross_ack | perform_q);
+      cross_ack  <= fabric_running & req_sync & (cross_ack | perform_q);
     end
   end
 

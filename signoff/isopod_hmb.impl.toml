@@ -146,14 +146,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.meta", "u_core_reset.synced", "u_core_reset_fabric.meta", "u_core_reset_fabric.synced"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through a two-flop reset synchroniser in each clock domain"
+reason = "the core reset asserts asynchronously and is released through a two-flop reset synchroniser in each clock domain; the fabric copy clears no register and reaches the AHB slave only through the two-flop hmb_sync u_core_sync, so the slave sees it change on a fabric_clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset.meta", "u_fabric_reset.synced", "u_fabric_reset_core.meta", "u_fabric_reset_core.synced"]
 modes = ["func"]
-reason = "the fabric reset asserts asynchronously and is released through a two-flop reset synchroniser in each clock domain"
+reason = "the fabric reset asserts asynchronously and is released through a two-flop reset synchroniser in each clock domain; the core copy clears no register and reaches the control unit only through the two-flop hmb_sync u_fabric_sync, so the capture sees it change on a core_clk edge"
 
 [[crossing]]
 scheme = "other"
