@@ -4,7 +4,7 @@
   longint fabric_cycle;
   bit     ahb_previous_error_wait;           // the last edge saw the first cycle of an ERROR
   int     fabric_reset_edges;                // edges seen with the fabric reset low
-  int     fabric_release_edges;              // edges seen with the pin high since it rose
+  bit     fabric_reset_seen;                 // bus state is known once a reset has been seen
   bus_outputs fabric_bus;                    // interconnect as sampled at the last fabric edge
 
   function void ahb_init();
@@ -21,7 +21,7 @@
     fabric_cycle = 0;
     ahb_previous_error_wait = 1'b0;
     fabric_reset_edges = 0;
-    fabric_release_edges = 3;
+    fabric_reset_seen = 1'b0;
   endfunction
 
   // The master is in the fabric domain and goes idle with its reset
@@ -47,31 +47,20 @@
     bit block_data_phase;
     fabric_out = sampled;
     fabric_bus = bus_sampled;
-    block_data_phase = vif.ahb_shared && fabric_bus.owner == OWNER_BLOCK;
+    block_data_phase = fabric_bus.owner == OWNER_BLOCK;
     fabric_cycle++;
-    if (!vif.fabric_rst_n && fabric_reset_edges > 0 && fabric_out.ahb_hreadyout)
-      fail_repeated("HREADYOUT in reset", "AHB HREADYOUT high while the fabric domain is in reset");
     if (fabric_out.ahb_hresp && fabric_out.ahb_hreadyout && !ahb_previous_error_wait && vif.fabric_rst_n && fabric_reset_edges == 0)
       fail_repeated("ERROR shape", "AHB ERROR without its first, waiting cycle");
     if (ahb_previous_error_wait && vif.fabric_rst_n && !(fabric_out.ahb_hresp))
       fail_repeated("ERROR shape", "AHB ERROR response dropped HRESP in its second cycle");
     ahb_previous_error_wait = fabric_out.ahb_hresp && !fabric_out.ahb_hreadyout;
 
-    // The slave leaves reset on the second edge after the pin rises, so HREADYOUT
-    // is still low as sampled there and high, with the slave idle, at the third
-    if (!vif.fabric_rst_n)
-      fabric_release_edges = 0;
-    else if (fabric_release_edges < 3) begin
-      fabric_release_edges++;
-      if (fabric_release_edges < 3 && fabric_out.ahb_hreadyout)
-        fail_repeated("fabric reset release", $sformatf("AHB HREADYOUT high at fabric edge %0d after the reset pin rose", fabric_release_edges));
-      if (fabric_release_edges == 3 && !fabric_out.ahb_hreadyout && !block_data_phase)
-        fail_repeated("fabric reset release", "AHB HREADYOUT still low at the third fabric edge after the reset pin rose");
-    end
-
-    // On a shared bus a slave out of reset must not hold the bus unless it owns the data phase
-    if (vif.ahb_shared && vif.fabric_rst_n && fabric_release_edges >= 3 && !block_data_phase && !fabric_out.ahb_hreadyout)
+    // HREADYOUT is high at every edge where no transfer of the block is in its
+    // data phase, in the fabric reset too, as AHB-Lite asks of a slave
+    if (fabric_reset_seen && !block_data_phase && !fabric_out.ahb_hreadyout)
       fail_repeated("HREADYOUT idle", "AHB HREADYOUT low while no transfer of the block is in its data phase");
+    if (!vif.fabric_rst_n)
+      fabric_reset_seen = 1'b1;
     fabric_reset_edges = vif.fabric_rst_n ? 0 : fabric_reset_edges + 1;
     -> fabric_tick;
   endfunction
@@ -167,8 +156,6 @@
       ahb_busy = 1'b0;
       return;
     end
-    if (!vif.fabric_rst_n)
-      fail($sformatf("AHB address phase of %h accepted while the fabric reset is asserted", address));
 
     ahb_drive(1'b0, 8'(rng.next32()), IDLE, 1'(rng.range(0, 1)), 3'(rng.range(0, 7)), wdata);
     waits = 0;

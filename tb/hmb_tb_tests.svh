@@ -1267,8 +1267,8 @@
     join
     if (error)
       fail("AHB write of CONTROL presented during a fabric reset answered ERROR");
-    if (address_edge != 3)
-      fail($sformatf("AHB write presented during a fabric reset accepted at fabric edge %0d after the release, expected 3", address_edge));
+    if (address_edge != 0)
+      fail($sformatf("AHB write presented during a fabric reset: address phase ended at fabric edge %0d after the release, expected in the reset", address_edge));
     flush_finish(flush_started, errors_before, 0);
     reg_expect(CONTROL, 32'h1);
 
@@ -1286,8 +1286,8 @@
     join
     if (error || value != model.mapped_pages)
       fail($sformatf("AHB read of MAPPED_PAGES presented during a fabric reset gave %0d, error %0d", value, error));
-    if (address_edge != 3)
-      fail($sformatf("AHB read presented during a fabric reset accepted at fabric edge %0d after the release, expected 3", address_edge));
+    if (address_edge != 0)
+      fail($sformatf("AHB read presented during a fabric reset: address phase ended at fabric edge %0d after the release, expected in the reset", address_edge));
 
     // A write presented in the first fabric cycle after the release
     fabric_wait();
@@ -1299,8 +1299,8 @@
     ahb_reset_transfer(1'b1, LIST_ADDR_HI, 32'h0BAD_CAFE, rdata, error, address_edge);
     if (error)
       fail("AHB write presented in the first fabric cycle after a fabric reset answered ERROR");
-    if (address_edge != 3)
-      fail($sformatf("AHB write presented in the first fabric cycle after a fabric reset accepted at edge %0d, expected 3", address_edge));
+    if (address_edge != 1)
+      fail($sformatf("AHB write presented in the first fabric cycle after a fabric reset: address phase ended at edge %0d, expected 1", address_edge));
     reg_expect(LIST_ADDR_HI, 32'h0BAD_CAFE);
     reg_expect(STATUS, STATUS_OPEN, STATUS_OPEN | STATUS_DISABLED | STATUS_FLUSHING | STATUS_LOADING);
     drain();
