@@ -109,7 +109,7 @@ A request hits when its line is valid in the cache, no miss of that line is pend
 Address map of the cache
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The line address is ``offset[27:6]`` (64-byte lines), the bank is ``offset[7:6]`` and the set is ``offset[12:8] ^ offset[17:13]``. The cache holds 32 KiB: four banks of 32 sets and four ways. A victim is chosen by tree pseudo-LRU among the ways that no pending miss of the set has reserved, and invalid ways are taken first. The mapping is visible only in timing and in which lines stay resident, never in data.
+The line address is ``offset[27:6]`` (64-byte lines), the bank is ``offset[7:6]`` and the set is ``offset[12:8] ^ offset[17:13]``. The cache holds 32 KiB: four banks of 32 sets and four ways. A victim is chosen by tree pseudo-LRU among the ways that no pending miss of the set has reserved, and invalid ways are taken first. A line that a fill installs while requests to it are waiting keeps its way until each of those requests has been looked up again, so they complete without another fill of the line unless a tag parity error invalidates it. The mapping is visible only in timing and in which lines stay resident, never in data.
 
 Ordering
 ~~~~~~~~

@@ -148,7 +148,7 @@ Units
      - The only modules that name kit cells or macros
      - With their users
 
-An MSHR holds the line address, the victim way, the victim's line address and dirty flag, the write-back buffer line, its state and four read slots (port, tag, word). A park entry holds a whole request (port, write flag, tag, ``offset[27:4]`` and write data) with its valid, ready and failed flags and its place in the line's order.
+An MSHR holds the line address, the victim way, the victim's line address and dirty flag, the write-back buffer line, its state and four read slots (port, tag, word). A park entry holds a whole request (port, write flag, tag, ``offset[27:4]`` and write data) with its valid, ready and failed flags, its place in the line's order and, from an install of its line until its next lookup, a mark with the installed way.
 
 The spare cells belong to no unit. The placement stage adds them to the flat netlist (see Metal-only fixes).
 
@@ -384,13 +384,13 @@ Every lookup ends in TC with exactly one outcome. The tests are made in this ord
 #. Park behind the line. A new request to a line that has parked requests parks behind them. This test comes before hit and merge so that a read never passes an earlier write of its own port. Retries skip it, since they are the parked requests.
 #. Hit. The data macro is read or written in DA, pseudo-LRU is updated and a write sets dirty. The response leaves at the hit time.
 #. Merge. A read to a line with a pending MSHR that has a free read slot and whose fill has not yet arrived takes that slot.
-#. Allocate. A miss finds a free MSHR and a way of the set that no other MSHR has reserved. The victim's valid bit clears at once. A read takes the first read slot of the new MSHR. A write allocates and parks in the same cycle, because an MSHR holds no write data.
-#. Park in every other case. That is a write to a pending line, a read to a pending line whose read slots are full or whose fill has arrived, and a miss with no free MSHR or with every way of the set reserved.
+#. Allocate. A miss finds a free MSHR and a usable way of the set, one that no other MSHR has reserved and no parked request holds (see Miss handling). The victim's valid bit clears at once. A read takes the first read slot of the new MSHR. A write allocates and parks in the same cycle, because an MSHR holds no write data.
+#. Park in every other case. That is a write to a pending line, a read to a pending line whose read slots are full or whose fill has arrived, and a miss with no free MSHR or with no usable way in the set.
 
 A parked request becomes ready to retry as follows.
 
 - A request parked on a line with an MSHR, its own included, waits for that MSHR to retire.
-- A request parked for want of a free MSHR or an unreserved way waits for any MSHR of the bank to retire.
+- A request parked for want of a free MSHR or a usable way waits for any MSHR of the bank to retire, or for a held way of the bank to be released (see Miss handling).
 - A request parked only behind other parked requests of a line that has no MSHR is ready at once.
 
 Parked requests of one line retry in arrival order. A retry is looked up like a new request and may hit, merge, allocate or park again in its own entry.
@@ -440,16 +440,28 @@ Responding work waits at most 8 cycles before it turns urgent, 4 more for slot p
 Miss handling
 -------------
 
-#. Allocation, in TC. The MSHR records the line, the victim way and, for a dirty victim, the victim's line address. The victim is chosen by tree pseudo-LRU among the ways that no other MSHR of the set has reserved, invalid ways first (the reference also chooses victims by pseudo-LRU, Section IV-D, Cache eviction).
+#. Allocation, in TC. The MSHR records the line, the victim way and, for a dirty victim, the victim's line address. The victim is chosen by tree pseudo-LRU among the usable ways of the set, invalid ways first (the reference also chooses victims by pseudo-LRU, Section IV-D, Cache eviction).
 #. Write-back reservation. A dirty victim reserves a write-back buffer line with its line address before any of its words are read. If all 32 lines are busy the MSHR waits.
 #. Victim read-out. The four victim words are read from the data macro and sent to the write-back buffer against credits. Only then does the MSHR request its fill, so a dirty victim always leaves before its refill. The write-back itself need not complete first, unlike in the reference (Section IV-D, Cache eviction), because the hold rules below keep the order that matters.
 #. Victim-line hold. The bank holds the fill request of any line that equals the victim line of another MSHR of the same bank whose read-out has not yet completed. Without it, a read of a dirty victim V that is still waiting for a buffer line would miss, allocate and fetch the host's old copy of V.
 #. Write-back buffer hold. The host port holds a fill whose line equals a line in the write-back buffer until that line's B response. If the B response is an error, the held fill fails without an AXI read. So no host read of a line overtakes a pending write-back of that line.
 #. Translation and fill. The translator finds the chunk and adds the base. The fill is one AXI read of two 256-bit beats with the bank number as its ID. Reads of one ID return in issue order, so one bank's data can neither interleave nor reorder, and beats of different banks go to different fill buffers. The host port keeps at most four reads of each bank outstanding, the figure that the interface specification gives the slave.
 #. Install. The beats fill the bank's one-line buffer. The bank writes the four words into the data macro, answers the merged reads from the buffer, and then installs the tag. The tag macro has no bit mask and each word holds two ways, so the install reads the tag word and writes it back with the new way. With one fill buffer per bank, two installs of one bank never overlap. The write cycle sets valid and retires the MSHR, and the parked requests of the line then retry and hit in order.
+#. Held way. In the install's write cycle the park queue marks every parked entry of the line with the installed way. Until each marked entry has been looked up again, the way is held: no allocation in the set may choose it as a victim, whether for a retry or a new lookup. A usable way is one that no MSHR of the set has reserved and that no marked entry holds.
 #. Failure. An error on either beat, or a base parity failure, fails the fill. The line is not installed, merged reads and parked requests of the line get ``rsp_error`` and ``fill_error`` is reported. A write-back answered with an error sets ``writeback_error``, and a fill held behind it fails the same way.
 
 The reference stalls a miss until an MSHR is free (Section IV-D, Cache misses). Here such a request parks instead, and the hits behind it keep their latency.
+
+The way is held because the retire wakes the requests that wait for a free MSHR together with the line's own parked requests, and the lowest park entry retries first. Without the hold, a request of another line of the set could take the MSHR just retired and, with the other three ways reserved, evict the line before its parked write had retried. With more lines than ways in one set every line then loses its way in turn, and no parked write completes. The MSHR itself is free at once, so misses in other sets do not wait for the hold.
+
+Each park entry compares the set of its line with the set in TC and decodes its held way. The mask comes from flops only and is ANDed into the usable ways beside the MSHR reservations, in parallel with the tag read.
+
+The hold cannot deadlock, for these reasons.
+
+- The marked entries need no MSHR and no way, because their line is valid. The first of them was waiting for the retire and is ready at once, the others follow in order, and each retry is responding work with a bounded wait.
+- A request that found no MSHR or no usable way also becomes ready when a marked entry of its bank is looked up. With every way of its set held and no MSHR busy, no retire would wake it, and retrying at once would let such requests take every retry turn ahead of the marked entries.
+- A marked retry that misses and parks again (its way was invalidated by a tag parity error) clears the marks of every entry of its line, so a way that no longer holds the line is released.
+- A core reset clears the marks with the park queue. A failed fill installs nothing and marks nothing. A flush walks the sets only once the park queue is empty, so no mark is left then.
 
 Park queue and throttle
 -----------------------
@@ -564,7 +576,7 @@ The recomputed cell budget below comes to about 10,400 um2, which would give abo
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. Two changes followed the freeze. The first fixed a failing test. At a failed fill the park queue now marks every entry of the line, not only those waiting on its MSHR (``test=parked_errors``, see the verification notes). The second added the ``REVISION`` register, whose bits come from tie cells (see Metal-only fixes). The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
+The RTL is frozen. Three changes followed the freeze. The first fixed a failing test. At a failed fill the park queue now marks every entry of the line, not only those waiting on its MSHR (``test=parked_errors``, see the verification notes). The second added the ``REVISION`` register, whose bits come from tie cells (see Metal-only fixes). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again (see Miss handling), which added four flops per park entry (a mark, the way and a wait flag). At four MSHRs per bank that is 176 flops, and the flat synthesis grew from 74,245 to 76,194 cells. The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
 
 .. list-table::
    :header-rows: 1

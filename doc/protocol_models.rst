@@ -183,7 +183,16 @@ Merge in the install cycle (``CLOSE_AT_FILL``)
 Forced bubble and ready drop (``RESERVATION``)
    With a single ready drop instead of the reservation, the bank's merged answer for port 0 waits while port 1 hits the bank and port 0 sends requests to the peer. The one cycle in which port 0's ready is low does not meet a bank bubble, and from then on port 0 has a peer grant in every bubble, so the answer waits past any bound. A park retry starves in the same way. The reservation holds port 0's ready low until its slot is empty, and the bank issues the work in its next permitted bubble. Testbench case: exactly that traffic, with every tag answered within a bound.
 
-We also found a cost that breaks no property. A request that parks while no MSHR holds its line is ready at once. When every MSHR is busy with other lines, its retry parks again in every free cycle, and under hit traffic it turns urgent every eight cycles, reserves its port and costs the bank a forced bubble, for as long as the other fills take. The pipeline model reaches this state. We propose that an entry whose retry found no free MSHR or no unreserved way stays not ready until an MSHR of its bank retires. The workload run with a miss-heavy footprint would show the cost in accesses per cycle.
+Livelock
+--------
+
+The deadlock check asks only that a state with no request outstanding can be reached from every state. A livelock in which the bank always makes the same choice of retry passes it, because another choice would have ended the run. Neither model therefore shows that every parked request completes.
+
+Without a hold on the installed line the RTL has such a livelock. Take more write misses to one set than it has ways, with every MSHR busy. At an install the requests that wait for a free MSHR become ready together with the line's own parked write, and the bank retries the lowest park entry first. A request of another line then takes the MSHR just freed and, with the other three ways reserved, evicts the line just installed, still clean, before its write has retried. The write misses and parks again, and the same happens to every line of the set in turn. The bank keeps fetching the set's lines in rotation and the park queue keeps the ports closed.
+
+The RTL therefore keeps the way of an installed line out of victim choice until every request parked on the line at the install has been looked up again (the plan, Miss handling). The models do not have this hold. Both let another miss take the installed way before the line's parked requests retry, so their checks do not cover it.
+
+In the RTL a request that parks for want of a free MSHR or a usable way waits for any MSHR of its bank to retire or for a held way to be released. The pipeline model makes such a request ready at once. Its retry then parks again in every free cycle, and under hit traffic it turns urgent every eight cycles, reserves its port and costs the bank a forced bubble, for as long as the other fills take.
 
 Left out
 --------
@@ -194,3 +203,4 @@ Left out
 - A pipeline model of the peer bank's own tables. The peer stands for the other banks.
 - The real urgency and gap in the peer configuration, and an active peer at the real timing.
 - The pseudo-LRU state, which the nondeterministic victim choice covers.
+- The held way of an installed line, and so any check that every parked request completes (see Livelock).

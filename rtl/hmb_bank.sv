@@ -225,6 +225,7 @@ module hmb_bank #(
   logic [MSHRS-1:0][3:0][1:0] mshr_slot_word;
 
   logic [PARK_DEPTH-1:0]      park_same_line;
+  logic [3:0]                 park_held_ways;
   logic                       park_empty;
   logic [PARK_DEPTH-1:0]      park_eligible;
   logic [PARK_DEPTH-1:0][1:0] park_entry_port;
@@ -509,7 +510,7 @@ module hmb_bank #(
   assign mshr_hit    = |mshr_match;
   assign merge_ok    = !tc_write && |(mshr_match & mshr_mergeable);
 
-  assign usable_ways  = ~mshr_reserved;
+  assign usable_ways  = ~mshr_reserved & ~park_held_ways;
   assign victim_ok    = |usable_ways;
   assign victim_way   = victim_pick(row_valid, usable_ways, row_lru);
   assign victim_dirty = row_valid[victim_way] && row_dirty[victim_way];
@@ -578,6 +579,7 @@ module hmb_bank #(
   logic              slot_write;
   logic [MSHRS-1:0]  park_wait;
   logic              park_wait_line;
+  logic              park_wait_way;
   logic              fill_release;
 
   assign tc_answer    = tc_valid && tc_kind == OP_ANSWER;
@@ -596,11 +598,12 @@ module hmb_bank #(
   assign slot_write  = outcome_merge || (outcome_alloc && !tc_write);
 
   // A parked request waits for the MSHR of its line, for the MSHR it
-  // allocates in the same cycle (a write miss), or for any retire when no
-  // MSHR or way was free. Only flops select the case.
+  // allocates in the same cycle (a write miss), or for any retire or held
+  // way release when no MSHR or way was free. Only flops select the case.
   always_comb begin
     park_wait      = '0;
     park_wait_line = 1'b0;
+    park_wait_way  = 1'b0;
     if (mshr_hit) begin
       park_wait      = mshr_match;
       park_wait_line = 1'b1;
@@ -611,7 +614,8 @@ module hmb_bank #(
         park_wait[i] = mshr_free_index == 3'(i);
       park_wait_line = 1'b1;
     end else begin
-      park_wait = mshr_busy;
+      park_wait     = mshr_busy;
+      park_wait_way = 1'b1;
     end
   end
 
@@ -760,7 +764,9 @@ module hmb_bank #(
     .rst_n          (rst_n),
     .test_en        (test_en),
     .lookup_line    (tc_line),
+    .lookup_set     (tc_set),
     .same_line      (park_same_line),
+    .held_ways      (park_held_ways),
     .empty          (park_empty),
     .throttle       (throttle),
     .insert         (tc_slot && outcome_park),
@@ -772,11 +778,14 @@ module hmb_bank #(
     .insert_wdata   (tc_wdata),
     .park_wait      (park_wait),
     .park_wait_line (park_wait_line),
+    .park_wait_way  (park_wait_way),
     .retry          (tc_lookup && tc_kind == OP_RETRY),
     .retry_leave    (tc_lookup && tc_kind == OP_RETRY && !outcome_park),
     .retry_index    (tc_index),
     .retire_mask    (retire_mask),
     .retire_fail    (tc_retire && tc_failed),
+    .retire_install (tc_tag_write),
+    .retire_way     (mshr_way[retire_index]),
     .retire_line    (mshr_line[retire_index]),
     .eligible       (park_eligible),
     .entry_port     (park_entry_port),

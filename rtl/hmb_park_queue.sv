@@ -9,7 +9,9 @@ module hmb_park_queue #(
 
   // Line compare, TC
   input  logic [21:0]      lookup_line,
+  input  logic [4:0]       lookup_set,
   output logic [DEPTH-1:0] same_line,
+  output logic [3:0]       held_ways,        // ways of the set kept for parked requests
   output logic             empty,
   output logic             throttle,
 
@@ -25,6 +27,7 @@ module hmb_park_queue #(
   // Wait condition of a new or retried entry
   input  logic [MSHRS-1:0] park_wait,
   input  logic             park_wait_line,
+  input  logic             park_wait_way,    // no MSHR or no way was free
 
   // Retried entry, TC
   input  logic             retry,
@@ -34,6 +37,8 @@ module hmb_park_queue #(
   // MSHR retire, TC
   input  logic [MSHRS-1:0] retire_mask,
   input  logic             retire_fail,
+  input  logic             retire_install,
+  input  logic [1:0]       retire_way,
   input  logic [21:0]      retire_line,
 
   // Retry selection
@@ -57,6 +62,9 @@ module hmb_park_queue #(
   logic [DEPTH-1:0][MSHRS-1:0] wait_q;
   logic [DEPTH-1:0]            next_valid_q;
   logic [DEPTH-1:0][3:0]       next_index_q;
+  logic [DEPTH-1:0]            way_wait_q;
+  logic [DEPTH-1:0]            held_q;
+  logic [DEPTH-1:0][1:0]       held_way_q;
 
   logic [DEPTH-1:0][1:0]       port_q;
   logic [DEPTH-1:0][3:0]       tag_q;
@@ -69,6 +77,8 @@ module hmb_park_queue #(
   logic [DEPTH-1:0]            retry_onehot;
   logic [DEPTH-1:0]            tail;
   logic [DEPTH-1:0]            wake_head;
+  logic [DEPTH-1:0]            retire_same;
+  logic                        held_release;
   logic                        free_found;
   logic [3:0]                  free_index;
   logic [4:0]                  count_q;
@@ -82,6 +92,26 @@ module hmb_park_queue #(
 
   assign tail  = same_line & ~next_valid_q;
   assign empty = ~|valid_q;
+
+  // RETIRING LINE
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      retire_same[i] = valid_q[i] && line_q[i] == retire_line;
+  end
+
+  // HELD WAYS
+  // An install marks the parked entries of its line, and the way stays out
+  // of victim choice until each marked entry has been looked up again. The
+  // mask comes from flops only, so it settles during the tag read.
+  always_comb begin
+    held_ways = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (held_q[i] && (line_q[i][6:2] ^ line_q[i][11:7]) == lookup_set)
+        held_ways[held_way_q[i]] = 1'b1;
+    end
+  end
+
+  assign held_release = retry && |(held_q & same_line);
 
   // FREE ENTRY
   always_comb begin
@@ -134,6 +164,8 @@ module hmb_park_queue #(
       wait_q       <= '0;
       next_valid_q <= '0;
       next_index_q <= '0;
+      way_wait_q   <= '0;
+      held_q       <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (insert_onehot[i])
@@ -144,14 +176,30 @@ module hmb_park_queue #(
         if (!valid_q[i] || (retry && retry_onehot[i])) begin
           wait_q[i]      <= park_wait;
           wait_line_q[i] <= park_wait_line;
-        end else if (|(wait_q[i] & retire_mask)) begin
+        end else if (|(wait_q[i] & retire_mask) || (way_wait_q[i] && held_release)) begin
           wait_q[i] <= '0;
         end
 
+        // An entry that found no MSHR or no way also wakes when a held way
+        // is released, since no MSHR may be busy to wake it.
+        if (!valid_q[i] || (retry && retry_onehot[i]))
+          way_wait_q[i] <= park_wait_way;
+        else if (|(wait_q[i] & retire_mask) || held_release)
+          way_wait_q[i] <= 1'b0;
+
         if (!valid_q[i])
           failed_q[i] <= 1'b0;
-        else if (!(retry && retry_onehot[i]) && retire_fail && ((|(wait_q[i] & retire_mask) && wait_line_q[i]) || line_q[i] == retire_line))
+        else if (!(retry && retry_onehot[i]) && retire_fail && ((|(wait_q[i] & retire_mask) && wait_line_q[i]) || retire_same[i]))
           failed_q[i] <= 1'b1;
+
+        // A retry of the line that parks again has missed, and the way is
+        // released for the entries behind it as well.
+        if (!valid_q[i] || (retry && retry_onehot[i]))
+          held_q[i] <= 1'b0;
+        else if (retry && !retry_leave && same_line[i])
+          held_q[i] <= 1'b0;
+        else if (retire_install && retire_same[i])
+          held_q[i] <= 1'b1;
 
         if (!valid_q[i])
           head_q[i] <= ~|same_line;
@@ -166,6 +214,13 @@ module hmb_park_queue #(
         if (!next_valid_q[i])
           next_index_q[i] <= free_index;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (retire_install && retire_same[i])
+        held_way_q[i] <= retire_way;
     end
   end
 
@@ -206,7 +261,7 @@ module hmb_park_queue #(
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
-      eligible[i] = valid_q[i] && head_q[i] && ~|wait_q[i];
+      eligible[i] = valid_q[i] && head_q[i] && ~|wait_q[i] && !way_wait_q[i];
   end
 
   always_comb begin
