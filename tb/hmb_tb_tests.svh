@@ -1234,11 +1234,13 @@
     drain();
 
     // A flush written while the fabric domain is in reset, with traffic going
-    // on. The write waits in its address phase, so the ports stay open until
-    // the release and the flush starts only after it.
+    // on. The write is held in its data phase, so the ports stay open until
+    // the release and the flush starts only after it. The 256 lines are
+    // brought in first, since miss traffic may close the ports for longer than
+    // the window checked.
     for (int p = 0; p < 4; p++)
       stream_range(p, 28'h0, 256, 30);
-    cycles(300);
+    cycles(1500);
     fabric_wait();
     #0.9;
     vif.fabric_rst_n = 1'b0;
