@@ -5,7 +5,7 @@ The testbench checks the block at its ports against the interface specification.
 
 The AXI slave model reorders read data between IDs, interleaves the beats of different IDs, has random and programmable latency on every channel, and answers SLVERR on chosen fills, write-backs and descriptor reads. A directed test can instead hold every ready high and return each read at a fixed latency, with its two beats back to back. It also checks the host side: channel stability, burst lengths, IDs and bank numbers, that no fill overtakes a pending write-back of its line, and that every write-back carries only values its word has held.
 
-In most runs the block is the only slave on its AHB bus, so its ``ahb_hready`` input is its own ``ahb_hreadyout``. For ``test=ahb_shared_bus`` the testbench adds a second slave, which holds one word and inserts a set number of wait states, and an interconnect that returns the HREADYOUT of the slave owning the current data phase. HREADY is high when that data phase is an IDLE, so an address phase to the block can end while the block is in reset. On the shared bus the block's ``ahb_hreadyout`` must also be high at every edge at which it is out of reset and owns no data phase.
+In most runs the block is the only slave on its AHB bus, so its ``ahb_hready`` input is its own ``ahb_hreadyout``. For ``test=ahb_shared_bus`` the testbench adds a second slave, which holds one word and inserts a set number of wait states, and an interconnect that returns the HREADYOUT of the slave owning the current data phase. HREADY is high when that data phase is an IDLE, so an address phase to the block can end while the block is in reset. In every run the block's ``ahb_hreadyout`` must be high at every fabric edge at which no transfer of the block is in its data phase, in the fabric reset too.
 
 Runs
 ----
@@ -45,7 +45,7 @@ The sign-off tool runs the bench with Verilator, once per run, and takes at most
 Results
 -------
 
-With the three seeds of ``test=random`` as separate runs, all twelve runs of that list pass on the RTL of commit 01cc8b7. Of the present list, ``test=set_conflict`` and ``test=ahb_shared_bus`` fail on the RTL of commit d844475 and the other ten pass (below). ``test=parked_errors`` failed on the frozen RTL of commit 8c4f304, and the park queue was changed for it (below). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
+All twelve runs pass on the RTL of commit 3dcbf02. Of that list, ``test=set_conflict`` and ``test=ahb_shared_bus`` fail on the RTL of commit d844475 and the other ten pass (below). With the three seeds of ``test=random`` as separate runs, all twelve runs of the earlier list pass on the RTL of commit 01cc8b7. ``test=parked_errors`` failed on the frozen RTL of commit 8c4f304, and the park queue was changed for it (below). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
 
 Sign-off (``signoff run --only design,bench,coverage,mutants``) on the RTL of commit 01cc8b7 passes all four: 27 of 30 mutants caught over all modules and 18 of 20 in control logic, 98.7% of lines and 97.5% of branches covered. Before that change the tool judged neither coverage nor mutants, since it requires every run to pass first; on the other eleven runs and the RTL of commit 8c4f304 coverage was 98.7% of lines and 97.5% of branches. The survivors, and why no port-level test reaches them:
 
@@ -78,7 +78,7 @@ Commit 01cc8b7 marks every valid entry of the retiring line at a failed retire: 
 Set conflict and shared AHB bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both runs fail on the RTL of commit d844475, and both stay in the list as misses.
+Both runs fail on the RTL of commit d844475 and pass on that of commit 3dcbf02, which holds an installed line's way for its parked requests and holds an AHB transfer whose address phase ends in the fabric reset (the plan, sections Miss handling and Register crossing).
 
 In ``test=set_conflict`` the bank refills the lines of the set in rotation. At a read latency of 4 cycles all nine writes are acknowledged, the last one about 250 cycles after the first acceptance, but eight of the nine lines are fetched two to four times. At 5 cycles only the first write is acknowledged within 500 cycles and the rotation does not end, so the run stops there:
 
@@ -99,7 +99,7 @@ In ``test=ahb_shared_bus`` the transfers of both slaves pass when no reset is in
 
 The block holds the data phase for 4 or 5 cycles when the address phase ended in reset and for 1 or 2 cycles when it ended after the release, and then answers OKAY without performing the transfer. Nine writes and nine reads fail in all. The block's ``ahb_hreadyout`` was never low outside a data phase of its own.
 
-The sign-off tool judges coverage and mutants only when every run passes, so neither is judged until the RTL passes both runs.
+With the mended AHB slave, ``ahb_hreadyout`` is high in the fabric reset, so the checks of the other runs changed with the interface specification: the bench now requires it high at every edge without a data phase of the block, and a transfer presented in the reset ends its address phase there. ``test=resets`` also brings its 256 lines in for 1,500 cycles, in place of 300, before the fabric reset in which a flush is written, because with held ways the miss traffic had closed the ports for the whole 10-cycle window that the run checks.
 
 Netlist checks of our own
 -------------------------
