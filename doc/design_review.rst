@@ -129,3 +129,18 @@ Every fix below is part of the design plan. The last column names the testbench 
      - none
      - None needed.
      - ``test=registers`` (read of ``REVISION``, ignored writes, ERROR at 0x24 and at a spread of higher addresses), ``test=resets`` (read after a core reset)
+   * - 24
+     - Nine write misses from three ports to nine lines of bank 1, set 10, into an empty cache, with fills 4 cycles after each AR. At each tag install the requests parked for want of an MSHR become ready a cycle before the installed line's own parked write. One of them retries first, takes the MSHR just retired and, with the other three ways reserved, evicts the line just installed, still clean. The set's lines are then fetched in rotation, one write is acknowledged and the west ports stay closed.
+     - serious
+     - A line that a fill installs keeps its way while requests parked on it wait: the park queue marks those entries with the way, and no allocation in the set chooses it until each has been looked up again. An entry parked for want of an MSHR or a way also waits for such a release. The plan, section Miss handling (Held way), gives the reasons it cannot deadlock.
+     - ``test=set_conflict`` (the nine writes at read latencies 1 to 8, each line filled once; mixed traffic to 7 to 12 lines of one set)
+   * - 25
+     - The register fabric has a second slave. A write of ``LIST_ADDR_HI`` is presented while ``fabric_rst_n`` is low, and its address phase ends because HREADY comes from the other slave. The slave ignores address phases in reset, answers the data phase OKAY and never performs the write. A read there returns 0 with OKAY.
+     - serious
+     - The slave records every address phase that ends with HREADY high, also in reset, in flops without reset. A transfer of its own that ends its address phase in the fabric reset is held with wait states and performed after the release. ``ahb_hreadyout`` is high in reset while no such transfer is held.
+     - ``test=ahb_shared_bus`` (HREADY from a second slave, writes and reads whose address phase ends in the reset or just after it), ``test=resets``
+   * - 26
+     - The synchronised copy of each reset falls as soon as its pin falls, at any time against the other clock, and is used there as data. A fabric reset at the core edge that captures a request can set ``perform_q`` and leave the capture gate shut, so the previous access is performed again. A core reset at a read's completing fabric edge can leave the AHB state machine at IDLE with the read-data gate shut.
+     - serious
+     - Each reset copy passes a two-flop ``hmb_sync`` of the receiving clock before any logic reads it. The reset synchronisers stay for the flops that each reset clears.
+     - The run record "Reset copies used as data in the other domain" (paths from each reset pin before and after), ``test=resets``
