@@ -47,11 +47,11 @@ Results
 
 All twelve runs pass on the RTL of commit 3dcbf02. Of that list, ``test=set_conflict`` and ``test=ahb_shared_bus`` fail on the RTL of commit d844475 and the other ten pass (below). With the three seeds of ``test=random`` as separate runs, all twelve runs of the earlier list pass on the RTL of commit 01cc8b7. ``test=parked_errors`` failed on the frozen RTL of commit 8c4f304, and the park queue was changed for it (below). The workload gives 2.63 accesses per cycle, and the worst hit of any run is 9 cycles, under four-port contention for one bank.
 
-Sign-off (``signoff run --only design,bench,coverage,mutants``) on the RTL of commit 01cc8b7 passes all four: 27 of 30 mutants caught over all modules and 18 of 20 in control logic, 98.7% of lines and 97.5% of branches covered. Before that change the tool judged neither coverage nor mutants, since it requires every run to pass first; on the other eleven runs and the RTL of commit 8c4f304 coverage was 98.7% of lines and 97.5% of branches. The survivors, and why no port-level test reaches them:
+Sign-off (``signoff run --only lock,design,bench,coverage,mutants``) on the RTL and bench of commit 3dcbf02, with the AHB input copy below, passes all five: 27 of 30 mutants caught over all modules and 18 of 20 in control logic, 98.8% of lines and 97.9% of branches covered. On the RTL of commit 01cc8b7 it passed with 27 of 30 and 18 of 20 caught, 98.7% of lines and 97.5% of branches. Before that change the tool judged neither coverage nor mutants, since it requires every run to pass first; on the other eleven runs and the RTL of commit 8c4f304 coverage was 98.7% of lines and 97.5% of branches. The survivors, and why no port-level test reaches them:
 
 - ``row_lru`` never reset in one set: the pseudo-LRU bits are read only once every way of the set has been allocated, and each allocation writes them.
 - The B input buffer's second entry (``take`` stuck at 1): it fills only when a B response stalls, which happens only for a write-back dropped for a bad chunk base (below).
-- The first stage of the AHB request synchroniser never reset: the fabric side cannot raise a request within two core cycles of the core's release.
+- The first stage of the core reset's synchroniser in the fabric domain never reset: the fabric side then sees the core's release one fabric edge sooner, and its own two-flop copy follows, so the core is out of reset before the AHB slave acts on it. On the RTL of commit 01cc8b7 the third survivor was the first stage of the AHB request synchroniser never reset, which the fabric side cannot reach within two core cycles of the core's release.
 - A write-back whose chunk base fails parity must make no AXI write (``!xlat_rsp_error`` stuck at 1 in ``aw_push``): no sequence at the ports reaches it, because a bad base is written only by a load, the cache is empty at every load, and every fill in that chunk fails, so no line of the chunk can become dirty.
 - The tag-write branch taken in place of the tag-read branch, judged in the logic of ``xq_failed``: neither branch assigns ``xq_failed``, so the mutant is equivalent there.
 
@@ -147,3 +147,4 @@ Weaknesses
 - The ``test=misses`` case that fills the write-back buffer depends on which lines earlier traffic left resident. It needed a second round of reads after an RTL change shifted fill timing.
 - The reads around an install are placed by cycle from the last AXI beat. A change in the fill path's depth can move the one cycle that matters out of the 8 that are swept.
 - Verilator 5.046 can return from an event wait at once when the event fired before the wait began. The bench waits for fabric edges by counting them to avoid this.
+- Verilator 5.046 does not evaluate again logic that reads only interface members written through a virtual interface. The AHB inputs therefore reach the block through a copy that the testbench's top module makes every 50 ps. Without it, the sign-off's mutant check, which runs the bench on the RTL as Yosys writes it out, failed ``test=registers``, ``test=resets``, ``test=random`` and ``test=ahb_shared_bus`` with no mutant on ("AHB write with HSIZE 0 answered OKAY"), because the legality of an address phase is registered from HADDR and HSIZE alone.

@@ -57,6 +57,34 @@ module isopod_hmb_tb;
   logic         ahb_hresp;
   logic [15:0]  scan_out;
   wire          ahb_hready_bus;
+
+  // AHB INPUTS
+  // The bench class drives the AHB inputs through its virtual interface. The
+  // simulator (Verilator 5.046) does not evaluate again logic that reads only
+  // such members: a gate of HADDR and HSIZE in front of a register kept its
+  // value from time zero. A process of this module copies them every 50 ps,
+  // so the block sees them within that of the bench's drive, well ahead of
+  // the edge.
+  logic         ahb_hsel_in;
+  logic [7:0]   ahb_haddr_in;
+  logic [1:0]   ahb_htrans_in;
+  logic         ahb_hwrite_in;
+  logic [2:0]   ahb_hsize_in;
+  logic [31:0]  ahb_hwdata_in;
+  logic         ahb_hsel_other_in;
+  logic         ahb_shared_in;
+
+  always begin
+    ahb_hsel_in       = bench_if.ahb_hsel;
+    ahb_haddr_in      = bench_if.ahb_haddr;
+    ahb_htrans_in     = bench_if.ahb_htrans;
+    ahb_hwrite_in     = bench_if.ahb_hwrite;
+    ahb_hsize_in      = bench_if.ahb_hsize;
+    ahb_hwdata_in     = bench_if.ahb_hwdata;
+    ahb_hsel_other_in = bench_if.ahb_hsel_other;
+    ahb_shared_in     = bench_if.ahb_shared;
+    #0.05;
+  end
   bus_outputs   bus;
 
   // AHB INTERCONNECT
@@ -71,7 +99,7 @@ module isopod_hmb_tb;
 
   assign other_hreadyout = data_owner != OWNER_OTHER || other_waits == 0;
 
-  assign ahb_hready_bus = !bench_if.ahb_shared       ? ahb_hreadyout   :
+  assign ahb_hready_bus = !ahb_shared_in              ? ahb_hreadyout   :
                           data_owner == OWNER_BLOCK  ? ahb_hreadyout   :
                           data_owner == OWNER_OTHER  ? other_hreadyout :
                                                        1'b1;
@@ -85,16 +113,16 @@ module isopod_hmb_tb;
 
   always @(posedge bench_if.fabric_clk) begin
     if (data_owner == OWNER_OTHER && other_hreadyout && other_write)
-      other_word <= bench_if.ahb_hwdata;
+      other_word <= ahb_hwdata_in;
     if (ahb_hready_bus) begin
-      if (bench_if.ahb_hsel && bench_if.ahb_htrans[1])
+      if (ahb_hsel_in && ahb_htrans_in[1])
         data_owner <= OWNER_BLOCK;
-      else if (bench_if.ahb_hsel_other && bench_if.ahb_htrans[1])
+      else if (ahb_hsel_other_in && ahb_htrans_in[1])
         data_owner <= OWNER_OTHER;
       else
         data_owner <= OWNER_NONE;
       other_waits <= bench_if.other_wait_states;
-      other_write <= bench_if.ahb_hwrite;
+      other_write <= ahb_hwrite_in;
     end
     else if (data_owner == OWNER_OTHER && other_waits > 0)
       other_waits <= other_waits - 1;
@@ -249,12 +277,12 @@ module isopod_hmb_tb;
     .axi_bready    (axi_bready),
     .axi_bid       (drive.axi_bid),
     .axi_bresp     (drive.axi_bresp),
-    .ahb_hsel      (bench_if.ahb_hsel),
-    .ahb_haddr     (bench_if.ahb_haddr),
-    .ahb_htrans    (bench_if.ahb_htrans),
-    .ahb_hwrite    (bench_if.ahb_hwrite),
-    .ahb_hsize     (bench_if.ahb_hsize),
-    .ahb_hwdata    (bench_if.ahb_hwdata),
+    .ahb_hsel      (ahb_hsel_in),
+    .ahb_haddr     (ahb_haddr_in),
+    .ahb_htrans    (ahb_htrans_in),
+    .ahb_hwrite    (ahb_hwrite_in),
+    .ahb_hsize     (ahb_hsize_in),
+    .ahb_hwdata    (ahb_hwdata_in),
     .ahb_hready    (ahb_hready_bus),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
