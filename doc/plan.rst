@@ -577,7 +577,7 @@ The recomputed cell budget below comes to about 10,400 um2, which would give abo
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. Three changes followed the freeze. The first fixed a failing test. At a failed fill the park queue now marks every entry of the line, not only those waiting on its MSHR (``test=parked_errors``, see the verification notes). The second added the ``REVISION`` register, whose bits come from tie cells (see Metal-only fixes). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again (see Miss handling), which added four flops per park entry (a mark, the way and a wait flag). At four MSHRs per bank that is 176 flops, and the flat synthesis grew from 74,245 to 76,194 cells. The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
+The RTL is frozen. Four changes followed the freeze. The first fixed a failing test. At a failed fill the park queue now marks every entry of the line, not only those waiting on its MSHR (``test=parked_errors``, see the verification notes). The second added the ``REVISION`` register, whose bits come from tie cells (see Metal-only fixes). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again (see Miss handling), which added four flops per park entry (a mark, the way and a wait flag). At four MSHRs per bank that is 176 flops, and the flat synthesis grew from 74,245 to 76,194 cells. The fourth holds an AHB transfer whose address phase ends in the fabric reset until the release, and passes each reset copy through a synchroniser of the receiving clock before logic reads it (see Register crossing), which added 14 flops. With all four the synthesis gives 76,502 cells and 12,252 um2, 53.0% of the core with the macros at the floorplan. The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
 
 .. list-table::
    :header-rows: 1
