@@ -6,7 +6,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 10 (RTL commit 01cc8b7, flow commit 2970345), built by one `make signoff` from a clean checkout, routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: release 1.2 is signed off; the head of the repository, which adds the base for metal-only fixes (the `REVISION` register, spare cells and flow changes, section Release 1.3 base, in progress), is not. Its first build from a clean checkout (final 13, commit f95e6d9) gave SIGNOFF FAIL on one check, electrical: three scan-enable pins at 334 ps of slew against 320 ps.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. Nothing is pending. Release 1.2 (commit 812bd01) is final 10: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
+**Status: release 1.2 is signed off; the head of the repository, which adds the base for metal-only fixes (the `REVISION` register, spare cells and flow changes, section Release 1.3 base, in progress), is not. Its first build from a clean checkout (final 13, commit f95e6d9) gave SIGNOFF FAIL on one check, electrical: three scan-enable pins at 334 ps of slew against 320 ps.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 (commit 812bd01) is final 10: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
 The RTL was frozen at commit 8c4f304. Four changes followed the freeze. The first fixed a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 8's netlist. The second, after release 1.2, added the read-only `REVISION` register at 0x20, whose bits come from tie cells so that a metal-only fix can change them (commit d844475, with its own row in the review table). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again, so that no other miss of the set can take it before them (the plan, Miss handling; `test=set_conflict`, where nine write misses to one set had livelocked the bank). The fourth makes the AHB slave record every address phase, also in the fabric reset, and hold a transfer of its own whose address phase ends there until the release, with `ahb_hreadyout` high in reset otherwise (`test=ahb_shared_bus`, where such transfers had been dropped and answered OKAY), and passes each reset copy of the other clock domain through a two-flop synchroniser before any logic reads it (`runs/reset_paths.rst`). The third and fourth are commits b2874a0 and 1b80c15, with rows 24 to 26 of the review table; with them the synthesis gives 76,502 cells (74,226 before) and the floorplan 53.0% utilization.
 
@@ -25,7 +25,7 @@ Every figure below is from the `make signoff SIGNOFF_FLAGS=--record` run of fina
 | Electrical | no slew, capacitance or fanout miss | no miss; worst slew 300.7 ps at SS, 288.3 ps at TT, 289.6 ps at FF against 320 ps (final 2: 1,512 misses); worst capacitance 12.57 fF against 23.04 fF | electrical |
 | Clock pin slew | 60 ps at TT (the kit's bar) | 42.0 ps at TT, 0 of 21,370 clock pins over (final 1: 379 ps) | clocks |
 | Port skew | within the sign-off bar | core_clk 50.4 ps at SS in func against 55.6 ps, no port register over; 36.6 ps at TT, 29.2 ps at FF; fabric_clk 4.7 ps | clocks |
-| Cells | about 50,000 cell instances | missed: 74,168 cells at synthesis (1.5 times); 68,685 in the sign-off's size count; 105,072 standard cells routed, taps and fill apart (2.1 times). The host port needs 3,372 flops against the 1,400 first budgeted because the write-back buffer macro has no bit mask, the logic takes about 2.4 cells per flop against 1.7 because the banks and the east column steer 128-bit words with few registers, and the flow adds tie, scan, port buffer, repair and clock tree cells after synthesis. | size, final netlist |
+| Cells | about 50,000 cell instances | missed: 74,168 cells at synthesis (1.5 times), 68,685 in the sign-off's size count and 105,072 standard cells routed, taps and fill apart (2.1 times); the RTL of the head synthesises to 76,502. The cause is that the planned 21,400 flops, 3,372 of them in the host port because the write-back buffer macro has no bit mask, take about 2.4 logic cells each to steer 128-bit words, and the flow then adds scan, tie, port buffer, repair and clock tree cells. | size, final netlist |
 | Outline | 1.5:1, 52% starting utilization | die 275.400 x 183.600 um (50,563 um2), core 271.080 x 179.280 um, fixed at RTL freeze; 52.0% at the floorplan, 63% routed | size, goals, own outline check |
 | Routing layers | M1 to M7 signal, M8 and M9 power | routed on M2 to M7, no overflow at global route, no violation after the ECO routes; routing, drc and lvs pass | routing, drc, lvs |
 | SLVT share | at most 25% of cells | 0% (1,794 LVT of 105,072, the rest RVT) | own check |
@@ -82,6 +82,7 @@ Open:
 - The ECO rounds' routes lose setup against their plans (final 13: 55.2 ps in round 1, 20.4 ps in round 2). The scaled estimate and the give-back of extracted parasitics at the head are measured on round 1 only (`runs/eco_estimate.rst`), the give-back not yet routed.
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,260 s on the landing of 812bd01 and 1,666 s on an earlier one with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
+- The cell count misses the requirement's about 50,000 cell instances (Targets and results). The locked size setting is 100,000 cells, and the sign-off's size check passes up to 1.5 times that at synthesis, so it does not judge the requirement; the miss stands in `signoff/pending` as a row of our own.
 - Weaknesses of the bench are listed in `doc/verification.rst`; 3 of the 30 mutants of the sign-off's draw survive.
 
 ## Release 1.3 base, in progress
@@ -155,6 +156,6 @@ The whole sign-off:
 
     make signoff
 
-It builds every stage that is not current (synthesis, floorplan, power grid, placement with scan stitching and port buffers, clock tree, global route with repair rounds, detailed route, the two ECO rounds, the swap stage, fill and extraction, GDS), runs `signoff run signoff/isopod_hmb.toml` on the result in both modes, and then our own checks of the final database (`scripts/own_checks`: scan shift through every chain, a four-state reset simulation, the SLVT share, the outline, and each bank's worst hit-path slack). `make own-checks-fail` shows each of our checks failing on a bad input. A miss that stays open would stand in `signoff/pending` with its reason; nothing stands there now. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` from the run's figures, and `make signoff SIGNOFF_FLAGS=--release` makes the release run, which is a run of its own (the two flags do not combine).
+It builds every stage that is not current (synthesis, floorplan, power grid, placement with scan stitching and port buffers, clock tree, global route with repair rounds, detailed route, the two ECO rounds, the swap stage, fill and extraction, GDS), runs `signoff run signoff/isopod_hmb.toml` on the result in both modes, and then our own checks of the final database (`scripts/own_checks`: scan shift through every chain, a four-state reset simulation, the SLVT share, the outline, and each bank's worst hit-path slack). `make own-checks-fail` shows each of our checks failing on a bad input. A miss that stays open stands in `signoff/pending` with its reason; the one row there now is the cell count (Targets and results). `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` from the run's figures, and `make signoff SIGNOFF_FLAGS=--release` makes the release run, which is a run of its own (the two flags do not combine).
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `droute`, `final`, `gds`, `eco` and `eco2` (the two repair rounds on the routed database), `swap` (flavour swaps on round 2's database), `congestion`, `image`, `final-image`, `bank-paths`, `handoff`, `handoff-check`, `handoff-flat`, `handoff-check-fails` (the hand-off views, the top-level check at each corner and the flat timing of the views, see the integration notes), and `make model` (the Murphi models, outside CI). Each stage reruns when the content of its inputs changes. `FLOW_DIR` and `THREADS` select the build folder and the sign-off run's thread count; every stage that writes a database keeps its own pinned count (`flow/config.mk`: floorplan, power grid and placement 8, clock tree 6, global route 8, detailed route 12, both ECO rounds 13, swap and final 13), since results depend on it. Up to commit 15e9725 ECO round 1 was pinned at 8 threads and the first three stages followed `THREADS`.
