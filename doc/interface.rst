@@ -487,7 +487,7 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. ``req<p>_ready`` is low while the core domain is in reset and until the next load completes.
 
-The AHB slave cannot refuse an address phase, because it ends at every edge where ``ahb_hready`` is high, and that comes from the slave that owns the data phase. The slave therefore records every address phase, also in reset. A transfer to it whose address phase ends while the fabric domain is in reset is held in its data phase with wait states until the slave has left reset and the access has crossed to the core and back. As AHB-Lite asks of a slave in reset, ``ahb_hreadyout`` stays high during the fabric reset except while such a transfer is held.
+The AHB slave cannot refuse an address phase, because it ends at every edge where ``ahb_hready`` is high, and that comes from the slave that owns the data phase. The slave therefore records every address phase, also in reset. A transfer to it whose address phase ends while the fabric domain is in reset is held in its data phase with wait states until the slave has left reset and the access has crossed to the core and back. As AHB-Lite asks of a slave in reset, ``ahb_hreadyout`` stays high during the fabric reset except while such a transfer is held. At power-up both resets must be asserted together, and ``ahb_hreadyout`` is defined from the third ``fabric_clk`` edge after that.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

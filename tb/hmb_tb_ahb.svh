@@ -56,11 +56,13 @@
     ahb_previous_error_wait = fabric_out.ahb_hresp && !fabric_out.ahb_hreadyout;
 
     // HREADYOUT is high at every edge where no transfer of the block is in its
-    // data phase, in the fabric reset too, as AHB-Lite asks of a slave
+    // data phase, in the fabric reset too, as AHB-Lite asks of a slave. At
+    // power-up it is defined from the third edge of the reset, so it is judged
+    // from the fourth, which samples it.
+    if (!vif.fabric_rst_n && fabric_reset_edges >= 3)
+      fabric_reset_seen = 1'b1;
     if (fabric_reset_seen && !block_data_phase && !fabric_out.ahb_hreadyout)
       fail_repeated("HREADYOUT idle", "AHB HREADYOUT low while no transfer of the block is in its data phase");
-    if (!vif.fabric_rst_n)
-      fabric_reset_seen = 1'b1;
     fabric_reset_edges = vif.fabric_rst_n ? 0 : fabric_reset_edges + 1;
     -> fabric_tick;
   endfunction
