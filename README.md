@@ -63,7 +63,7 @@ The west request ports have 12.0 ps, the ready outputs 54.7 ps and the east resp
 Closed:
 - Interface specification, plan, integration notes and review table in `doc/`. RTL freeze is declared in the plan, with the outline and the three later changes.
 - Hand-written RTL of every unit (`rtl/`), behavioural models of the four SRAM macros (`sim/`).
-- Self-checking testbench with its reference model (`tb/`, `model/`), twelve runs, all passing, among them directed tests of AHB transfers during and just after a fabric reset (`test=resets`), of the parked request behind a failed fill (`test=parked_errors`) and of the read that the bank 2 MSHR mutant answers wrongly (`test=misses`); mutants pass (27 of 30 killed in the sign-off's draw), line coverage 98.7% and branch coverage 97.5%, checked in CI and in the sign-off run.
+- Self-checking testbench with its reference model (`tb/`, `model/`), twelve runs (the sign-off tool's most), all passing on the RTL of the head, among them directed tests of AHB transfers during and just after a fabric reset (`test=resets`), of transfers whose address phase ends in the fabric reset on a bus with a second slave (`test=ahb_shared_bus`), of nine write misses to one set (`test=set_conflict`), of the parked request behind a failed fill (`test=parked_errors`) and of the read that the bank 2 MSHR mutant answers wrongly (`test=misses`); the three seeds of `test=random` share one run. Mutants pass (27 of 30 killed in the sign-off's draw, 18 of 20 in control logic), line coverage 98.8% and branch coverage 97.9% (RTL and bench of the head, `signoff run --only lock,design,bench,coverage,mutants`); gate simulation passes all twelve runs on the head's synthesised netlist from random and all-ones starts.
 - Two Murphi models of the protocol and of the bank pipeline (`protocol/`, `make model`).
 - Constraints for the functional and shift modes (`constraints/`) and crossing schemes in the sign-off configuration.
 - The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, port buffers after stitching, a clock tree with cloned clock gates, leaf drivers for registers and SRAMs and a shift-balanced fabric root, a power grid up to M9 with M7 straps, global route with critical nets first and resistance-aware layers and repair rounds, each round in two fresh OpenROAD sessions, keeping its best round (`runs/route_study.rst`), hold repair on the AHB crossing as shift times it, detailed route, two ECO rounds on the routed database in the make chain (repair on the extracted parasitics, repeaters by slew for detoured nets and chains of repeaters for nets of more than four loads, and in round 2 repeaters from 240 ps on nets of more than 16 loads before the route of every wire, clock buffers for port registers clocked early, reroute of the changed nets and their neighbours with the kept wires that would stop the router with DRT-1231, retried on DRT-1231, and a route of every wire after a try that ends with violations), a swap stage that moves cells on paths under 5 ps and drivers of slew misses to LVT without touching a wire, fill, extraction and streaming. The backend stages share one timing setup file.
