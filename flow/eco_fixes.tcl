@@ -39,7 +39,8 @@ proc eco_fix_before_repair {} {
   report_check_types -max_slew -violators > $::flow_dir/${::eco_tag}_slew_240.rpt
   set_max_transition 320 [current_design]
   eco_early_slew_list $::flow_dir/${::eco_tag}_slew_240.rpt $::flow_dir/${::eco_tag}_slew_early.rpt 288 16
-  eco_slew_chains $::flow_dir/${::eco_tag}_slew_early.rpt BUFx12f_ASAP7_75t_R 200 0 ${::eco_tag}_early_chain
+  eco_slew_chains $::flow_dir/${::eco_tag}_slew_early.rpt BUFx12f_ASAP7_75t_R 200 0 ${::eco_tag}_early_chain 16
+  eco_slew_groups $::flow_dir/${::eco_tag}_slew_early.rpt BUFx12f_ASAP7_75t_R 16 12 25.0 ${::eco_tag}_early_group
 }
 
 # The lines of a slew report (read against the lowest limit) that go into
@@ -176,8 +177,9 @@ proc eco_fix_after_repeaters {} {
   eco_slew_chains $::flow_dir/${::eco_tag}_slew_misses.rpt BUFx12f_ASAP7_75t_R 200 4 ${::eco_tag}_slew_chain
 }
 
-# Nets of more than min_loads loads; the repeaters are named prefix_N
-proc eco_slew_chains {report_file buffer_cell target_ps min_loads prefix} {
+# Nets of more than min_loads and at most max_loads loads; the repeaters are
+# named prefix_N
+proc eco_slew_chains {report_file buffer_cell target_ps min_loads prefix {max_loads Inf}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets [dict create]
@@ -204,7 +206,7 @@ proc eco_slew_chains {report_file buffer_cell target_ps min_loads prefix} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    if {$driver eq "" || [llength $loads] <= $min_loads} continue
+    if {$driver eq "" || [llength $loads] <= $min_loads || [llength $loads] > $max_loads} continue
     lassign [$driver getAvgXY] ok dx dy
     if {!$ok} continue
     set far_distance -1
@@ -264,6 +266,80 @@ proc eco_slew_chains {report_file buffer_cell target_ps min_loads prefix} {
     if {$added > 0} { incr chained }
   }
   puts "ECO slew chains: $inserted repeaters on $chained nets of more than $min_loads loads"
+}
+
+# SLEW GROUPS
+# A chain leaves each of its points with the loads nearest to it, and on a
+# net of many loads spread around its driver one point can keep many. On
+# final 13 the last point of one chain drove the scan-enable pins of 22
+# clock-gate clones over about 60 by 55 um and missed the slew limit at
+# sign-off; on final 14's clock tree database the chains of round 2 left
+# points with up to 63 loads and spans up to 70 um. So a net of more than
+# min_loads loads instead has its loads split in halves across the longer
+# side of their box until each group has at most group_loads loads within
+# group_span um each way, and each group gets a repeater at its centre,
+# driven by the net's own driver.
+proc eco_slew_split {entries group_loads group_span} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $entries] <= $group_loads && max($width, $height) <= $group_span * $dbu} {
+    return [list $entries]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_slew_split [lrange $sorted 0 [expr {$half - 1}]] $group_loads $group_span] \
+                 [eco_slew_split [lrange $sorted $half end] $group_loads $group_span]]
+}
+
+proc eco_slew_groups {report_file buffer_cell min_loads group_loads group_span prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set file [open $report_file]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set iterm [$block findITerm [eco_db_name $pin]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] 1
+  }
+  close $file
+  set inserted 0
+  set split 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} { lappend entries [list $iterm $x $y] }
+    }
+    if {[llength $entries] <= $min_loads} continue
+    set groups [eco_slew_split $entries $group_loads $group_span]
+    if {[llength $groups] < 2} continue
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $dbu}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $dbu}]
+      # One name at a time: a list of names with escaped brackets matches nothing
+      set load_pins [lmap entry $group {
+        set iterm [lindex $entry 0]
+        get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+      }]
+      set number [expr {$inserted + 1}]
+      if {[catch {insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins -location [list $cx $cy] \
+                    -buffer_name ${prefix}_$number -net_name ${prefix}_net_$number} message]} {
+        puts "ECO slew groups: net $name stopped: $message"
+        break
+      }
+      incr inserted
+    }
+    incr split
+  }
+  puts "ECO slew groups: $inserted repeaters on $split nets of more than $min_loads loads"
 }
 
 # HOLD LEFTOVERS
