@@ -3,7 +3,7 @@ Final 14: the first layout of the mended RTL
 
 Final 14 is ``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` from a clean checkout into an empty build folder, every stage at its pinned thread count, with no other build beside it. It is the first layout of the RTL that holds an installed line's way for its parked requests (commit b2874a0) and holds an AHB transfer whose address phase ends in the fabric reset, with each reset copy sampled again in the receiving domain (commit 1b80c15).
 
-The checkout started at commit 3dcbf02. During placement and the clock tree it was moved to c0bf493 and then to a75eada, which change only the bench, the documents and ``signoff/pending``. No input of any stage differs between the three, so every database is what a75eada builds, and a sign-off run at the end would read a75eada's bench.
+The checkout started at commit 3dcbf02. During placement and the clock tree it was moved to c0bf493 and then to a75eada, which change only the bench, the documents and ``signoff/pending``, and during global route to 1f397bb, which also changes ECO round 2's fixes (below). No input of the stages up to ECO round 1 differs between them, and ECO round 2 had not started at the move, so every stage is what 1f397bb builds.
 
 Checks before the layout
 ------------------------
@@ -42,3 +42,8 @@ The floorplan and scan check passes on the placement (16 chains of 1,347 to 1,34
 The clock tree stage took twice final 13's 961 s. Gate simulation and the RTL sign-off checks above ran beside it on 4 threads.
 
 On the clock tree database, with placement estimates, 17 load pins are over the 320 ps slew limit and 1,257 over 240 ps, most of them scan-enable pins of clock-gate clones (34 on one fill-buffer gate of bank 1). These are the nets that ECO round 2 gives repeater chains, and the net of final 13's slew miss was one of them.
+
+ECO round 2's slew repeaters
+----------------------------
+
+Final 13 missed the slew limit at sign-off on one net that ECO round 2 had given a chain of repeaters: its last point drove 22 loads over about 60 by 55 um. A chain hangs each load on its nearest point, so on a net of many loads spread around its driver one point can keep many. We ran round 2's early repeaters on this build's clock tree database with placement estimates at the round's wire scale (1.3), followed by ``repair_design`` as the round runs it (``runs/slew_group_probe.tcl``, 2 threads). The early list held 2,226 load pins, 37 nets of more than 16 loads among them. As chains, the 46 nets of more than 16 loads got a point each with up to 63 loads and spans of up to 70 um, and after ``repair_design`` 110 of their load pins were between 100 and 174 ps. As groups of at most 12 loads within 25 um, split across the longer side of their box, the same nets got 319 repeaters and no load pin over 100 ps. Neither left a pin over 320 ps on estimates, but final 13's net read under the limit on estimates too and came out at 334 ps routed. Round 2 now uses groups for nets of more than 16 loads and chains for the rest (commit 1f397bb). What the groups give after the route is not yet measured.
