@@ -46,4 +46,4 @@ On the clock tree database, with placement estimates, 17 load pins are over the 
 ECO round 2's slew repeaters
 ----------------------------
 
-Final 13 missed the slew limit at sign-off on one net that ECO round 2 had given a chain of repeaters: its last point drove 22 loads over about 60 by 55 um. A chain hangs each load on its nearest point, so on a net of many loads spread around its driver one point can keep many. We ran round 2's early repeaters on this build's clock tree database with placement estimates at the round's wire scale (1.3), followed by ``repair_design`` as the round runs it (``runs/slew_group_probe.tcl``, 2 threads). The early list held 2,226 load pins, 37 nets of more than 16 loads among them. As chains, the 46 nets of more than 16 loads got a point each with up to 63 loads and spans of up to 70 um, and after ``repair_design`` 110 of their load pins were between 100 and 174 ps. As groups of at most 12 loads within 25 um, split across the longer side of their box, the same nets got 319 repeaters and no load pin over 100 ps. Neither left a pin over 320 ps on estimates, but final 13's net read under the limit on estimates too and came out at 334 ps routed. Round 2 now uses groups for nets of more than 16 loads and chains for the rest (commit 1f397bb). What the groups give after the route is not yet measured.
+Final 13 missed the slew limit at sign-off on one net that ECO round 2 had given a chain of repeaters: its last point drove 22 loads over about 60 by 55 um. A chain hangs each load on its nearest point, so on a net of many loads spread around its driver one point can keep many. We ran round 2's early repeaters on this build's clock tree database with placement estimates at the round's wire scale (1.3), followed by ``repair_design`` as the round runs it (``runs/slew_group_probe.tcl``, 2 threads). The early list held 2,226 load pins, on 46 nets of more than 16 loads and on smaller nets. As chains, the 46 nets of more than 16 loads got a point each with up to 63 loads and spans of up to 70 um, and after ``repair_design`` 110 of their load pins were between 100 and 174 ps. As groups of at most 12 loads within 25 um, split across the longer side of their box, the same nets got 319 repeaters and no load pin over 100 ps. Neither left a pin over 320 ps on estimates, but final 13's net read under the limit on estimates too and came out at 334 ps routed. Round 2 now uses groups for nets of more than 16 loads and chains for the rest (commit 1f397bb). What the groups give after the route is not yet measured.
