@@ -78,7 +78,7 @@ Open:
 - The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; a later probe gave final 9's placement database byte for byte in two runs of the stage and in the mirroring step alone in two fresh sessions, so the one-cell difference of final 10 is not explained and the stage is not changed (`runs/final_10.rst`). In release 1.2 the global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`); the flow at the head keeps its best. Final 11's two builds were the same through the clock tree and parted in global route round 1 at `optimize_mirroring`, which the stage ran at the end of each round inside one long session (`runs/final_11.rst`). The stage now runs each round in two fresh sessions, the mirroring in the second, and final 12's two builds gave the same global route database and route guides, byte for byte, after the same two rounds (`runs/final_12.rst`). Final 12's second build was stopped early in detailed route, since the two routes held 42 of the machine's 47 GB; final 13, built alone later from the same design and flow, gave final 12 A's databases byte for byte through detailed route, ECO round 1 and ECO round 2's plan and first try (`runs/final_13.rst`). Whether round 2's second try, the swap and the final stage repeat is not yet shown.
 - The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but differs elsewhere: on final 10 by up to 1.5 ps in func at TT and FF (not traced) and by 22.5 ps in shift hold at SS, where the flat run reads +22.7 ps and the sign-off +0.2 ps. With the sign-off's own copies of the kit's sequential libraries the flat run reads +0.2 ps on the sign-off's path, so a top that times the block flat with the kit's libraries as they are sees shift hold better than it is (16.4 ps on final 8; on both the two library sets differ only in the clock-gate cells' condition on their clock arcs, and on final 10 the flat run with the kit's libraries does not clock the sign-off's launching register in shift). This is the timer's reading of the kit's cells, not a netlist fault: every gate and gate clone takes SE from `scan_en` through buffers alone, and with SE at 1 OpenSTA disables each gate's rising clock arc as constant, so no gated register is clocked in a flat shift run with the kit's libraries (`doc/integration.rst`, `runs/gate_arc_probe.tcl`).
 - In release 1.2 the reroute of the changed nets alone did not complete after final 3: route tries stopped on DRT-1231 at pins of cells that the repair had not touched, and round 1 routed every wire at its third try, round 2 from the start. The cause is now found (a kept wire with a vertex exactly on an edge of the router's worker boxes inside its own pin, `runs/final_11.rst`), and the flow at the head of the repository reroutes those wires too, which let the first rounds of final 11, 12 and 13 route their changed nets alone at their first try; in final 13 round 2's first try ended with one violation and its second try rerouted 155 nets around it clean. That flow is not yet in a signed-off build.
-- Final 13 fails sign-off on slew: three scan-enable pins of write-back clock-gate clones at 334.3 ps against 320 ps, on one net that ECO round 2's slew chain left with a BUFx12f driving 22 pins over about 60 by 55 um; the swap stage reports the miss and does not stop (`runs/final_13.rst`). Not fixed.
+- Final 13 fails sign-off on slew: three scan-enable pins of write-back clock-gate clones at 334.3 ps against 320 ps, on one net that ECO round 2's slew chain left with a BUFx12f driving 22 pins over about 60 by 55 um; the swap stage reports the miss and does not stop (`runs/final_13.rst`). The flow at the head repairs slew in every pass that gives the extracted parasitics back, and round 2 splits nets of more than 16 loads into groups of at most 12 loads within 25 um, one repeater each; on final 14's clock tree database the groups left no load pin of those nets over 100 ps where the chains left 110 pins up to 174 ps, on estimates (`runs/final_14.rst`). Whether that holds after the route is not yet measured.
 - The ECO rounds' routes lose setup against their plans (final 13: 55.2 ps in round 1, 20.4 ps in round 2). The scaled estimate and the give-back of extracted parasitics at the head are measured on round 1 only (`runs/eco_estimate.rst`), the give-back not yet routed.
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,260 s on the landing of 812bd01 and 1,666 s on an earlier one with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
