@@ -36,10 +36,22 @@ Stages
    * - clock tree
      - -45.9 ps / -0.663 ns / 52, hold +1.4 ps; ``cts.odb`` ``e59e96ef...``
      - 1,980 s
+   * - global route, before repair
+     - -44.9 ps / -3.23 ns, hold -10.5 ps
+     - 
+   * - global route, round 1
+     - -21.7 ps / -0.949 ns, hold +5.3 ps
+     - 
+   * - global route, round 2
+     - -15.9 ps / -0.404 ns, hold +2.4 ps
+     - 
+   * - global route, round 3 (kept)
+     - -14.4 ps / -0.438 ns, hold +9.0 ps; no overflow (1,354,099 um, 34.0% of the resources); ``groute.odb`` ``477b2220...``, ``route.guide`` ``040353f4...``
+     - 6,422 s for the stage
 
 The floorplan and scan check passes on the placement (16 chains of 1,347 to 1,348 flops, 0 supply pins open) and fails on the bad settings file with 3 failures, as it must. The early sign-off run on the placement passes lock, placement, exceptions, constrained and sdc.
 
-The clock tree stage took twice final 13's 961 s. Gate simulation and the RTL sign-off checks above ran beside it on 4 threads.
+The clock tree stage took twice final 13's 961 s. Global route ran all three of its rounds, since round 2 took the total negative slack down by more than 30%, and round 3 kept its worst slack best though its total rose a little (final 13 kept round 1 of 2 at -15.9 ps). Gate simulation and the RTL sign-off checks above ran beside it on 4 threads.
 
 On the clock tree database, with placement estimates, 17 load pins are over the 320 ps slew limit and 1,257 over 240 ps, most of them scan-enable pins of clock-gate clones (34 on one fill-buffer gate of bank 1). These are the nets that ECO round 2 gives repeater chains, and the net of final 13's slew miss was one of them.
 
