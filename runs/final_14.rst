@@ -48,6 +48,12 @@ Stages
    * - global route, round 3 (kept)
      - -14.4 ps / -0.438 ns, hold +9.0 ps; no overflow (1,354,099 um, 34.0% of the resources); ``groute.odb`` ``477b2220...``, ``route.guide`` ``040353f4...``
      - 6,422 s for the stage
+   * - detailed route
+     - 0 violations; extracted -77.7 ps / -4.72 ns / 246, hold -5.4 ps (final 13: -82.1 ps, hold -16.9 ps); ``droute.odb`` ``eb3155ef...``
+     - 2,316 s
+   * - ECO round 1
+     - plan +20.1 ps / 0 / 0, hold +6.6 ps; routed at try 1 with 0 violations, extracted -8.4 ps / -0.008 ns / 1, hold +0.3 ps; ``eco.odb`` ``77ed5774...``
+     - 3,056 s
 
 The floorplan and scan check passes on the placement (16 chains of 1,347 to 1,348 flops, 0 supply pins open) and fails on the bad settings file with 3 failures, as it must. The early sign-off run on the placement passes lock, placement, exceptions, constrained and sdc.
 
@@ -59,3 +65,26 @@ ECO round 2's slew repeaters
 ----------------------------
 
 Final 13 missed the slew limit at sign-off on one net that ECO round 2 had given a chain of repeaters: its last point drove 22 loads over about 60 by 55 um. A chain hangs each load on its nearest point, so on a net of many loads spread around its driver one point can keep many. We ran round 2's early repeaters on this build's clock tree database with placement estimates at the round's wire scale (1.3), followed by ``repair_design`` as the round runs it (``runs/slew_group_probe.tcl``, 2 threads). The early list held 2,226 load pins, on 46 nets of more than 16 loads and on smaller nets. As chains, the 46 nets of more than 16 loads got a point each with up to 63 loads and spans of up to 70 um, and after ``repair_design`` 110 of their load pins were between 100 and 174 ps. As groups of at most 12 loads within 25 um, split across the longer side of their box, the same nets got 319 repeaters and no load pin over 100 ps. Neither left a pin over 320 ps on estimates, but final 13's net read under the limit on estimates too and came out at 334 ps routed. Round 2 now uses groups for nets of more than 16 loads and chains for the rest (commit 1f397bb). What the groups give after the route is not yet measured.
+
+ECO round 1
+-----------
+
+This is the first build with the round's two estimate changes: the nets that a repair touches are estimated at 1.3 times the platform's wire resistance and capacitance, and after each repair the nets whose pins are unchanged take their extracted parasitics back and the repair runs again (two passes), each pass now starting with ``repair_design``.
+
+::
+
+    eco_before      core_clk WNS -77.7 ps  TNS -4715.9 ps  failing endpoints 246 of 44874   hold -5.42
+    eco_repaired    core_clk WNS  18.1 ps  TNS     0.0 ps  failing endpoints 0               hold  8.01
+    eco_restored1   core_clk WNS -16.7 ps  TNS   -16.7 ps  failing endpoints 1               hold -2.65
+    eco_restored2   core_clk WNS   6.4 ps  TNS     0.0 ps  failing endpoints 0               hold  6.56
+    eco_placed      core_clk WNS  20.1 ps  TNS     0.0 ps  failing endpoints 0               hold  6.56
+    routed          core_clk WNS  -8.4 ps  TNS    -8.4 ps  failing endpoints 1               hold  0.32
+
+The first give-back showed the repaired plan to be 34.8 ps short, as on final 12's database (``runs/eco_estimate.rst``), and the passes repaired it to +20.1 ps. The plan held 1,476 new or changed cells and 9,465 nets to route (6,103 on neighbours' pins); try 1 routed them with 0 violations. The route lost 28.5 ps of setup against the plan, where final 12 A and final 13 lost 55.2 ps with neither change, so the closure target of round 1 (20 ps) still does not cover its route. Hold came out at +0.3 ps against a plan of +6.6 ps, which missed its own target of 8 ps. The one failing endpoint reads a data macro of bank 0 into the response register of port 3 (``rsp3_rdata[13]``).
+
+After the route 8 load pins were over the 320 ps slew limit (worst 415.0 ps, fill buffer data of bank 3), against 390 ps worst in final 13 at the same point. Round 2 repairs those.
+
+Not run
+-------
+
+This landing stopped the build in ECO round 2. The swap and final stages, the GDS, the sign-off run, our own checks and the hand-off views of final 14 have not run, so the mended RTL has no sign-off result.
