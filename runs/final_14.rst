@@ -84,6 +84,10 @@ The first give-back showed the repaired plan to be 34.8 ps short, as on final 12
 
 After the route 8 load pins were over the 320 ps slew limit (worst 415.0 ps, fill buffer data of bank 3), against 390 ps worst in final 13 at the same point. Round 2 repairs those.
 
+.. image:: final_14_eco.png
+
+The picture is final 14 after ECO round 1 (``eco.odb``), drawn by ``flow/image.tcl`` and ``flow/image.py`` with ``STAGE=eco``: cells coloured by unit, the spare islands and ties in black, the macros in grey.
+
 Not run
 -------
 

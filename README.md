@@ -6,7 +6,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 10 (RTL commit 01cc8b7, flow commit 2970345), built by one `make signoff` from a clean checkout, routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit and fill in grey.
 
-**Status: release 1.2 is signed off. The head of the repository is not: it adds the base for metal-only fixes (the `REVISION` register, spare cells and flow changes, section Release 1.3 base, in progress) and mends three faults of the RTL found after release 1.2 (a livelock of write misses to one set, AHB transfers lost at the fabric reset, and reset copies used as data in the other clock domain). The layout of the mended RTL, final 14, is one `make signoff` from a clean checkout that had passed its clock tree stage and was in global route at this commit, with no sign-off result (`runs/final_14.rst`). The last build with a sign-off result, final 13 (commit f95e6d9, before the mends), gave SIGNOFF FAIL on one check, electrical: three scan-enable pins at 334 ps of slew against 320 ps.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 (commit 812bd01) is final 10: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
+**Status: release 1.2 is signed off. The head of the repository is not: it adds the base for metal-only fixes (the `REVISION` register, spare cells and flow changes, section Release 1.3 base, in progress) and mends three faults of the RTL found after release 1.2 (a livelock of write misses to one set, AHB transfers lost at the fabric reset, and reset copies used as data in the other clock domain). The layout of the mended RTL, final 14, is one `make signoff` from a clean checkout that had routed ECO round 1 at this landing (-8.4 ps of setup and +0.3 ps of hold at SS, extracted, against +20.1 ps planned; final 13 lost 55.2 ps in the same round) and was stopped in ECO round 2, with no sign-off result (`runs/final_14.rst`). The last build with a sign-off result, final 13 (commit f95e6d9, before the mends), gave SIGNOFF FAIL on one check, electrical: three scan-enable pins at 334 ps of slew against 320 ps.** Final 10 is the whole flow built by one command, `make signoff THREADS=13 SIGNOFF_FLAGS=--record`, from a clean checkout of commit 2970345 into an empty build folder, every stage at its pinned thread count, and it gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/final_10.rst`); `runs/signoff.csv` holds its figures, and our own checks pass on its final database. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 (commit 812bd01) is final 10: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
 The RTL was frozen at commit 8c4f304. Four changes followed the freeze. The first fixed a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 8's netlist. The second, after release 1.2, added the read-only `REVISION` register at 0x20, whose bits come from tie cells so that a metal-only fix can change them (commit d844475, with its own row in the review table). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again, so that no other miss of the set can take it before them (the plan, Miss handling; `test=set_conflict`, where nine write misses to one set had livelocked the bank). The fourth makes the AHB slave record every address phase, also in the fabric reset, and hold a transfer of its own whose address phase ends there until the release, with `ahb_hreadyout` high in reset otherwise (`test=ahb_shared_bus`, where such transfers had been dropped and answered OKAY), and passes each reset copy of the other clock domain through a two-flop synchroniser before any logic reads it (`runs/reset_paths.rst`). The third and fourth are commits b2874a0 and 1b80c15, with rows 24 to 26 of the review table; with them the synthesis gives 76,502 cells (74,226 before) and the floorplan 53.0% utilization.
 
