@@ -79,7 +79,7 @@ Open:
 - The flat timing of the hand-off netlist, SPEF and SDC (`make handoff-flat`) passes at every corner in both modes and gives the sign-off's figures in func at SS, but differs elsewhere: on final 10 by up to 1.5 ps in func at TT and FF (not traced) and by 22.5 ps in shift hold at SS, where the flat run reads +22.7 ps and the sign-off +0.2 ps. With the sign-off's own copies of the kit's sequential libraries the flat run reads +0.2 ps on the sign-off's path, so a top that times the block flat with the kit's libraries as they are sees shift hold better than it is (16.4 ps on final 8; on both the two library sets differ only in the clock-gate cells' condition on their clock arcs, and on final 10 the flat run with the kit's libraries does not clock the sign-off's launching register in shift). This is the timer's reading of the kit's cells, not a netlist fault: every gate and gate clone takes SE from `scan_en` through buffers alone, and with SE at 1 OpenSTA disables each gate's rising clock arc as constant, so no gated register is clocked in a flat shift run with the kit's libraries (`doc/integration.rst`, `runs/gate_arc_probe.tcl`).
 - In release 1.2 the reroute of the changed nets alone did not complete after final 3: route tries stopped on DRT-1231 at pins of cells that the repair had not touched, and round 1 routed every wire at its third try, round 2 from the start. The cause is now found (a kept wire with a vertex exactly on an edge of the router's worker boxes inside its own pin, `runs/final_11.rst`), and the flow at the head of the repository reroutes those wires too, which let the first rounds of final 11, 12 and 13 route their changed nets alone at their first try; in final 13 round 2's first try ended with one violation and its second try rerouted 155 nets around it clean. That flow is not yet in a signed-off build.
 - Final 13 fails sign-off on slew: three scan-enable pins of write-back clock-gate clones at 334.3 ps against 320 ps, on one net that ECO round 2's slew chain left with a BUFx12f driving 22 pins over about 60 by 55 um; the swap stage reports the miss and does not stop (`runs/final_13.rst`). The flow at the head repairs slew in every pass that gives the extracted parasitics back, and round 2 splits nets of more than 16 loads into groups of at most 12 loads within 25 um, one repeater each; on final 14's clock tree database the groups left no load pin of those nets over 100 ps where the chains left 110 pins up to 174 ps, on estimates (`runs/final_14.rst`). Whether that holds after the route is not yet measured.
-- The ECO rounds' routes lose setup against their plans (final 13: 55.2 ps in round 1, 20.4 ps in round 2). The scaled estimate and the give-back of extracted parasitics at the head are measured on round 1 only (`runs/eco_estimate.rst`), the give-back not yet routed.
+- The ECO rounds' routes lose setup against their plans: final 13 lost 55.2 ps in round 1 and 20.4 ps in round 2; final 14, with the scaled estimate and the give-back of extracted parasitics, lost 28.5 ps in round 1 (+20.1 ps planned, -8.4 ps routed), so round 1's target of 20 ps does not yet cover its route, and its hold came out at +0.3 ps (`runs/final_14.rst`).
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,260 s on the landing of 812bd01 and 1,666 s on an earlier one with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
 - The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
 - The cell count misses the requirement's about 50,000 cell instances (Targets and results). The locked size setting is 100,000 cells, and the sign-off's size check passes up to 1.5 times that at synthesis, so it does not judge the requirement; the miss stands in `signoff/pending` as a row of our own.
@@ -110,7 +110,7 @@ Final 13 (`runs/final_13.rst`) is one `make signoff THREADS=13 SIGNOFF_FLAGS=--r
 - `signoff run` gave `SIGNOFF FAIL isopod_hmb (not signed off): 27 passed; failed: electrical`: slew of 334.3 ps against 320 ps on three SE pins of write-back clock-gate clones at SS (and at TT and FF, in both modes), all on one net that ECO round 2's slew chain left with one BUFx12f driving 22 pins spread over about 60 by 55 um. The flow's own reports showed the miss at every stage, and the swap stage reported it left over without stopping. Everything else passed; func setup / hold at SS +16.5 / +8.4 ps, TT +166.3 / +10.0 ps, FF +241.3 / +7.0 ps.
 - Hand-off views of final 13 were built and `make handoff-check` passes at every corner; `make handoff-flat` and the last case of `make handoff-check-fails` failed at f95e6d9 because the flat check took the spare cells' unconnected outputs for drivers with missing parasitics. The check is fixed at the head (commit dd96f2b), and on final 13's views it then passes at every corner in both modes, and fails the damaged SPEF on its missing net.
 
-After final 13 the ECO rounds changed in two ways, measured on final 12 A's databases but not yet in a build (`runs/eco_estimate.rst`): the nets that a repair touches are estimated with 1.3 times the platform's wire resistance and capacitance (rerouted nets came out 1.25 times the estimated capacitance and 1.40 times the resistance), which took round 1's routed result on the same database from -35.2 ps to -16.1 ps; and after each repair the nets whose pins are unchanged take their extracted parasitics back and the repair runs again, which showed a plan of +19.5 ps to be +4.3 ps and repaired it to +20.0 ps (not routed yet).
+After final 13 the ECO rounds changed in two ways, measured on final 12 A's databases but not yet in a build (`runs/eco_estimate.rst`): the nets that a repair touches are estimated with 1.3 times the platform's wire resistance and capacitance (rerouted nets came out 1.25 times the estimated capacitance and 1.40 times the resistance), which took round 1's routed result on the same database from -35.2 ps to -16.1 ps; and after each repair the nets whose pins are unchanged take their extracted parasitics back and the repair runs again, which showed a plan of +19.5 ps to be +4.3 ps and repaired it to +20.0 ps. Final 14 (below) is the first build with both.
 
 Final 14 (`runs/final_14.rst`) is the first layout of the mended RTL, one `make signoff THREADS=13 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder; its checkout moved during the build only by commits that change no stage input before the stage that reads them, so every stage it ran is what commit 1f397bb builds. Synthesis gave 76,502 cells and the floorplan 53.0%; placement -8.3 ps; the clock tree -45.9 ps; global route ran three rounds and kept round 3 at -14.4 ps with no overflow; detailed route ended with 0 violations at -77.7 ps extracted; ECO round 1, the first with both estimate changes in a build, planned +20.1 ps, routed its changed nets clean at the first try and extracted at -8.4 ps / -0.008 ns / 1 endpoint, hold +0.3 ps, a loss of 28.5 ps against final 13's 55.2 ps. The landing stopped it in ECO round 2, so the swap and final stages, the sign-off run and the hand-off views of the mended RTL have not run.
 
