@@ -858,7 +858,7 @@ The figures behind them come from final 10 and final 9, two builds of the same d
 - In final 10 the route of every wire in ECO round 1 lost 33 ps of setup against the round's plan (-13.5 ps planned, -46.5 ps routed). In round 2 it lost 22 ps of setup (+15.2 ps planned, -6.8 ps routed) and 7.8 ps of hold (+8.0 ps planned, +0.2 ps routed).
 - The two builds differed by 11.4 ps of setup at detailed route (-86.2 ps in final 9 against -97.6 ps in final 10) and by 22.7 ps after ECO round 2 (-29.5 ps against -6.8 ps).
 
-Round 2 is the last stage that routes, so its targets must cover a route of every wire. Less the losses of final 10, 25 ps of setup leaves about 3 ps and 12 ps of hold about 4 ps. Round 1 need not cover its whole loss, because round 2 repairs again on the extracted parasitics of round 1's route. Its 20 ps less a loss like final 10's 33 ps leaves about -13 ps for round 2 to repair, where final 10's round 1 left -46.5 ps, and its 8 ps of hold covers the 7.8 ps that round 2's route lost. The swap stage changes no wire, so what it times is what the layout keeps at sign-off. Its target only needs to cover the sign-off extraction and the spread between builds, and 15 ps covers the 11.4 ps measured at detailed route with a few ps for the extraction. The spread grew to 22.7 ps through the ECO routes. Final 9's round 2 lost 44.5 ps (+15.0 ps planned, -29.5 ps routed), and in both builds the swap stage took up what round 2 left (final 9 from -29.5 ps to +2.9 ps, final 10 from -6.8 ps to +5.8 ps). Final 13, with the route of the changed nets alone, lost 55.2 ps in round 1 (+20.0 ps planned, -35.2 ps routed) and 20.4 ps of setup and 6.7 ps of hold in round 2 (+25.3 ps and +12.0 ps planned, +4.9 ps and +5.3 ps routed), and the swap stage took setup to +16.5 ps; sign-off read +16.5 ps setup and +7.0 ps hold (the run record "Final 13"). The targets are unchanged; round 1's loss is now met by the ECO rounds' scaled estimate and the give-back of extracted parasitics below rather than by a higher target.
+Round 2 is the last stage that routes, so its targets must cover a route of every wire. Less the losses of final 10, 25 ps of setup leaves about 3 ps and 12 ps of hold about 4 ps. Round 1 need not cover its whole loss, because round 2 repairs again on the extracted parasitics of round 1's route. Its 20 ps less a loss like final 10's 33 ps leaves about -13 ps for round 2 to repair, where final 10's round 1 left -46.5 ps, and its 8 ps of hold covers the 7.8 ps that round 2's route lost. The swap stage changes no wire, so what it times is what the layout keeps at sign-off. Its target only needs to cover the sign-off extraction and the spread between builds, and 15 ps covers the 11.4 ps measured at detailed route with a few ps for the extraction. The spread grew to 22.7 ps through the ECO routes. Final 9's round 2 lost 44.5 ps (+15.0 ps planned, -29.5 ps routed), and in both builds the swap stage took up what round 2 left (final 9 from -29.5 ps to +2.9 ps, final 10 from -6.8 ps to +5.8 ps). Final 13, with the route of the changed nets alone, lost 55.2 ps in round 1 (+20.0 ps planned, -35.2 ps routed) and 20.4 ps of setup and 6.7 ps of hold in round 2 (+25.3 ps and +12.0 ps planned, +4.9 ps and +5.3 ps routed), and the swap stage took setup to +16.5 ps; sign-off read +16.5 ps setup and +7.0 ps hold (the run record "Final 13"). The targets are unchanged; round 1's loss is now met by the ECO rounds' scaled estimate and the give-back of extracted parasitics below rather than by a higher target. With both, final 14's round 1 lost 28.5 ps (+20.1 ps planned, -8.4 ps routed), so the target still leaves round 2 a few ps to repair (the run record "Final 14").
 
 .. list-table::
    :header-rows: 1
