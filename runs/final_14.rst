@@ -88,7 +88,19 @@ After the route 8 load pins were over the 320 ps slew limit (worst 415.0 ps, fil
 
 The picture is final 14 after ECO round 1 (``eco.odb``), drawn by ``flow/image.tcl`` and ``flow/image.py`` with ``STAGE=eco``: cells coloured by unit, the spare islands and ties in black, the macros in grey.
 
+ECO round 2, plan only
+----------------------
+
+Round 2 read round 1's routed database (-8.4 ps / -0.008 ns / 1, hold +0.3 ps). The early list held 898 load pins; the slew groups put 262 repeaters on 40 nets of more than 16 loads and the chains 19 repeaters on smaller nets. The port skew step found 289 port registers of ``core_clk`` early on 25 leaf nets and 94 late (final 13: 20 late, none early). The plan::
+
+    eco2_repaired   core_clk WNS 25.1 ps  TNS 0.0 ps  hold 12.00
+    eco2_restored1  core_clk WNS 25.2 ps  TNS 0.0 ps  hold  8.12
+    eco2_restored2  core_clk WNS 25.2 ps  TNS 0.0 ps  hold  8.71
+    eco2_placed     core_clk WNS 25.2 ps  TNS 0.0 ps  hold  8.71
+
+with 2,609 cells new or changed and 16,285 nets to route (11,144 on neighbours' pins). The give-back found setup as planned but hold 3.9 ps short, and the passes did not bring hold back to its target of 12 ps. Try 1 of the route was running when this landing stopped it.
+
 Not run
 -------
 
-This landing stopped the build in ECO round 2. The swap and final stages, the GDS, the sign-off run, our own checks and the hand-off views of final 14 have not run, so the mended RTL has no sign-off result.
+This landing stopped the build in ECO round 2's first route try. The swap and final stages, the GDS, the sign-off run, our own checks and the hand-off views of final 14 have not run, so the mended RTL has no sign-off result.

@@ -112,7 +112,7 @@ Final 13 (`runs/final_13.rst`) is one `make signoff THREADS=13 SIGNOFF_FLAGS=--r
 
 After final 13 the ECO rounds changed in two ways, measured on final 12 A's databases but not yet in a build (`runs/eco_estimate.rst`): the nets that a repair touches are estimated with 1.3 times the platform's wire resistance and capacitance (rerouted nets came out 1.25 times the estimated capacitance and 1.40 times the resistance), which took round 1's routed result on the same database from -35.2 ps to -16.1 ps; and after each repair the nets whose pins are unchanged take their extracted parasitics back and the repair runs again, which showed a plan of +19.5 ps to be +4.3 ps and repaired it to +20.0 ps. Final 14 (below) is the first build with both.
 
-Final 14 (`runs/final_14.rst`) is the first layout of the mended RTL, one `make signoff THREADS=13 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder; its checkout moved during the build only by commits that change no stage input before the stage that reads them, so every stage it ran is what commit 1f397bb builds. Synthesis gave 76,502 cells and the floorplan 53.0%; placement -8.3 ps; the clock tree -45.9 ps; global route ran three rounds and kept round 3 at -14.4 ps with no overflow; detailed route ended with 0 violations at -77.7 ps extracted; ECO round 1, the first with both estimate changes in a build, planned +20.1 ps, routed its changed nets clean at the first try and extracted at -8.4 ps / -0.008 ns / 1 endpoint, hold +0.3 ps, a loss of 28.5 ps against final 13's 55.2 ps. The landing stopped it in ECO round 2, so the swap and final stages, the sign-off run and the hand-off views of the mended RTL have not run.
+Final 14 (`runs/final_14.rst`) is the first layout of the mended RTL, one `make signoff THREADS=13 SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder; its checkout moved during the build only by commits that change no stage input before the stage that reads them, so every stage it ran is what commit 1f397bb builds. Synthesis gave 76,502 cells and the floorplan 53.0%; placement -8.3 ps; the clock tree -45.9 ps; global route ran three rounds and kept round 3 at -14.4 ps with no overflow; detailed route ended with 0 violations at -77.7 ps extracted; ECO round 1, the first with both estimate changes in a build, planned +20.1 ps, routed its changed nets clean at the first try and extracted at -8.4 ps / -0.008 ns / 1 endpoint, hold +0.3 ps, a loss of 28.5 ps against final 13's 55.2 ps. ECO round 2 planned +25.2 ps, hold +8.7 ps, with 262 repeaters in slew groups on 40 nets; the landing stopped it in its first route try, so the swap and final stages, the sign-off run and the hand-off views of the mended RTL have not run.
 
 Release 1.3 still needs: a build of one commit that signs off, with the slew repairs at the head measured after the route, and a second build of that commit that signs off too (one at a time, since two routes at once need more memory than the machine has); and the hand-off views of that release.
 
