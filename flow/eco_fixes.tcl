@@ -34,7 +34,7 @@ proc eco_db_name {name} {
 proc eco_fix_before_repair {} {
   set ::eco_setup_margin $::eco2_setup_margin
   set ::eco_hold_margin $::eco2_hold_margin
-  eco_port_skew_buffers 0.05 8.0 BUFx4_ASAP7_75t_R
+  eco_port_skew_buffers 0.05 10.0 BUFx4_ASAP7_75t_R 4
   set_max_transition 240 [current_design]
   report_check_types -max_slew -violators > $::flow_dir/${::eco_tag}_slew_240.rpt
   set_max_transition 320 [current_design]
@@ -85,19 +85,20 @@ proc eco_early_slew_list {report_file list_file small_limit_ps fanout} {
 
 # PORT REGISTERS
 # The registers that an input port's data reaches through logic alone, and
-# those that drive an output port through logic alone. Clock, reset, scan and
-# test ports are left out: they set no port budget.
+# those that drive an output port through logic alone. Clock, reset, scan
+# enable and test mode ports are left out. Sign-off counts the first and last
+# register of each scan chain as port registers too, so scan_in and scan_out
+# stay in.
 proc eco_port_registers {} {
   set registers [dict create]
   foreach port [get_ports -filter "direction == input"] {
-    if {[regexp {^(core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_en|scan_in.*|test_mode)$} [get_full_name $port]]} continue
+    if {[regexp {^(core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_en|test_mode)$} [get_full_name $port]]} continue
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ni {D SI}} continue
       dict set registers [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
   foreach port [get_ports -filter "direction == output"] {
-    if {[string match scan_out* [get_full_name $port]]} continue
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
       if {[get_property $pin is_port]} continue
       dict set registers [get_full_name [get_cells -of_objects $pin]] 1
@@ -107,47 +108,88 @@ proc eco_port_registers {} {
 }
 
 # PORT SKEW
-# Sign-off reads each port register's clock arrival at SS against the mean of
-# the port registers of its clock. This session reads the late arrival, whose
-# spread is about 6% wider than that of the mean of the early and late
-# arrivals (final 4: 65.3 ps here for 62.0 ps at sign-off). A port register
-# that arrives more than the limit less the margin before the mean gets a
-# buffer on its clock pin; port registers that share a leaf net share it.
+# Sign-off takes a register's clock arrival at SS as the mean of its early and
+# late arrival, and holds each port register to within 5% of the period of
+# the mean over every register of its clock, port registers or not. On final
+# 14 the round read the late arrival against the port registers' own mean and
+# scaled it by 0.94, and sign-off then found nine east port 0 registers 61.7
+# ps early: the round had moved seven registers of their leaf net behind a
+# buffer, so the nine left on it drove less load and came earlier. So each
+# pass reads both arrivals at the slow corner against the mean of all
+# registers, a port register more than the limit less the margin before the
+# mean gets a buffer on its clock pin (port registers that share a leaf net
+# share it), and the passes repeat until none is left or the passes run out.
 # Late ones are only reported: a buffer cannot make them earlier.
-proc eco_port_skew_buffers {fraction margin_ps buffer_cell} {
+proc eco_clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc eco_port_skew_buffers {fraction margin_ps buffer_cell passes} {
   set block [ord::get_db_block]
-  set scale 0.94
-  set arrivals [dict create]
-  foreach name [eco_port_registers] {
-    set pin [get_pins -quiet "[eco_db_name $name]/CLK"]
-    if {$pin eq ""} continue
-    set clock [get_property $pin clocks]
-    if {[llength $clock] != 1} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    dict lappend arrivals [get_full_name $clock] [list $pin $arrival]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers [eco_port_registers]
+  set registers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
   }
   set inserted 0
-  dict for {clock entries} $arrivals {
-    set period [get_property [get_clocks $clock] period]
-    set limit [expr {$fraction * $period}]
-    set mean 0.0
-    foreach entry $entries { set mean [expr {$mean + [lindex $entry 1]}] }
-    set mean [expr {$mean / [llength $entries]}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set sums [dict create]
+    set counts [dict create]
+    foreach pin $registers {
+      set clock [get_property $pin clocks]
+      if {[llength $clock] != 1} continue
+      set arrival [eco_clock_arrival $pin]
+      if {$arrival eq ""} continue
+      set clock [get_full_name $clock]
+      if {![dict exists $sums $clock]} {
+        dict set sums $clock 0.0
+      }
+      dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+      dict incr counts $clock
+    }
     set early [dict create]
-    set late 0
-    foreach entry $entries {
-      lassign $entry pin arrival
-      set deviation [expr {($arrival - $mean) * $scale}]
+    set spread [dict create]
+    foreach name $port_registers {
+      set pin [get_pins -quiet "[eco_db_name $name]/CLK"]
+      if {$pin eq ""} continue
+      set clock [get_property $pin clocks]
+      if {[llength $clock] != 1} continue
+      set clock [get_full_name $clock]
+      set arrival [eco_clock_arrival $pin]
+      if {$arrival eq "" || ![dict exists $sums $clock]} continue
+      set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+      set limit [expr {$fraction * [get_property [get_clocks $clock] period]}]
+      set deviation [expr {$arrival - $mean}]
+      if {![dict exists $spread $clock]} {
+        dict set spread $clock [list $deviation $deviation 0]
+      }
+      lassign [dict get $spread $clock] lowest highest count
+      dict set spread $clock [list [expr {min($lowest, $deviation)}] [expr {max($highest, $deviation)}] [incr count]]
       if {$deviation < -($limit - $margin_ps)} {
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-      } elseif {$deviation > $limit - $margin_ps} {
-        incr late
       }
     }
-    puts [format "ECO port skew: %s, %d port registers, mean late arrival %.1f ps, limit %.1f ps;\
-      %d early on %d leaf nets, %d late" $clock [llength $entries] $mean $limit \
-      [llength [concat {*}[dict values $early]]] [dict size $early] $late]
+    dict for {clock range} $spread {
+      lassign $range lowest highest count
+      puts [format "ECO port skew pass %d: %s, mean arrival %.1f ps over %d registers, %d port registers from %.1f to %.1f ps of it" \
+        $pass $clock [expr {[dict get $sums $clock] / [dict get $counts $clock]}] [dict get $counts $clock] \
+        $count $lowest $highest]
+    }
+    puts "ECO port skew pass $pass: [llength [concat {*}[dict values $early]]] port registers early by more than the limit less $margin_ps ps, on [dict size $early] leaf nets"
+    if {[dict size $early] == 0} break
+    if {$pass == $passes} {
+      puts "ECO port skew: early port registers left after $passes passes"
+      break
+    }
     dict for {net pins} $early {
       set xs 0.0
       set ys 0.0
@@ -156,7 +198,6 @@ proc eco_port_skew_buffers {fraction margin_ps buffer_cell} {
         set xs [expr {$xs + $x}]
         set ys [expr {$ys + $y}]
       }
-      set dbu [$block getDbUnitsPerMicron]
       set location [list [expr {$xs / [llength $pins] / $dbu}] [expr {$ys / [llength $pins] / $dbu}]]
       incr inserted
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \

@@ -170,7 +170,7 @@ reason = "test_mode bypasses the fabric reset synchronisers, so the pin drives e
 # Scan chain end
 [[crossing]]
 scheme = "other"
-from = ["u_core_reset_fabric.synced"]
+from = ["ahb_hrdata[30]"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "chain 15 ends on a fabric_clk flop; scan_out is read only in shift mode, where both clock ports carry the same tester clock, and is left unconnected in functional use"
+reason = "chain 15 ends on a fabric_clk flop, which the stitch by location makes ahb_hrdata[30]; scan_out is read only in shift mode, where both clock ports carry the same tester clock, and is left unconnected in functional use"
