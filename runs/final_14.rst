@@ -88,19 +88,34 @@ After the route 8 load pins were over the 320 ps slew limit (worst 415.0 ps, fil
 
 The picture is final 14 after ECO round 1 (``eco.odb``), drawn by ``flow/image.tcl`` and ``flow/image.py`` with ``STAGE=eco``: cells coloured by unit, the spare islands and ties in black, the macros in grey.
 
-ECO round 2, plan only
+ECO round 2 at 1f397bb
 ----------------------
 
-Round 2 read round 1's routed database (-8.4 ps / -0.008 ns / 1, hold +0.3 ps). The early list held 898 load pins; the slew groups put 262 repeaters on 40 nets of more than 16 loads and the chains 19 repeaters on smaller nets. The port skew step found 289 port registers of ``core_clk`` early on 25 leaf nets and 94 late (final 13: 20 late, none early). The plan::
+Round 2 read round 1's routed database (-8.4 ps / -0.008 ns / 1, hold +0.3 ps). The early list held 898 load pins; the slew groups put 262 repeaters on 40 nets of more than 16 loads and the chains 19 repeaters on smaller nets. The port skew step found 289 port registers of ``core_clk`` early on 25 leaf nets and 94 late (final 13: 20 late, none early). The plan and the route::
 
     eco2_repaired   core_clk WNS 25.1 ps  TNS 0.0 ps  hold 12.00
     eco2_restored1  core_clk WNS 25.2 ps  TNS 0.0 ps  hold  8.12
     eco2_restored2  core_clk WNS 25.2 ps  TNS 0.0 ps  hold  8.71
     eco2_placed     core_clk WNS 25.2 ps  TNS 0.0 ps  hold  8.71
+    routed          core_clk WNS 21.7 ps  TNS 0.0 ps  hold  5.74
 
-with 2,609 cells new or changed and 16,285 nets to route (11,144 on neighbours' pins). The give-back found setup as planned but hold 3.9 ps short, and the passes did not bring hold back to its target of 12 ps. Try 1 of the route was running when this landing stopped it.
+The plan held 2,609 cells new or changed and 16,285 nets to route (11,144 on neighbours' pins). Try 1 routed them with 0 violations in 19 min 20 s, and the round took 2,811 s in all. The route lost 3.5 ps of setup and 3.0 ps of hold against the plan. The swap stage found nothing to swap (no endpoint under 15 ps, no net over the slew limit) and the final stage read +21.7 ps and +5.7 ps.
 
-Not run
--------
+First sign-off run
+------------------
 
-This landing stopped the build in ECO round 2's first route try. The swap and final stages, the GDS, the sign-off run, our own checks and the hand-off views of final 14 have not run, so the mended RTL has no sign-off result.
+``signoff run`` on this database (41 min at 13 threads) gave::
+
+    FAIL  crossings    9 of 11 items passed, 138 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: ahb_hrdata[30] (fabric_clk) to scan_out[15] (core_clk).
+            fail other/u_core_reset_fabric.synced: u_core_reset_fabric.synced, scan_out: matches no crossing that an earlier entry has not taken
+    FAIL  clocks       15 of 16 items passed, 2617 s
+            fail port_skew/func/SS/core_clk: 0.061653 ns (at most 0.05555), rsp0_rdata[26]$_DFF_P_/CLK at 0.4505, mean 0.5121; 9 of 2181 port registers over
+    SIGNOFF FAIL isopod_hmb (not signed off): 26 passed; failed: crossings, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed. Setup / hold at SS were +21.7 / +1.7 ps (func), TT +183.6 / +3.5 ps, FF +256.9 / +2.8 ps; the worst slew was 294.1 ps against 320 ps, so the slew groups of commit 1f397bb held after the route (final 13: 334.3 ps). The worst hold path is an input path, ``req0_offset[16]`` into its west slot register. Our own checks passed on the database.
+
+The crossings failure is the configuration's: the entry for the end of scan chain 15 named ``u_core_reset_fabric.synced``, the chain's last flop before the reset copy synchronisers were added, and the stitch by location now ends the chain on ``ahb_hrdata[30]``. The entry names that flop now, and ``signoff run --only crossings`` on this database passes 11 of 11.
+
+The port skew failure is the flow's. Sign-off takes each register's clock arrival as the mean of its early and late arrival at SS and compares the port registers with the mean over every register of the clock, port registers or not (512.1 ps here). Round 2 compared late arrivals, scaled by 0.94, with the mean of the port registers alone (537.3 ps late), and it moved seven of the sixteen registers of ``u_east.g_port[0].gated_clk`` behind a buffer; the nine left on that leaf net then drove less load and came 61.7 ps before the mean, against a limit of 55.6 ps. Our reading of this database with the slow corner's early and late arrivals gave the same mean (512.1 ps over 21,576 registers) and the same worst register (-61.7 ps), and 39 port registers more than 45.6 ps early. The step now reads those arrivals against the mean of all registers, buffers every port register more than the limit less 10 ps early, and repeats until none is left (up to four passes). On this database it buffered the 39 registers on 6 leaf nets, and the second pass read the worst at -45.1 ps (28 s on 4 threads). Commit cd585cc holds both changes, and the build continued from ECO round 2 at that commit.
+

@@ -388,12 +388,12 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - -
    * - final 14 (one make signoff from a clean checkout, stages as at 1f397bb)
      - 1b80c15
-     - ECO round 1 routed; stopped in ECO round 2 by the landing (runs/final_14.rst)
-     - -8.4 (ECO round 1, extracted)
-     - -0.008
-     - +0.3 (ECO round 1, extracted)
+     - sign-off: FAIL on crossings (configuration) and port skew, 26 passed (runs/final_14.rst)
+     - +21.7 (sign-off)
+     - 0
+     - +1.7 (sign-off, SS)
      - 0 (global route round 3)
-     - 0 (ECO round 1 try 1)
+     - 0 (ECO round 2 try 1)
      - 76,502 (synthesis)
      - -
 
