@@ -3,7 +3,7 @@ Final 14: the first layout of the mended RTL
 
 Final 14 is ``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` from a clean checkout into an empty build folder, every stage at its pinned thread count, with no other build beside it. It is the first layout of the RTL that holds an installed line's way for its parked requests (commit b2874a0) and holds an AHB transfer whose address phase ends in the fabric reset, with each reset copy sampled again in the receiving domain (commit 1b80c15).
 
-The checkout started at commit 3dcbf02. During placement and the clock tree it was moved to c0bf493 and then to a75eada, which change only the bench, the documents and ``signoff/pending``, and during global route to 1f397bb, which also changes ECO round 2's fixes (below). No input of the stages up to ECO round 1 differs between them, and ECO round 2 had not started at the move, so every stage is what 1f397bb builds.
+The checkout started at commit 3dcbf02. During placement and the clock tree it was moved to c0bf493 and then to a75eada, which change only the bench, the documents and ``signoff/pending``, and during global route to 1f397bb, which also changes ECO round 2's fixes (below). No input of the stages up to ECO round 1 differs between them, and ECO round 2 had not started at the move. Its first sign-off run failed on port skew and on a crossing entry; with both mended at cd585cc, ECO round 2 and the later stages ran again, and the second sign-off run gave SIGNOFF PASS (section Sign-off). Every stage is what cd585cc builds.
 
 Checks before the layout
 ------------------------
@@ -119,3 +119,90 @@ The crossings failure is the configuration's: the entry for the end of scan chai
 
 The port skew failure is the flow's. Sign-off takes each register's clock arrival as the mean of its early and late arrival at SS and compares the port registers with the mean over every register of the clock, port registers or not (512.1 ps here). Round 2 compared late arrivals, scaled by 0.94, with the mean of the port registers alone (537.3 ps late), and it moved seven of the sixteen registers of ``u_east.g_port[0].gated_clk`` behind a buffer; the nine left on that leaf net then drove less load and came 61.7 ps before the mean, against a limit of 55.6 ps. Our reading of this database with the slow corner's early and late arrivals gave the same mean (512.1 ps over 21,576 registers) and the same worst register (-61.7 ps), and 39 port registers more than 45.6 ps early. The step now reads those arrivals against the mean of all registers, buffers every port register more than the limit less 10 ps early, and repeats until none is left (up to four passes). On this database it buffered the 39 registers on 6 leaf nets, and the second pass read the worst at -45.1 ps (28 s on 4 threads). Commit cd585cc holds both changes, and the build continued from ECO round 2 at that commit.
 
+ECO round 2 at cd585cc
+----------------------
+
+The build continued in the same build folder at commit cd585cc. Every stage up to ECO round 1 kept its stamp (the stamps hash the content of each stage's inputs), so only round 2 and the later stages ran again. The port skew step's passes::
+
+    ECO port skew pass 1: core_clk, mean arrival 510.1 ps over 21576 registers, 2182 port registers from -69.1 to 41.2 ps of it
+    ECO port skew pass 1: 328 port registers early by more than the limit less 10.0 ps, on 30 leaf nets
+    ECO port skew pass 2: core_clk, mean arrival 510.7 ps over 21576 registers, 2182 port registers from -45.0 to 40.7 ps of it
+    ECO port skew pass 2: 0 port registers early by more than the limit less 10.0 ps, on 0 leaf nets
+
+Every other step did what it did at 1f397bb (the same early slew list, groups and chains), and the plan read the same figures::
+
+    eco2_placed     core_clk WNS 25.2 ps  TNS 0.0 ps  hold  8.71
+    routed          core_clk WNS 21.9 ps  TNS 0.0 ps  hold  1.88
+
+with 2,608 cells new or changed and 16,297 nets to route. Try 1 routed them with 0 violations in 19 min 2 s; the round took 2,734 s. The route lost 3.3 ps of setup and 6.8 ps of hold against the plan. The swap stage found nothing to swap, and the final stage took 207 s.
+
+Sign-off
+--------
+
+``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` then ran the sign-off on the new database (41 min) and our own checks::
+
+    PASS  crossings    11 of 11 items passed, 142 s
+    PASS  slack        45 of 45 items passed, 446 s
+    PASS  electrical   13 of 13 items passed, 439 s
+    PASS  clocks       16 of 16 items passed, 2492 s
+    SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    ...
+    OWN CHECKS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, func)
+     - SS
+     - TT
+     - FF
+   * - setup slack (ps)
+     - +21.9
+     - +181.8
+     - +255.9
+   * - hold slack (ps)
+     - +2.3
+     - +3.5
+     - +1.8
+   * - output setup / hold (ps)
+     - +87.0 / +83.2
+     - +227.4 / +50.6
+     - +296.4 / +32.1
+   * - recovery / removal (ps)
+     - +296.4 / +87.6
+     - +542.9 / +53.7
+     - +672.1 / +36.2
+   * - worst slew (ps, limit 320)
+     - 318.4
+     - 312.7
+     - 312.4
+   * - core_clk port skew (ps, bar 55.6)
+     - 45.0
+     - 34.0
+     - 28.0
+
+Shift hold is the same as func (+2.3 / +3.5 / +1.8 ps) and shift setup is +4,494.7 ps at SS. The clock pin slew is 39.6 ps at TT, the worst capacitance 17.04 fF against 23.04 fF, power 101.6 mW on the workload at TT, IR drop 1.82% on VDD and 1.77% on VSS. The hold minimum is the input path ``req0_offset[16]`` into its west slot register, whose clock arrives 97 ps after the reference register of the port's budget. The worst slew is a data pin of bank 3's fill buffer, 1.6 ps under the limit; it was 294.1 ps in the first sign-off run, so this round's changed route moved it by 24 ps.
+
+Our own checks on the same database: the scan shift passes through all 16 chains (4,074 cycles, 1,347 to 1,348 flops a chain, one lockup latch), the four-state reset simulation passes, the SLVT share is 0% (2,629 LVT of 109,945 standard cells), the outline matches the frozen one, and every hit-path stage of every bank is positive (worst DR of bank 1, 23.3 ps; west ports 52.3 ps).
+
+What this build is
+------------------
+
+Final 14 is one build folder, started empty from a clean checkout, in which every stage ran once at its pinned thread count except ECO round 2 and the stages after it, which ran twice: at 1f397bb, and at cd585cc after the first sign-off run. Three ``make signoff`` commands built it: the first ran synthesis to ECO round 1 and was stopped in round 2 by a landing, the second resumed at round 2 (the stamps judged the earlier stages current) and ran the first sign-off, and the third ran after the fix. Every stamp is current at cd585cc, so the database is what cd585cc builds in that folder. No second build of cd585cc has run, so whether it repeats is not shown here.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the views of final 14's database one session at a time (each Liberty view in a session with its corner alone), and the checks on them gave:
+
+- ``make handoff-check``: passes at SS, TT and FF. Setup at SS: west 129.3 ps, east 229.3 ps, AXI 36.3 ps, AHB 1,157.3 ps; the worst hold is 30.2 ps, east at FF.
+- ``make handoff-check-fails``: each damaged input fails, as it must (two damaged abstracts, a fast view with a short output hold, a SPEF with one net taken out).
+- ``make handoff-flat``: FAIL. Every corner and mode passes except func at SS, where hold misses by 0.3 ps::
+
+      FLAT setup WNS     21.9 ps  TNS      0.0 ps  g_bank[0].u_bank.resp_index[1]$_DFFE_PN0N_/QN -> g_bank[0].u_bank.u_tc_wdata_gate.u_icg_clone16/ENA
+      FLAT hold  WNS     -0.3 ps  TNS     -0.3 ps  req0_offset[16] -> u_west.g_slot[0].u_slot.slot_offset[16]$_DFF_P_/D
+      FLAT timing: hold misses by 0.3 ps at SS
+
+  The sign-off reads this path at +2.3 ps. Both runs take the input's hold budget (0 ps) from a reference register near the mean clock arrival, which the SDC chooses in the session that reads it. The sign-off's session chose ``g_bank[0].u_bank.u_mshr_file``'s ``mshr_line[74]`` (early arrival 472.0 ps), and the hand-off SDC keeps what its own session chose, ``g_bank[2].u_bank.u_park_queue.g_entry[5].entry_wdata[115]``, about 2.6 ps later. The path's margin is smaller than the difference between two registers that are both near the mean, so the hand-off constraints show a miss that the sign-off does not. Func hold reads +2.9 ps at TT and +2.1 ps at FF in the flat run, and shift passes at every corner. More hold margin on input paths in the ECO rounds is the fix; no build has it yet.
+
+The layout picture of the final database is ``final_14.png`` (``make final-image``).

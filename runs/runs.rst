@@ -386,15 +386,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (ECO round 2 second try)
      - -
      - -
-   * - final 14 (one make signoff from a clean checkout, stages as at 1f397bb)
+   * - final 14 (clean checkout and empty build folder; ECO round 2 on at cd585cc)
      - 1b80c15
-     - sign-off: FAIL on crossings (configuration) and port skew, 26 passed (runs/final_14.rst)
-     - +21.7 (sign-off)
+     - sign-off: SIGNOFF PASS, 28 passed, own checks pass; first sign-off run at 1f397bb FAIL on crossings and port skew (runs/final_14.rst)
+     - +21.9 (sign-off)
      - 0
-     - +1.7 (sign-off, SS)
+     - +1.8 (sign-off, FF)
      - 0 (global route round 3)
      - 0 (ECO round 2 try 1)
-     - 76,502 (synthesis)
-     - -
+     - 76,502 (synthesis), 109,945 routed
+     - 30,871 (routed)
 
 Area is cells and macros after placement. The records of each run are beside this file.
