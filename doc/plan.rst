@@ -783,7 +783,7 @@ The core period is 1111 ps. Less the 30 ps setup uncertainty and the 5% OCV dera
 Ports
 ~~~~~
 
-Port budgets count from the mean clock arrival at the port registers.
+Port budgets count from the clock arrival at a reference register near the mean arrival over all registers of the clock. Each port register must be clocked within 5% of the period of that mean (55.6 ps for ``core_clk``), so ECO round 2 puts a clock buffer ahead of port registers that arrive early.
 
 .. list-table::
    :header-rows: 1
@@ -1074,7 +1074,7 @@ The flow adds about 31,000 standard cells after synthesis, and the tap cells bes
      - 0
      - Fill only
 
-Final 4 (RTL commit 01cc8b7, the park queue change after the freeze) has 74,168 cells at synthesis by the sign-off count and 104,344 standard cells in its final netlist, without taps, fill and macros. Its ECO stage, on the routed database, added 227 buffers for slew, 81 repeaters by slew, 4 buffers for setup and 224 hold buffers, and resized 139 cells (the run record "Final 4"). Final 5 has 104,746: its second ECO round added 5 clock buffers for port registers, 10 buffers for slew, 25 repeaters and 46 chain repeaters by slew, 9 buffers for setup, 1 clone and 306 hold buffers, and resized 95 cells; the swap stage then moved 51 cells to LVT (the run record "Final 5"). Final 8, the signed-off release, has 104,809: its second ECO round added 5 clock buffers for port registers, 145 repeaters by slew before any repair, 9 buffers for setup, 1 clone and 305 hold buffers, and resized 92 cells; the swap stage then moved 13 cells to LVT (the run record "Final 8"). Final 10, built by one ``make signoff`` from a clean checkout and released as 1.2, has 105,072, with the same 74,168 at synthesis: its second ECO round moved or added 657 cells, among them 141 repeaters in chains and clock buffers ahead of 40 early port registers, and the swap stage moved 32 cells to LVT (the run record "Final 10: one make signoff from a clean checkout").
+Final 4 (RTL commit 01cc8b7, the park queue change after the freeze) has 74,168 cells at synthesis by the sign-off count and 104,344 standard cells in its final netlist, without taps, fill and macros. Its ECO stage, on the routed database, added 227 buffers for slew, 81 repeaters by slew, 4 buffers for setup and 224 hold buffers, and resized 139 cells (the run record "Final 4"). Final 5 has 104,746: its second ECO round added 5 clock buffers for port registers, 10 buffers for slew, 25 repeaters and 46 chain repeaters by slew, 9 buffers for setup, 1 clone and 306 hold buffers, and resized 95 cells; the swap stage then moved 51 cells to LVT (the run record "Final 5"). Final 8, the signed-off release, has 104,809: its second ECO round added 5 clock buffers for port registers, 145 repeaters by slew before any repair, 9 buffers for setup, 1 clone and 305 hold buffers, and resized 92 cells; the swap stage then moved 13 cells to LVT (the run record "Final 8"). Final 10, built by one ``make signoff`` from a clean checkout and released as 1.2, has 105,072, with the same 74,168 at synthesis: its second ECO round moved or added 657 cells, among them 141 repeaters in chains and clock buffers ahead of 40 early port registers, and the swap stage moved 32 cells to LVT (the run record "Final 10: one make signoff from a clean checkout"). Final 14, the first layout of the RTL with the three post-release mends and the spare cells, has 109,945, with 76,502 at synthesis: its second ECO round moved or added 2,608 cells, among them 281 slew repeaters in groups and chains and 30 clock buffers ahead of 328 early port registers, and the swap stage moved none (the run record "Final 14").
 
 The placement stage was counted again on a placement of the present flow (flow commit 9bc817e), which has 85,521 standard cells against 84,384 in final 2:
 
