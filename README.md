@@ -6,9 +6,9 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 14 (commit cd585cc), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit, the spare-cell islands and revision ties in black, and fill in grey.
 
-**Status: the head of the repository is signed off in final 14 (commit cd585cc): `make signoff THREADS=13 SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and our own checks pass on its final database (`runs/final_14.rst`). Final 14 is the first layout of the RTL with the three mends made after release 1.2 (a livelock of write misses to one set, AHB transfers lost at the fabric reset, and reset copies used as data in the other clock domain) and of the base for metal-only fixes (the `REVISION` register and spare cells, section Release 1.3 base). Its margins are thin (hold +1.8 ps at FF, the worst slew 1.6 ps under its limit), the flat timing of its hand-off views misses hold by 0.3 ps at SS on one input path, and no second build of cd585cc has run, so it is not a release. Release 1.2 (commit 812bd01, final 10) is the last release; it does not have the mends.** Final 14 was built in one build folder from a clean checkout, every stage at its pinned thread count; ECO round 2 and the stages after it ran again at cd585cc after a first sign-off run failed on port skew and on a crossing entry (both mended, `runs/final_14.rst`), and every stage's stamp is current at cd585cc. `runs/signoff.csv` holds its figures. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 is final 10, one `make signoff` from a clean checkout of 2970345: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
+**Status: the head of the repository is signed off in final 14 (commit cd585cc; later commits change only documents and records): `make signoff THREADS=13 SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS isopod_hmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and our own checks pass on its final database (`runs/final_14.rst`). Final 14 is the first layout of the RTL with the three mends made after release 1.2 (a livelock of write misses to one set, AHB transfers lost at the fabric reset, and reset copies used as data in the other clock domain) and of the base for metal-only fixes (the `REVISION` register and spare cells, section Release 1.3 base). Its margins are thin (hold +1.8 ps at FF, the worst slew 1.6 ps under its limit), the flat timing of its hand-off views misses hold by 0.3 ps at SS on one input path, and no second build of cd585cc has run, so it is not a release. Release 1.2 (commit 812bd01, final 10) is the last release; it does not have the mends.** Final 14 was built in one build folder from a clean checkout, every stage at its pinned thread count; ECO round 2 and the stages after it ran again at cd585cc after a first sign-off run failed on port skew and on a crossing entry (both mended, `runs/final_14.rst`), and every stage's stamp is current at cd585cc. `runs/signoff.csv` holds its figures. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 is final 10, one `make signoff` from a clean checkout of 2970345: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
-The RTL was frozen at commit 8c4f304. Four changes followed the freeze. The first fixed a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 8's netlist. The second, after release 1.2, added the read-only `REVISION` register at 0x20, whose bits come from tie cells so that a metal-only fix can change them (commit d844475, with its own row in the review table). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again, so that no other miss of the set can take it before them (the plan, Miss handling; `test=set_conflict`, where nine write misses to one set had livelocked the bank). The fourth makes the AHB slave record every address phase, also in the fabric reset, and hold a transfer of its own whose address phase ends there until the release, with `ahb_hreadyout` high in reset otherwise (`test=ahb_shared_bus`, where such transfers had been dropped and answered OKAY), and passes each reset copy of the other clock domain through a two-flop synchroniser before any logic reads it (`runs/reset_paths.rst`). The third and fourth are commits b2874a0 and 1b80c15, with rows 24 to 26 of the review table; with them the synthesis gives 76,502 cells (74,226 before) and the floorplan 53.0% utilization.
+The RTL was frozen at commit 8c4f304. Four changes followed the freeze. The first fixed a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on final 14's netlist. The second, after release 1.2, added the read-only `REVISION` register at 0x20, whose bits come from tie cells so that a metal-only fix can change them (commit d844475, with its own row in the review table). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again, so that no other miss of the set can take it before them (the plan, Miss handling; `test=set_conflict`, where nine write misses to one set had livelocked the bank). The fourth makes the AHB slave record every address phase, also in the fabric reset, and hold a transfer of its own whose address phase ends there until the release, with `ahb_hreadyout` high in reset otherwise (`test=ahb_shared_bus`, where such transfers had been dropped and answered OKAY), and passes each reset copy of the other clock domain through a two-flop synchroniser before any logic reads it (`runs/reset_paths.rst`). The third and fourth are commits b2874a0 and 1b80c15, with rows 24 to 26 of the review table; with them the synthesis gives 76,502 cells (74,226 before) and the floorplan 53.0% utilization.
 
 ## Targets and results
 
