@@ -25,7 +25,7 @@ FINAL_IMAGE_INPUTS = flow/image.tcl flow/image.py flow/report.tcl $(FLOW_DIR)/fi
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/%.hash
 
-.PHONY: synth floorplan pdn place cts groute droute eco eco2 swap final gds signoff own-checks own-checks-fail congestion image final-image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
+.PHONY: synth floorplan pdn place cts groute droute eco eco2 swap final gds signoff signoff-frozen own-checks own-checks-fail congestion image final-image bank-paths ci ci-flow check check-fails early model clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -198,7 +198,11 @@ export SIGNOFF_OWN_DIR
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_DIR)/final.gds
+# The signed-off layout is final 14's database with ECO round 3 (eco/eco.mk)
+signoff: eco-signoff
+
+# Final 14's database as it was signed off, before ECO round 3
+signoff-frozen: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_run.log 2>&1; \
 	  status=$$?; tail -n 80 build/signoff_run.log; \
 	  OWN_THREADS=4 scripts/own_checks; own=$$?; \
@@ -236,3 +240,4 @@ clean-flow:
 
 include flow/ci.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it step by step: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Budgets were recomputed, and a fault was kept only with a case that shows it. The plan was then fixed. A second pass over the fixed plan found six more cases (rows 17 to 22). Later work that changes the architecture gets the same review. So do later changes to the design, and row 23 is the first of them.
+The plan was reviewed before any design work by engineers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it step by step: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Budgets were recomputed, and a fault was kept only with a case that shows it. The plan was then fixed. A second pass over the fixed plan found six more cases (rows 17 to 22). Later work that changes the architecture gets the same review. So do later changes to the design, and row 23 is the first of them. Rows 27 and 28 are faults found at the ports after final 14 was signed off, mended by ECO round 3.
 
 Every fix below is part of the design plan. The last column names the testbench run (by its plusarg), the protocol model (``make model``) or the layout run that covers the case.
 
@@ -144,3 +144,13 @@ Every fix below is part of the design plan. The last column names the testbench 
      - serious
      - Each reset copy passes a two-flop ``hmb_sync`` of the receiving clock before any logic reads it. The reset synchronisers stay for the flops that each reset clears.
      - The run record "Reset copies used as data in the other domain" (paths from each reset pin before and after), ``test=resets``
+   * - 27
+     - ``core_rst_n`` falls and rises between two fabric edges, a pulse of one to three core cycles, and a write of ``LIST_ADDR_HI`` ends its address phase at the first fabric edge after the release. The fabric side still sees the core running, raises the request, and sees the reset only a cycle later, when the core has already left reset, captured the request and written the register. The write is answered ERROR, and the register then reads the written value.
+     - serious
+     - The core domain's reset synchroniser takes the fabric domain's copy of the core reset as its input, so the core leaves reset only after the fabric side has seen the reset, and the AHB slave reads the core domain's own reset through its synchroniser. A request pending when the core leaves reset is then high already and is never performed, and the slave answers it ERROR.
+     - ``test=resets`` (core reset pulses of 1 to 12 core cycles at six phases against the fabric clock, a write at the first or second fabric edge after the release; pulses in cycles 1 to 6 of a write's data phase)
+   * - 28
+     - A transfer gets an ERROR response, and ``fabric_rst_n`` falls in its second cycle, with ``ahb_hreadyout`` and ``ahb_hresp`` high. The reset clears the state machine, the slave takes the cycle for a data phase cut by the reset, and the master samples a second first cycle at the next edge and a three-cycle ERROR.
+     - moderate
+     - The flop that marks the second cycle of an ERROR also marks it after ``ERROR_FIRST``, and a reset in that cycle does not cut the data phase.
+     - ``test=resets`` (the reset falling 0.3, 1.65 and 3.0 ns into the second cycle and low for 1 to 3 cycles, for an unmapped read, a byte write, a write during a core reset, a data phase cut by the reset and a held read refused in core reset)

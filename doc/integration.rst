@@ -148,7 +148,7 @@ The top should therefore keep about 60 ps of margin on the west and AXI inputs w
 Resets
 ------
 
-Both resets are active low and asynchronous in assertion. Each is released inside the block on the second rising edge of its own clock after the pin rises, and is also passed, synchronised, to the other clock domain, so the top needs no synchroniser of its own. Either reset may be asserted alone at any time. No port accepts a transfer while the logic behind it is in reset (the interface specification, section Resets).
+Both resets are active low and asynchronous in assertion. ``fabric_rst_n`` is released inside the block on the second rising edge of ``fabric_clk`` after the pin rises. ``core_rst_n`` is released first in the fabric domain, on the second ``fabric_clk`` edge, and the core domain then on the second ``core_clk`` edge after that, so ``fabric_clk`` must run for the core domain to leave reset. Each reset is also passed, synchronised, to the other clock domain, so the top needs no synchroniser of its own. Either reset may be asserted alone at any time. No port accepts a transfer while the logic behind it is in reset (the interface specification, section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ Both resets are active low and asynchronous in assertion. Each is released insid
      - What the block does
      - What the top must do
    * - ``core_rst_n`` alone
-     - Clears the cache, pending misses, waiting requests, configuration and counters. Drops every outstanding request without a response and abandons every AXI transfer. AHB transfers complete with ERROR until the release reaches the fabric domain.
+     - Clears the cache, pending misses, waiting requests, configuration and counters. Drops every outstanding request without a response and abandons every AXI transfer. AHB transfers complete with ERROR until the fabric side sees the core domain out of reset, for a pulse of any width.
      - Reset the AXI slave of the host-memory path together with the core domain, and the front end's and back end's record of outstanding requests. Firmware enables the block again after the release, which reloads the descriptor list.
    * - ``fabric_rst_n`` alone
      - Resets only the AHB slave and its side of the register crossing. The cache keeps running and keeps its configuration. A register write in flight takes effect whole or not at all, and its transfer is answered ERROR. ``ahb_hreadyout`` stays high in reset, except that a transfer to the slave whose address phase ends in reset is held with wait states and performed after the release.

@@ -19,7 +19,7 @@ Clocks and resets
      - Core clock, 900 MHz (1111 ps). Request, response and AXI ports are synchronous to its rising edge.
    * - ``core_rst_n``
      - in
-     - Core reset, active low, asynchronous assertion. Released inside the block on the second ``core_clk`` edge after it rises.
+     - Core reset, active low, asynchronous assertion. Released in the fabric domain on the second ``fabric_clk`` edge after it rises, and in the core domain on the second ``core_clk`` edge after that. ``fabric_clk`` must run for the core domain to leave reset.
    * - ``fabric_clk``
      - in
      - Fabric clock, 300 MHz (3333 ps), asynchronous to ``core_clk``. The AHB-Lite port is synchronous to it.
@@ -492,21 +492,21 @@ The AHB slave cannot refuse an address phase, because it ends at every edge wher
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The cache, the pending misses, the waiting requests, the configuration and the counters are cleared, and every outstanding request is discarded without a response. All AXI state is abandoned, so the AXI slave must be reset together with the core domain. ``rsp<p>_valid`` is low during the reset. ``STATUS`` reads ``disabled`` after it. The fabric domain keeps running. It sees the core reset at the second ``fabric_clk`` edge after ``core_rst_n`` falls, and from then until the synchronised release reaches it, AHB transfers complete with an ERROR response.
+The cache, the pending misses, the waiting requests, the configuration and the counters are cleared, and every outstanding request is discarded without a response. All AXI state is abandoned, so the AXI slave must be reset together with the core domain. ``rsp<p>_valid`` is low during the reset. ``STATUS`` reads ``disabled`` after it. The fabric domain keeps running. It sees the core reset at the second ``fabric_clk`` edge after ``core_rst_n`` falls, and the core running again at the second ``fabric_clk`` edge after the core domain has left reset. In between, AHB transfers complete with an ERROR response. The core domain leaves reset only after the fabric side has seen the reset, so this holds for a reset pulse of any width. The core performs no register access that was pending when it left reset. A transfer in its wait states when ``core_rst_n`` falls is answered ERROR unless its access has already completed. If the core had performed such a write before the reset asserted, the reset clears the register again.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 Only the AHB slave and its side of the crossing are reset. The cache keeps running and the configuration is kept. A register write that was in flight when the reset asserted either takes effect whole or not at all, and never as a mixture of old and new bits. The core side sees the fabric reset at the second ``core_clk`` edge after ``fabric_rst_n`` falls and captures no request after that edge. The held address and write data do not change before the slave has left reset, so a request captured before that edge is performed whole.
 
-A transfer of this slave that is in its data phase when ``fabric_rst_n`` falls is answered ERROR. ``ahb_hresp`` rises and ``ahb_hreadyout`` falls at once, and ``ahb_hreadyout`` rises again at the next ``fabric_clk`` edge.
+A transfer of this slave that is in its data phase when ``fabric_rst_n`` falls is answered ERROR. ``ahb_hresp`` rises and ``ahb_hreadyout`` falls at once, and ``ahb_hreadyout`` rises again at the next ``fabric_clk`` edge. A transfer already in the second cycle of an ERROR response keeps that cycle, with ``ahb_hreadyout`` and ``ahb_hresp`` high, and ends at the next ``fabric_clk`` edge.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An AHB transfer may be presented while ``fabric_rst_n`` is low or in the first ``fabric_clk`` cycle after it rises. Its address phase ends at the first edge where ``ahb_hready`` is high, and the slave then holds it with ``ahb_hreadyout`` low. The access starts at the third ``fabric_clk`` edge after ``fabric_rst_n`` rises and completes normally, with the usual wait states. Nothing of it reaches the registers before that edge, so a write presented during the reset takes effect once, after the release, and a read returns the register. A transfer that is held while the core domain is in reset is answered ERROR at once.
 
-An AHB transfer presented in the first cycle after ``core_rst_n`` rises completes with ERROR or normally, depending on when the release reaches the fabric domain, but never writes a register partly.
+An AHB transfer presented while ``core_rst_n`` is low or in the first ``fabric_clk`` cycle after it rises completes with ERROR, whatever the width of the reset pulse, and has no effect on the registers. Transfers complete normally again once the fabric side sees the core running.
 
 Scan
 ----

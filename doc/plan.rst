@@ -321,7 +321,7 @@ The AHB slave and the control unit talk over a four-phase request and acknowledg
 
 - The fabric side drives ``cross_req`` (a flop reset by the fabric reset) and holds ``cross_write``, ``cross_addr[4:0]`` (word address) and ``cross_wdata[31:0]``. The held flops have no reset and load only when a new transfer starts outside reset.
 - The core side synchronises ``cross_req`` with ``hmb_sync``, makes the access once for each rising request, and drives the held ``cross_rdata[31:0]`` (no reset) and ``cross_ack`` (reset by the core reset). The fabric side synchronises ``cross_ack``.
-- The synchronised core reset goes to the fabric side, which answers ERROR while the core domain is in reset. The synchronised fabric reset goes to the core side, which drops a handshake in progress. Each copy asserts at any time, so the receiving side passes it through ``hmb_sync`` before any logic uses it.
+- The core domain's reset goes to the fabric side, which answers ERROR while it is low. The core domain is released from the fabric domain's copy of the core reset, so the fabric side sees every core reset, however short, before the core can capture a request again, and the core never performs a request that was pending when it left reset. The synchronised fabric reset goes to the core side, which drops a handshake in progress. Each copy asserts at any time, so the receiving side passes it through ``hmb_sync`` before any logic uses it.
 - The AHB slave records every address phase in flops without reset, also during the fabric reset, and holds a transfer whose address phase ended in reset with wait states until it leaves reset.
 
 Hit pipeline
@@ -510,7 +510,7 @@ A flush runs in this order.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchroniser in its own domain. Each is also sent, synchronised, to the other side of the register crossing. No port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released through a two-flop synchroniser in its own domain. Each is also sent, synchronised, to the other side of the register crossing. The core domain's synchroniser takes its input from the fabric domain's copy of the core reset, so ``fabric_clk`` must run for the core to leave reset. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -518,11 +518,11 @@ Each reset is asserted asynchronously and released through a two-flop synchronis
    * - Event
      - Effect
    * - Core reset alone
-     - Clears the cache, MSHRs, park queues, configuration and counters. Outstanding requests are dropped without responses, and every AXI transfer is abandoned, so the AXI slave must be reset with the core domain. The west ports stay closed until the next load. The AHB slave answers ERROR until the release reaches the fabric domain.
+     - Clears the cache, MSHRs, park queues, configuration and counters. Outstanding requests are dropped without responses, and every AXI transfer is abandoned, so the AXI slave must be reset with the core domain. The west ports stay closed until the next load. The AHB slave answers ERROR from the second ``fabric_clk`` edge after the reset asserts until it sees the core domain out of reset, for a pulse of any width.
    * - Fabric reset alone
-     - Resets only the AHB slave and its side of the crossing. The cache keeps running and the configuration is kept. The held crossing flops have no reset, so a register write in flight takes effect whole or not at all.
+     - Resets only the AHB slave and its side of the crossing. The cache keeps running and the configuration is kept. The held crossing flops have no reset, so a register write in flight takes effect whole or not at all. A reset in the second cycle of an ERROR response leaves that cycle to end the transfer.
    * - First cycle after a reset
-     - An AHB transfer presented then, or during the fabric reset, is held in its data phase until the slave leaves reset and is then performed. After a core reset it completes with ERROR or normally, never as a partial write.
+     - An AHB transfer presented then, or during the fabric reset, is held in its data phase until the slave leaves reset and is then performed. In the first cycle after a core reset it completes with ERROR and has no effect.
 
 In ``shift`` mode ``test_mode`` makes each reset synchroniser pass its pin, so the tester controls reset directly.
 
@@ -577,7 +577,7 @@ The recomputed cell budget below comes to about 10,400 um2, which would give abo
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. Four changes followed the freeze. The first fixed a failing test. At a failed fill the park queue now marks every entry of the line, not only those waiting on its MSHR (``test=parked_errors``, see the verification notes). The second added the ``REVISION`` register, whose bits come from tie cells (see Metal-only fixes). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again (see Miss handling), which added four flops per park entry (a mark, the way and a wait flag). At four MSHRs per bank that is 176 flops, and the flat synthesis grew from 74,245 to 76,194 cells. The fourth holds an AHB transfer whose address phase ends in the fabric reset until the release, and passes each reset copy through a synchroniser of the receiving clock before logic reads it (see Register crossing), which added 14 flops. With all four the synthesis gives 76,502 cells and 12,252 um2, 53.0% of the core with the macros at the floorplan. The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
+The RTL is frozen. Four changes followed the freeze. The first fixed a failing test. At a failed fill the park queue now marks every entry of the line, not only those waiting on its MSHR (``test=parked_errors``, see the verification notes). The second added the ``REVISION`` register, whose bits come from tie cells (see Metal-only fixes). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again (see Miss handling), which added four flops per park entry (a mark, the way and a wait flag). At four MSHRs per bank that is 176 flops, and the flat synthesis grew from 74,245 to 76,194 cells. The fourth holds an AHB transfer whose address phase ends in the fabric reset until the release, and passes each reset copy through a synchroniser of the receiving clock before logic reads it (see Register crossing), which added 14 flops. With all four the synthesis gives 76,502 cells and 12,252 um2, 53.0% of the core with the macros at the floorplan. A fifth change came after final 14 was signed off and is made as ECO round 3 on its database (see ECO round 3): the core domain is released from the fabric copy of the core reset, and a fabric reset in the second cycle of an ERROR response no longer starts another. It adds no flop, and the patched RTL synthesises to 76,477 cells. The last change before the freeze came from the first clock tree: a park queue entry now loads its fields from every lookup in TC and only its valid bit waits for the park decision, which took the entry clock-gate enables off the slowest TC paths. The outline is fixed from the synthesis of the frozen RTL at 52% starting utilization, with a 2.16 um margin on every side:
 
 .. list-table::
    :header-rows: 1
@@ -774,6 +774,18 @@ Revision register
 Each of the 32 bits comes from its own tie cell in an ``hmb_tie_bit`` wrapper. These are the only kit tie cells named in the RTL. The placement stage sets the 32 tie cells dont_touch before it removes the synthesis buffers and repairs the tie fanout, so that both leave them alone. After global placement it places a tie of the other polarity at the spot of each, and legalisation puts the two next to each other. The twins and the bit nets are dont_touch from then on.
 
 A metal-only fix that changes a bit disconnects the bit's net from its tie and connects it to the twin, which is one short net. The first such fix sets ``metal_revision`` to 1 in this way, which flips bit 0 only.
+
+ECO round 3
+-----------
+
+Two faults of the register fabric were found at the ports after final 14 was signed off (the design review, rows 27 and 28). Their mends change a few gates of the AHB slave and the input of the core domain's reset synchroniser, so they are made as an ECO on final 14's database rather than a new layout.
+
+- The frozen RTL, bench and flow stay as they are, so ``make`` rebuilds final 14's database. The RTL and bench changes are patches in ``eco/`` (``rtl.patch``, ``tb.patch``), which ``make eco-sources`` applies to copies under ``build/eco/src``.
+- The patched RTL is synthesised by the flow's own synthesis script. ``eco/cones.py`` takes from that netlist the fan-in cones of the six endpoints that the mends change, down to registers, ports and the named reset nets, with buffers left out. The endpoints are ``ahb_hresp``, ``ahb_hreadyout``, the D pins of ``error_q`` and of the slave's core reset synchroniser, and the reset pins of the core domain's reset synchroniser.
+- ``eco/patch.tcl`` reads final 14's database after the Vt swap, copies the cone cells, moves the endpoints onto them and removes the gates left without a load. Each leaf is taken from the copy of its net, behind buffers, nearest the cells that read it. Only misses are repaired, every other cell is locked while the new ones are legalised, and the nets of new cells and of their neighbours lose their wires. ``eco/route.tcl`` routes them and ``eco/final.tcl`` adds the fill and writes the outputs.
+- The ECO has its own sign-off configuration, ``signoff/isopod_hmb_eco.toml``, with the same limits, the patched RTL and bench, the patched RTL's netlist as the synthesised one, and a frozen table that keeps the ports, pins, pin order, outline and clock tree of final 14's final database.
+- The spare cells are not used. The cones hold an OA211, an OR3 and an AND3, which the islands do not have, and the change may use the base layers since the block has not been taped out.
+- ``REVISION`` stays 0x4842_1300. Final 14 was never released, so the patched layout is the first to carry that value.
 
 Timing budgets
 --------------

@@ -30,7 +30,7 @@ The sign-off tool runs the bench with Verilator, once per run, and takes at most
    * - ``test=errors``
      - Fetch error, counts 0 and 65, a zero-page chunk, totals over 65,536 pages, a 64-chunk list across a 4 KiB page, fill errors with merged and parked requests in every bank, write-back errors with the refill held in every bank, tag and base parity injection, out-of-range requests followed by a flush.
    * - ``test=resets``
-     - Core reset in mid-traffic and during an AHB read, ERROR while the core is in reset, a write in the first cycle after release, fabric reset during register writes, the exact fabric release edge. AHB transfers presented during a fabric reset and in the first fabric cycle after it, each accepted at the third fabric edge after the release. A flush written during a fabric reset under four-port traffic, with the ports accepting and hits answered until the release.
+     - Core reset in mid-traffic and during an AHB read, ERROR while the core is in reset, a write in the first cycle after release, fabric reset during register writes, the exact fabric release edge. With ECO round 3's bench patch, core reset pulses of 1 to 12 core cycles around a write, and a fabric reset in the second cycle of an ERROR response (see below). AHB transfers presented during a fabric reset and in the first fabric cycle after it, each accepted at the third fabric edge after the release. A flush written during a fabric reset under four-port traffic, with the ports accepting and hits answered until the release.
    * - ``test=parked_errors``
      - In every bank, with every MSHR busy, a write parks for want of one and a read and a write of the same line park behind it, from its own port and another. The write's retry allocates the line's MSHR, one more request parks on that MSHR, and the fill fails. All four must get an error, and a read sent afterwards must not.
    * - ``test=registers``
@@ -101,6 +101,20 @@ The block holds the data phase for 4 or 5 cycles when the address phase ended in
 
 With the mended AHB slave, ``ahb_hreadyout`` is high in the fabric reset, so the checks of the other runs changed with the interface specification: the bench now requires it high at every edge without a data phase of the block, and a transfer presented in the reset ends its address phase there. ``test=resets`` also brings its 256 lines in for 1,500 cycles, in place of 300, before the fabric reset in which a flush is written, because with held ways the miss traffic had closed the ports for the whole 10-cycle window that the run checks.
 
+Short core reset and ERROR in a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks of ``test=resets`` come with ECO round 3, in the bench patch ``eco/tb.patch``, which ``make eco-sources`` applies to a copy of the bench together with the RTL patch. The first gives core reset pulses of 1 to 12 core cycles, released at six points across the fabric period, and a write of ``LIST_ADDR_HI`` whose address phase ends at the first or second fabric edge after the release, 120 cases. After each it waits until reads get OKAY again and accepts only ERROR with the register at 0 or OKAY with the written value. It also pulses the core reset in cycles 1 to 6 of a write's data phase, 42 cases, where ERROR must leave 0 and OKAY may leave 0 or the written value. The second finds the first cycle of an ERROR response, drops ``fabric_rst_n`` 0.3, 1.65 or 3.0 ns later for 1 to 3 fabric cycles, and requires HREADYOUT and HRESP high at the next edge and HREADYOUT high after it, for five causes of ERROR, 45 cases. The run then takes 24 us of simulation in place of 9 us.
+
+On the frozen RTL ``test=resets`` fails and the other eleven runs pass. Every failing pulse falls and rises between two fabric edges, with the address phase at the first edge after the release, and the ERROR cases fail for the unmapped read, the byte write and the write during a core reset:
+
+::
+
+    ERROR at 1592.4 ns, core cycle 1432: core reset of 1.0 core cycles released 1.64 ns after a fabric edge, LIST_ADDR_HI write of 70844e67 with its address phase at the 1st fabric edge after the release: answered ERROR, then reads 70844e67, expected ERROR and 0 or OKAY and 70844e67
+    ERROR at 20389.4 ns, core cycle 18336: read of unmapped address 24, fabric reset falling 0.30 ns after E1 and low for 1 cycles: HREADYOUT/HRESP E1 0/1, E2 0/1, E3 1/1, E4 1/0, E5 1/0, expected 1/1 at E2 and HREADYOUT high after it
+
+With the RTL patch all twelve runs pass. The bench rounds its delays to 1 ps, so its core period is 1.112 ns and three core cycles never fit between two fabric edges; the sweep therefore holds a pulse of 2.9 cycles.
+
 Netlist checks of our own
 -------------------------
 
@@ -143,6 +157,7 @@ Weaknesses
 - Reads from different ports to one word are checked only against a floor set by earlier reads, and chains of more than one "took effect earlier" step are not checked.
 - Counter wrap is not tested.
 - The shared-bus cases write and read only ``LIST_ADDR_HI``, and the second slave is never reset.
+- After a core reset the interface specification gives ERROR for a transfer in the first fabric cycle after the release, but the short-reset check accepts OKAY with the written value as well. At the ports it cannot tell a write that was answered ERROR and never performed from one performed before the reset and cleared by it.
 - ``test=set_conflict`` places the nine writes by cycle. Where the block drops ready the pattern shifts by a cycle, and the run only notes it.
 - The ``test=misses`` case that fills the write-back buffer depends on which lines earlier traffic left resident. It needed a second round of reads after an RTL change shifted fill timing.
 - The reads around an install are placed by cycle from the last AXI beat. A change in the fill path's depth can move the one cycle that matters out of the 8 that are swept.

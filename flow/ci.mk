@@ -18,8 +18,10 @@ ci-early: place
 # beside the early sign-off run once the placement is written.
 ci-placed: ci-flow ci-early
 
+# The frozen RTL and bench, then ECO round 3's patched copies of them
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_RTL_THREADS) --only $(CI_RTL_CHECKS) --out $(CI_OUT)/ci
+	$(MAKE) --no-print-directory eco-ci
 
 ci:
 	@mkdir -p $(CI_OUT)

@@ -1,8 +1,3 @@
-[files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/isopod_hmb_func.sdc"]
@@ -143,13 +138,6 @@ reason = "read data is held by the core from before the acknowledge rises until 
 # Reset release
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.synced", "u_core_reset_fabric.meta", "u_core_reset_fabric.synced"]
-modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through a two-flop reset synchroniser in each clock domain; the fabric copy clears no register and reaches the AHB slave only through the two-flop hmb_sync u_core_sync, so the slave sees it change on a fabric_clk edge"
-
-[[crossing]]
-scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset.meta", "u_fabric_reset.synced", "u_fabric_reset_core.meta", "u_fabric_reset_core.synced"]
 modes = ["func"]
@@ -174,3 +162,26 @@ from = ["ahb_hrdata[30]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "chain 15 ends on a fabric_clk flop, which the stitch by location makes ahb_hrdata[30]; scan_out is read only in shift mode, where both clock ports carry the same tester clock, and is left unconnected in functional use"
+
+# Behavioural models of the kit's SRAMs, which store writes exactly
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# Activity for power: the steady window of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

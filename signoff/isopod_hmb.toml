@@ -4,25 +4,15 @@ design = "design.json"
 # default patience allows
 patience = 6
 
-# Behavioural models of the kit's SRAMs, which store writes exactly
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
-[[macro]]
-name = "fakeram_32x46"
-model = ["sim/fakeram_32x46.v"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["sim/fakeram7_64x28.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.v"]
-
-# Activity for power: the steady window of the sustained workload
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+# Core reset release
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.synced", "u_core_reset_fabric.meta", "u_core_reset_fabric.synced"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a two-flop reset synchroniser in each clock domain; the fabric copy clears no register and reaches the AHB slave only through the two-flop hmb_sync u_core_sync, so the slave sees it change on a fabric_clk edge"
