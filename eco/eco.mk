@@ -15,7 +15,7 @@ ECO_TARGETS = port:ahb_hresp port:ahb_hreadyout 'pin:u_ahb_slave.error_q$$_DFF_P
   'pin:u_ahb_slave.u_core_sync.meta$$_DFF_P_/D' 'pin:u_core_reset.meta$$_DFF_PN0_/RESETN' \
   'pin:u_core_reset.synced$$_DFF_PN0_/RESETN'
 
-.PHONY: eco-sources eco-synth eco-patch eco-route eco-final eco-gds eco-signoff eco-own-checks eco-ci
+.PHONY: eco-sources eco-synth eco-patch eco-route eco-final eco-gds eco-signoff eco-own-checks eco-ci eco-handoff
 
 eco-sources: $(ECO_DIR)/src.done
 eco-synth: $(ECO_DIR)/synth.v
@@ -86,3 +86,7 @@ eco-own-checks: $(ECO_DIR)/final.odb
 # The patched RTL and bench, for CI
 eco-ci: $(ECO_DIR)/src.done
 	signoff run $(ECO_CONFIG) -j $(CI_RTL_THREADS) --only lock,design,bench --out $(CI_OUT)/ci_eco
+
+# Hand-off views of the patched layout, their top check and flat timing
+eco-handoff: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory handoff handoff-check handoff-flat HANDOFF_DB=$(ECO_DIR)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff

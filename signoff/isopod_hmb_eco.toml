@@ -37,3 +37,21 @@ from = ["u_core_reset.synced"]
 to = ["u_ahb_slave.u_core_sync.meta"]
 modes = ["func"]
 reason = "the core domain's reset enters fabric_clk through the two-flop hmb_sync u_core_sync, so the AHB slave sees it change on a fabric_clk edge"
+
+# The patch's own targets: the mended cones and nothing else, with every
+# cell of final 14 left in its place and size
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
+max = 12
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -1,0 +1,48 @@
+Final 15: ECO round 3 on final 14
+=================================
+
+Final 15 is final 14's database with ECO round 3, the mends of two faults of the register fabric found at the ports after final 14 was signed off (the design review, rows 27 and 28):
+
+- A core reset that falls and rises between two fabric edges let a write answered ERROR take effect. The AHB slave saw the core reset through its synchroniser two fabric edges after the pin fell, while the core domain left reset two core edges after the pin rose, so the slave raised the request of a write presented just after the release, the core performed it, and the slave then saw the reset and answered ERROR.
+- A fabric reset in the second cycle of an ERROR response gave a second first cycle. The reset cleared the state machine from ``ERROR_LAST`` to ``IDLE``, and the slave took the cycle for a data phase cut by the reset.
+
+The core domain's reset synchroniser now takes the fabric domain's copy of the core reset as its input, and the slave reads the core domain's own reset through its synchroniser, so the slave sees every core reset before the core can capture a request again. The flop that marks the second cycle of an ERROR is also set after ``ERROR_FIRST``, and a reset in that cycle no longer cuts the data phase. The frozen RTL, bench and flow stay as final 14 built them; the changes are ``eco/rtl.patch`` and ``eco/tb.patch`` (the plan, section ECO round 3).
+
+The build folder is final 14's (``runs/final_14.rst``), whose stamps are all current at the head, so ``make signoff`` ran only the ECO's stages and its sign-off.
+
+Checks before the layout
+------------------------
+
+On the frozen RTL the two new checks of ``test=resets`` fail and the other eleven runs pass (the verification notes, section Short core reset and ERROR in a fabric reset). On the patched RTL and bench, ``signoff run signoff/isopod_hmb_eco.toml --only lock,design,bench`` passes (16 of 16 bench items), and ``--only coverage,mutants`` passes: 98.9% of lines, 98.1% of branches, 28 of 30 mutants caught over all modules and 18 of 20 in control logic. The survivors are the ones the verification notes explain (``row_lru`` never reset, ``take`` stuck at 1 in the B input buffer, ``!xlat_rsp_error`` stuck at 1 in ``aw_push``, the tag-write branch in ``xq_failed``).
+
+The patched RTL synthesises to 76,477 cells and 21,559 flops (final 14: 76,502 and 21,559). ``eco/cones.py`` took from that netlist the cones of the six endpoints, 8 cells with 10 leaves: seven registers of the slave (``core_running``, ``held_q``, ``error_q``, ``owned_q`` and three state bits) and the nets ``fabric_reset_n``, ``core_reset_n`` and ``core_reset_fabric_n``.
+
+Patch
+-----
+
+``eco/patch.tcl`` read final 14's swap-stage database with ECO round 2's extraction (the swap stage changed no wire)::
+
+    ECO target ahb_hresp: from net34347 to eco3_net_3
+    ECO target ahb_hreadyout: from net34346 to eco3_net_13
+    ECO target u_ahb_slave.error_q$_DFF_P_/D: from _000771_ to eco3_net_16
+    ECO target u_ahb_slave.u_core_sync.meta$_DFF_P_/D: from core_reset_fabric_n to core_reset_n
+    ECO target u_core_reset.meta$_DFF_PN0_/RESETN: from net33664 to core_reset_fabric_n
+    ECO target u_core_reset.synced$_DFF_PN0_/RESETN: from net33664 to core_reset_fabric_n
+    ECO 8 cells added, 6 cells removed
+
+The six removed gates are the old logic of ``ahb_hresp``, ``ahb_hreadyout`` and ``error_q`` (``eco3_removed.txt``: two INVx1, AND3x1, AND4x1, OA21x2, OR3x1). The flow's timing before and after::
+
+    eco3_before     core_clk WNS 21.9 ps  TNS 0.0 ps  hold  1.88
+    eco3_patched    core_clk WNS 21.9 ps  TNS 0.0 ps  hold -15.51
+    eco3_placed     core_clk WNS 21.9 ps  TNS 0.0 ps  hold  0.39
+
+The hold miss after the patch is the removal check from ``u_core_reset_fabric.synced`` (``fabric_clk``) into the core domain's reset synchroniser at FF. The flow's backend sessions time the crossing's hold as shift mode does, with the func exceptions removed (``flow/crossing_hold.tcl``). The sign-off does not time this path: in func the crossing has no hold check, and in shift ``test_mode`` selects the pin at that mux. The repair added no cell; the path read +0.39 ps after it only because the repair estimated the launching register's output net again. The first try of the patch stopped on EST-0104 (inconsistent parasitics state) in ``repair_design``, because nets that the patch had edited were still marked for estimation; every net is now estimated once and the extraction read back before the repair.
+
+The 8 cells were legalised with every other cell locked (largest move 1.0 um). 48 nets lost their wires or had none (25 on the pins of neighbours), and the stage took 331 s.
+
+Route and final stage
+---------------------
+
+``eco/route.tcl`` kept the access points of all 399,216 pins of kept wires, removed 162 kept wires that end on a worker box edge inside their own pin, and routed with 0 violations (1,465 s at 13 threads, 10 min in the router's passes). Extracted, the flow read +21.6 ps with the crossing's removal path again at -14.8 ps in its own view; the final stage, which times as the sign-off does, read +21.6 ps and hold +1.87 ps at SS and FF.
+
+Before the route the sign-off's logic checks ran on the patched, placed database with a temporary configuration: equiv 6 of 6 (against the patched RTL's netlist), crossings 13 of 13, structure 7 of 7 and rtl 6 of 6 passed.
