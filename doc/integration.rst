@@ -354,4 +354,4 @@ Building the views
 Open items
 ----------
 
-The block is signed off: the release run gave SIGNOFF PASS on final 10 (the README, section Release 1.2). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of release 1.2 come from the final database of final 10, and ``make handoff-check`` passes on them (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10). The top check times setup and hold at SS, TT and FF, with the worst setup slack at the top 53.7 ps (AXI, SS) and the worst hold slack 33.0 ps (east, FF). ``make handoff-flat`` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode and passes; in func at SS it gives the sign-off's figures. No run across a top with other blocks has been made. The layout at the head of the repository, final 14, adds the RTL mends after release 1.2 and the spare cells, and is signed off but not released. Its hand-off views pass the top check at every corner, but their flat timing misses hold by 0.3 ps at SS on one west input, because the hand-off SDC takes its port budgets from another reference register near the mean arrival than the sign-off session did (the run record "Final 14", section Hand-off views). Its clock arrivals differ from the table above by a few picoseconds (``core_clk`` 509.6 ps at SS in its hand-off SDC), and its chains hold 1,347 to 1,348 flops, chain 15 with 1,254 ``core_clk`` flops, the lockup latch and 94 ``fabric_clk`` flops, ending on ``ahb_hrdata[30]``.
+The block is signed off: the release run gave SIGNOFF PASS on final 10 (the README, section Release 1.2). What is still open at the level of the top is listed in the README, section What is closed and what is open. The views of release 1.2 come from the final database of final 10, and ``make handoff-check`` passes on them (the run record "Final 10: one make signoff from a clean checkout", section Hand-off views of final 10). The top check times setup and hold at SS, TT and FF, with the worst setup slack at the top 53.7 ps (AXI, SS) and the worst hold slack 33.0 ps (east, FF). ``make handoff-flat`` times the hand-off netlist, SPEF and SDC in a fresh session at each corner and mode and passes; in func at SS it gives the sign-off's figures. No run across a top with other blocks has been made. The layout at the head of the repository is final 15, final 14's database with ECO round 3 (the plan, section ECO round 3). Final 14 added the RTL mends after release 1.2 and the spare cells, and final 15 the mends of the core reset release and of the ERROR response in a fabric reset. Final 15 is signed off but not released. Its hand-off views (``make eco-handoff``) pass the top check at every corner, but their flat timing misses hold by 0.3 ps at SS on one west input, as final 14's did, because the hand-off SDC takes its port budgets from another reference register near the mean arrival than the sign-off session did (the run records "Final 14" and "Final 15", sections Hand-off views). With ECO round 3 the core domain leaves reset only while ``fabric_clk`` runs (Resets, above). Its clock arrivals differ from the table above by a few picoseconds (``core_clk`` 509.6 ps at SS in its hand-off SDC), and its chains hold 1,347 to 1,348 flops, chain 15 with 1,254 ``core_clk`` flops, the lockup latch and 94 ``fabric_clk`` flops, ending on ``ahb_hrdata[30]``.

@@ -46,3 +46,60 @@ Route and final stage
 ``eco/route.tcl`` kept the access points of all 399,216 pins of kept wires, removed 162 kept wires that end on a worker box edge inside their own pin, and routed with 0 violations (1,465 s at 13 threads, 10 min in the router's passes). Extracted, the flow read +21.6 ps with the crossing's removal path again at -14.8 ps in its own view; the final stage, which times as the sign-off does, read +21.6 ps and hold +1.87 ps at SS and FF.
 
 Before the route the sign-off's logic checks ran on the patched, placed database with a temporary configuration: equiv 6 of 6 (against the patched RTL's netlist), crossings 13 of 13, structure 7 of 7 and rtl 6 of 6 passed.
+
+Sign-off
+--------
+
+``make eco-signoff THREADS=13 SIGNOFF_FLAGS=--record`` at commit b6d1f27 (the target that ``make signoff`` runs) built the final stage (fill, outputs and extraction) and the GDS and ran ``signoff run signoff/isopod_hmb_eco.toml`` in 51 min::
+
+    PASS  frozen       5 of 5 items passed, 450 s
+    PASS  equiv        6 of 6 items passed, 488 s
+    PASS  slack        45 of 45 items passed, 609 s
+    PASS  gatesim      24 of 24 items passed, 1884 s
+    PASS  rtl          6 of 6 items passed, 2027 s
+    PASS  clocks       16 of 16 items passed, 3055 s
+    SIGNOFF PASS isopod_hmb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Our own checks then passed on the final database: the scan shift through all 16 chains, the four-state reset simulation of the final and the patched synthesised netlists, the SLVT share (0 of 109,947 cells), the outline and the bank hit paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final 14
+     - Final 15
+   * - Setup, func, SS / TT / FF
+     - +21.9 / +181.8 / +255.9 ps
+     - +21.6 / +180.9 / +255.6 ps
+   * - Hold, func, SS / TT / FF
+     - +2.3 / +3.5 / +1.8 ps
+     - +1.4 / +2.8 / +1.6 ps
+   * - Worst slew at SS
+     - 318.4 ps
+     - 318.5 ps
+   * - Port skew, core_clk at SS
+     - 45.0 ps
+     - 45.0 ps
+   * - Shift output setup at SS (``fabric_rst_n`` to ``ahb_hresp``)
+     - +3,033.9 ps
+     - +2,884.6 ps
+   * - Standard cells routed / size count / synthesis
+     - 109,945 / 70,866 / 76,502
+     - 109,947 / 70,840 / 76,477
+   * - Power at TT, IR drop VDD / VSS
+     - 101.61 mW, 1.82% / 1.77%
+     - 101.61 mW, 1.82% / 1.77%
+
+The frozen table against final 14's final database: 0 changes to the ports, pins, pin order, outline and clock tree; 8 cells added, 6 removed, none moved or resized, 193 nets rerouted. The worst hold path at every corner is the input path ``req0_offset[16]`` into its west slot register, as in final 14; the patch did not touch it, and the 0.9 ps it lost at SS is not traced. The shift output path from ``fabric_rst_n`` to ``ahb_hresp`` now passes through the copied cone, against a shift period of 10 ns.
+
+The configuration gained the ECO's own targets as goals after this run (cells added at most 16, removed at most 12, none moved or resized), and the sign-off ran again on the same database with them (below).
+
+Hand-off views
+--------------
+
+``make eco-handoff`` built the views of the patched database with 2 threads beside the sign-off run. The top check passes at SS, TT and FF (setup at SS: west 129.4 ps, east 229.2 ps, AXI 36.3 ps, AHB 1,076.4 ps; hold at SS: west 78.3 ps, AXI 97.0 ps, AHB 108.6 ps). The flat timing passes at every corner and mode but func at SS, where hold misses by 0.3 ps on ``req0_offset[16]``, as on final 14's views::
+
+    FLAT hold  WNS     -0.3 ps  TNS     -0.3 ps  req0_offset[16] -> u_west.g_slot[0].u_slot.slot_offset[16]$_DFF_P_/D
+    FLAT FAIL build/eco/handoff/isopod_hmb.v, build/eco/handoff/isopod_hmb_SS.spef and build/eco/handoff/isopod_hmb_func.sdc at SS (1 findings)
+
+``make handoff-check-fails`` was not run on these views.

@@ -387,7 +387,7 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - -
      - -
    * - final 14 (clean checkout and empty build folder; ECO round 2 on at cd585cc)
-     - 1b80c15
+     - cd585cc
      - sign-off: SIGNOFF PASS, 28 passed, own checks pass; first sign-off run at 1f397bb FAIL on crossings and port skew (runs/final_14.rst)
      - +21.9 (sign-off)
      - 0
@@ -396,5 +396,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (ECO round 2 try 1)
      - 76,502 (synthesis), 109,945 routed
      - 30,871 (routed)
+   * - final 15 (final 14's database with ECO round 3, at b6d1f27)
+     - cd585cc with eco/rtl.patch
+     - sign-off: SIGNOFF PASS, 29 passed with the frozen table, own checks pass (runs/final_15.rst)
+     - +21.6 (sign-off)
+     - 0
+     - +1.4 (sign-off, SS)
+     - -
+     - 0 (ECO round 3 route)
+     - 76,477 (synthesis), 109,947 routed
+     - 30,872 (routed)
 
 Area is cells and macros after placement. The records of each run are beside this file.
