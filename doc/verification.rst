@@ -106,14 +106,7 @@ Short core reset and ERROR in a fabric reset
 
 Two checks of ``test=resets`` come with ECO round 3, in the bench patch ``eco/tb.patch``, which ``make eco-sources`` applies to a copy of the bench together with the RTL patch. The first gives core reset pulses of 1 to 12 core cycles, released at six points across the fabric period, and a write of ``LIST_ADDR_HI`` whose address phase ends at the first or second fabric edge after the release, 120 cases. After each it waits until reads get OKAY again and accepts only ERROR with the register at 0 or OKAY with the written value. It also pulses the core reset in cycles 1 to 6 of a write's data phase, 42 cases, where ERROR must leave 0 and OKAY may leave 0 or the written value. The second finds the first cycle of an ERROR response, drops ``fabric_rst_n`` 0.3, 1.65 or 3.0 ns later for 1 to 3 fabric cycles, and requires HREADYOUT and HRESP high at the next edge and HREADYOUT high after it, for five causes of ERROR, 45 cases. The run then takes 24 us of simulation in place of 9 us.
 
-On the frozen RTL ``test=resets`` fails and the other eleven runs pass. Every failing pulse falls and rises between two fabric edges, with the address phase at the first edge after the release, and the ERROR cases fail for the unmapped read, the byte write and the write during a core reset:
-
-::
-
-    ERROR at 1592.4 ns, core cycle 1432: core reset of 1.0 core cycles released 1.64 ns after a fabric edge, LIST_ADDR_HI write of 70844e67 with its address phase at the 1st fabric edge after the release: answered ERROR, then reads 70844e67, expected ERROR and 0 or OKAY and 70844e67
-    ERROR at 20389.4 ns, core cycle 18336: read of unmapped address 24, fabric reset falling 0.30 ns after E1 and low for 1 cycles: HREADYOUT/HRESP E1 0/1, E2 0/1, E3 1/1, E4 1/0, E5 1/0, expected 1/1 at E2 and HREADYOUT high after it
-
-With the RTL patch all twelve runs pass. The bench rounds its delays to 1 ps, so its core period is 1.112 ns and three core cycles never fit between two fabric edges; the sweep therefore holds a pulse of 2.9 cycles.
+Both checks fail on the RTL in ``rtl/`` and pass on the patched RTL (the run record "Final 15"). The bench rounds its delays to 1 ps, so its core period is 1.112 ns and three core cycles never fit between two fabric edges; the sweep therefore holds a pulse of 2.9 cycles.
 
 Netlist checks of our own
 -------------------------

@@ -13,7 +13,14 @@ The build folder is final 14's (``runs/final_14.rst``), whose stamps are all cur
 Checks before the layout
 ------------------------
 
-On the frozen RTL the two new checks of ``test=resets`` fail and the other eleven runs pass (the verification notes, section Short core reset and ERROR in a fabric reset). On the patched RTL and bench, ``signoff run signoff/isopod_hmb_eco.toml --only lock,design,bench`` passes (16 of 16 bench items), and ``--only coverage,mutants`` passes: 98.9% of lines, 98.1% of branches, 28 of 30 mutants caught over all modules and 18 of 20 in control logic. The survivors are the ones the verification notes explain (``row_lru`` never reset, ``take`` stuck at 1 in the B input buffer, ``!xlat_rsp_error`` stuck at 1 in ``aw_push``, the tag-write branch in ``xq_failed``).
+On the frozen RTL the two new checks of ``test=resets`` fail and the other eleven runs pass (the checks are described in the verification notes, section Short core reset and ERROR in a fabric reset). Every failing pulse falls and rises between two fabric edges, with the address phase at the first edge after the release: the write is answered ERROR and the register then reads the written value. The ERROR cases fail for the unmapped read, the byte write and the write during a core reset, each with a three-cycle ERROR; the data phase cut by the reset and the held read refused in core reset pass, as do the core resets in cycles 1 to 6 of a write's data phase. With the bench's cap of 25 failures lifted, all 27 cases of the first three ERROR causes failed:
+
+::
+
+    ERROR at 1592.4 ns, core cycle 1432: core reset of 1.0 core cycles released 1.64 ns after a fabric edge, LIST_ADDR_HI write of 70844e67 with its address phase at the 1st fabric edge after the release: answered ERROR, then reads 70844e67, expected ERROR and 0 or OKAY and 70844e67
+    ERROR at 20389.4 ns, core cycle 18336: read of unmapped address 24, fabric reset falling 0.30 ns after E1 and low for 1 cycles: HREADYOUT/HRESP E1 0/1, E2 0/1, E3 1/1, E4 1/0, E5 1/0, expected 1/1 at E2 and HREADYOUT high after it
+
+A pulse of three core cycles, the case first found, does not fail in the bench: its delays are rounded to 1 ps, so three of its core cycles are 3.336 ns, longer than its fabric period of 3.334 ns. The sweep holds a pulse of 2.9 cycles for that reason. On the patched RTL and bench, ``signoff run signoff/isopod_hmb_eco.toml --only lock,design,bench`` passes (16 of 16 bench items), and ``--only coverage,mutants`` passes: 98.9% of lines, 98.1% of branches, 28 of 30 mutants caught over all modules and 18 of 20 in control logic. The survivors are the ones the verification notes explain (``row_lru`` never reset, ``take`` stuck at 1 in the B input buffer, ``!xlat_rsp_error`` stuck at 1 in ``aw_push``, the tag-write branch in ``xq_failed``).
 
 The patched RTL synthesises to 76,477 cells and 21,559 flops (final 14: 76,502 and 21,559). ``eco/cones.py`` took from that netlist the cones of the six endpoints, 8 cells with 10 leaves: seven registers of the slave (``core_running``, ``held_q``, ``error_q``, ``owned_q`` and three state bits) and the nets ``fabric_reset_n``, ``core_reset_n`` and ``core_reset_fabric_n``.
 

@@ -82,7 +82,7 @@ Open:
 - Final 13 failed sign-off on slew (334.3 ps against 320 ps on one net that ECO round 2's slew chain left with a BUFx12f driving 22 pins, `runs/final_13.rst`). ECO round 2 now splits nets of more than 16 loads into groups of at most 12 loads within 25 um, one repeater each, and final 14 passes, though its worst slew, on a data pin of bank 3's fill buffer, is 1.6 ps under the limit.
 - The ECO rounds' routes lose slack against their plans: final 13 lost 55.2 ps of setup in round 1 and 20.4 ps in round 2; final 14, with the scaled estimate and the give-back of extracted parasitics, lost 28.5 ps in round 1 (+20.1 ps planned, -8.4 ps routed) and 3.3 ps of setup and 6.8 ps of hold in round 2 (+25.2 / +8.7 ps planned, +21.9 / +1.9 ps routed), so round 1's target of 20 ps and round 2's hold target of 12 ps, which its plan missed, do not cover their routes (`runs/final_14.rst`).
 - CI passed in 1,071 s on the landing of commit 2a91fc5, under the aim of 20 minutes, but in 1,260 s on the landing of 812bd01 and 1,666 s on an earlier one with the same CI target (`runs/ci_time.rst`): the aim is met only when the CI machine is lightly loaded, since placement alone takes about 22 minutes on a busy one.
-- The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before).
+- The duplicates tool lists the two own testbenches sharing their DUT hookup, the behavioural SRAM models sharing their header, the per-unit synthesis script repeating the steps of the synthesis stage, the register and SRAM leaf-driver loops of the clock tree stage, the reading of the slew report in the ECO round's repeaters and in round 2's chains, and the six lines of end-of-stage corner reports that the clock tree's mirroring session and the global route stage share (moved with the mirroring step from the clock tree script, where they stood before). ECO round 3's patch and final scripts repeat the changed-net, neighbour and wire steps of `flow/eco.tcl` and the outputs and reports of `flow/final.tcl`, because the frozen flow's scripts stay as they are.
 - The cell count misses the requirement's about 50,000 cell instances (Targets and results). The locked size setting is 100,000 cells, and the sign-off's size check passes up to 1.5 times that at synthesis, so it does not judge the requirement; the miss stands in `signoff/pending` as a row of our own.
 - Weaknesses of the bench are listed in `doc/verification.rst`; on the patched RTL 2 of the 30 mutants of the sign-off's draw survive, and 2 of the 20 in control logic. The interface specification gives ERROR for a transfer in the first fabric cycle after a core reset, but the short-reset check also accepts OKAY with the write performed, and at the ports it cannot tell a write answered ERROR and never performed from one performed before the reset and cleared by it.
 - ECO round 3 is a patch on final 14's database. No layout has been built from the patched RTL as a whole, and the RTL in `rtl/` stays without the mends, so a flow run on it alone gives final 14.
