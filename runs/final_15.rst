@@ -110,3 +110,9 @@ Hand-off views
     FLAT FAIL build/eco/handoff/isopod_hmb.v, build/eco/handoff/isopod_hmb_SS.spef and build/eco/handoff/isopod_hmb_func.sdc at SS (1 findings)
 
 ``make handoff-check-fails`` was not run on these views.
+
+Second sign-off run
+-------------------
+
+With the goals added, ``signoff run signoff/isopod_hmb_eco.toml`` ran again on the same database at commit 4e854b3 (11 threads, 55 min) and gave ``SIGNOFF PASS isopod_hmb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``. The goals pass 8 of 8 (the specification's four and the ECO's four), and the record check finds its 19 figures within 2% of ``runs/signoff.csv`` as the first run wrote them.
+
