@@ -109,7 +109,7 @@ Hand-off views
     FLAT hold  WNS     -0.3 ps  TNS     -0.3 ps  req0_offset[16] -> u_west.g_slot[0].u_slot.slot_offset[16]$_DFF_P_/D
     FLAT FAIL build/eco/handoff/isopod_hmb.v, build/eco/handoff/isopod_hmb_SS.spef and build/eco/handoff/isopod_hmb_func.sdc at SS (1 findings)
 
-``make handoff-check-fails`` was not run on these views.
+``make handoff-check-fails`` on these views fails every damaged input as it must: the abstract with a pin deleted and the one with half its height, the fast view whose hold constraints are 1 ns and the one whose east outputs change 300 ps earlier (east hold 254.8 ps short at FF), and the SPEF with one net taken out.
 
 Second sign-off run
 -------------------
