@@ -4,7 +4,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 ![Routed layout](runs/final_15.png)
 
-The picture is run final 15 (final 14's database with ECO round 3, commit 4e854b3), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit, the spare-cell islands and revision ties in black, and fill in grey.
+The picture is run final 15 (final 14's database with ECO round 3, built at commit b6d1f27), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit, the spare-cell islands and revision ties in black, and fill in grey.
 
 **Status: the layout of the head is final 15, final 14's database (built at commit cd585cc) with ECO round 3, which mends two faults of the register fabric: a core reset shorter than a fabric cycle let a register write answered ERROR take effect, and a fabric reset in the second cycle of an ERROR response gave a three-cycle ERROR (the design review, rows 27 and 28). At commit b6d1f27, `make eco-patch`, `make eco-route` and `make eco-signoff THREADS=13 SIGNOFF_FLAGS=--record` (the target that `make signoff` now runs) built the ECO's stages in final 14's build folder and ran `signoff run signoff/isopod_hmb_eco.toml`, which gave `SIGNOFF PASS isopod_hmb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and our own checks pass on its final database (`runs/final_15.rst`). With the ECO's own goals added to its configuration, a second run on the same database at commit 4e854b3 gave `SIGNOFF PASS isopod_hmb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, the record check among them. Final 15 is not a release: its margins are thin (hold +1.4 ps at SS, the worst slew 1.5 ps under its limit), the flat timing of its hand-off views misses hold by 0.3 ps at SS on one input path, as final 14's did, and no second build has run. Release 1.2 (commit 812bd01, final 10) is the last release; it has neither the RTL mends after it nor ECO round 3.** The RTL in `rtl/` and the bench in `tb/` are final 14's, the RTL of commit cd585cc, and stay as they are so that `make` rebuilds final 14's database; ECO round 3's changes are `eco/rtl.patch` and `eco/tb.patch`, which `make` applies to copies under `build/eco/src` (the plan, section ECO round 3). Final 14 itself was signed off at cd585cc with 28 passed (`runs/final_14.rst`, `make signoff-frozen`), built in one build folder from a clean checkout, every stage at its pinned thread count, and every stage's stamp is current at the head. `runs/signoff.csv` holds the figures of both. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 is final 10, one `make signoff` from a clean checkout of 2970345: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
