@@ -35,6 +35,8 @@ $(ECO_DIR)/synth.hash: $(ECO_RTL_FILES) flow/synth.tcl flow/settings.tcl
 $(ECO_DIR)/cones.hash: eco/cones.py $(ECO_DIR)/synth.v
 $(ECO_DIR)/patch.hash: eco/patch.tcl $(ECO_DIR)/cones.tcl $(BACKEND) flow/crossing_hold.tcl \
   $(FLOW_DIR)/swap.odb $(FLOW_DIR)/eco2.guide $(FLOW_DIR)/eco2_after.spef
+# ECO round 2 writes its route guides and extracted parasitics beside its database
+$(FLOW_DIR)/eco2.guide $(FLOW_DIR)/eco2_after.spef: $(FLOW_DIR)/eco2.odb ;
 $(ECO_DIR)/route.hash: eco/route.tcl flow/eco_access.tcl $(ECO_DIR)/eco3_placed.odb
 $(ECO_DIR)/final.hash: eco/final.tcl $(ECO_DIR)/eco3.odb
 $(ECO_DIR)/gds.hash: flow/stream.py $(ECO_DIR)/final.odb
@@ -73,8 +75,10 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.hash
 $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.hash
 	$(PYTHON_EXE) flow/stream.py $(ECO_DIR)/final.def $@ > $(ECO_DIR)/stream.log
 
-# Sign-off of the patched layout, then our own checks of it
-eco-signoff: $(ECO_DIR)/final.gds
+# Sign-off of the patched layout, then our own checks of it. The frozen
+# check compares the patched layout with final 14's signed-off database,
+# which the flow's final stage writes from the same swap-stage database.
+eco-signoff: $(ECO_DIR)/final.gds $(FLOW_DIR)/final.odb
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff_eco_run.log 2>&1; \
 	  status=$$?; tail -n 80 build/signoff_eco_run.log; \
 	  FLOW_DIR=$(ECO_DIR) SIGNOFF_OWN_DIR=$(ECO_OWN_DIR) OWN_THREADS=4 scripts/own_checks; own=$$?; \
