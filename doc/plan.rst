@@ -783,7 +783,7 @@ Two faults of the register fabric were found at the ports after final 14 was sig
 - The frozen RTL, bench and flow stay as they are, so ``make`` rebuilds final 14's database. The RTL and bench changes are patches in ``eco/`` (``rtl.patch``, ``tb.patch``), which ``make eco-sources`` applies to copies under ``build/eco/src``.
 - The patched RTL is synthesised by the flow's own synthesis script. ``eco/cones.py`` takes from that netlist the fan-in cones of the six endpoints that the mends change, down to registers, ports and the named reset nets, with buffers left out. The endpoints are ``ahb_hresp``, ``ahb_hreadyout``, the D pins of ``error_q`` and of the slave's core reset synchroniser, and the reset pins of the core domain's reset synchroniser.
 - ``eco/patch.tcl`` reads final 14's database after the Vt swap, copies the cone cells, moves the endpoints onto them and removes the gates left without a load. Each leaf is taken from the copy of its net, behind buffers, nearest the cells that read it. Only misses are repaired, every other cell is locked while the new ones are legalised, and the nets of new cells and of their neighbours lose their wires. ``eco/route.tcl`` routes them and ``eco/final.tcl`` adds the fill and writes the outputs.
-- The ECO has its own sign-off configuration, ``signoff/isopod_hmb_eco.toml``, with the same limits, the patched RTL and bench, the patched RTL's netlist as the synthesised one, and a frozen table that keeps the ports, pins, pin order, outline and clock tree of final 14's final database.
+- The ECO has its own sign-off configuration, ``signoff/isopod_hmb_eco.toml``, with the same limits, the patched RTL and bench, the patched RTL's netlist as the synthesised one, and a frozen table that keeps the ports, pins, pin order, outline and clock tree of final 14's final database. The ECO starts from the database after the Vt swap, and its sign-off compares the result with the final stage's database, so ``make signoff`` builds both from the frozen flow.
 - The spare cells are not used. The cones hold an OA211, an OR3 and an AND3, which the islands do not have, and the change may use the base layers since the block has not been taped out.
 - ``REVISION`` stays 0x4842_1300. Final 14 was never released, so the patched layout is the first to carry that value.
 
