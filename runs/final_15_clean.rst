@@ -6,7 +6,7 @@ Final 15 from a clean checkout
 Stages
 ------
 
-Each figure is the flow's own timing at SS in func after the stage, as ``runs/final_14.rst`` gives final 14's; all of them are the same here.
+Each figure is the flow's own timing at SS in func after the stage, as ``runs/final_14.rst`` and ``runs/final_15.rst`` give them; all are the same here but the one the table names.
 
 .. list-table::
    :header-rows: 1
