@@ -87,6 +87,14 @@ The frozen check compared ``build/eco/final.odb`` with this build's ``build/flow
 
 Our own checks (``scripts/own_checks`` with ``FLOW_DIR=build/eco``, the command that ``make signoff`` runs after the sign-off) passed on this build's final database: the scan shift through all 16 chains (1,347 to 1,348 flops, balance 1.001), the four-state reset simulation, the SLVT share (0 of 109,947 cells; LVT 2,629), the outline (53.0% at the floorplan, 63.1% with the macros at the end) and the bank hit paths (worst 23.2 ps, bank 1 DR; west ports 52.4 ps).
 
+A second run on the same build, with ``--only`` every check but gatesim, rtl, clocks, coverage and mutants (the longest, about 30 to 50 minutes each), and its own output folder ``build/signoff/clean_most``, passed these 20 before it was stopped, for lack of time, with sdc, constrained, exceptions and goals still running::
+
+    PASS  lock, size, placement, structure, grid, bench, crossings, design, frozen, equiv, lvs,
+          electrical, parasitics, corners, slack, macros, power, drc, ir, routing
+    N/A   antenna      the kit has no antenna rules
+
+Not run on this build: gatesim, rtl, clocks, coverage, mutants, sdc, constrained, exceptions, and the whole run's verdict.
+
 What is open
 ------------
 

@@ -6,7 +6,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 15 (final 14's database with ECO round 3, built at commit b6d1f27), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit, the spare-cell islands and revision ties in black, and fill in grey.
 
-**Status: the layout of the head is final 15, final 14's database (built at commit cd585cc) with ECO round 3, which mends two faults of the register fabric: a core reset shorter than a fabric cycle let a register write answered ERROR take effect, and a fabric reset in the second cycle of an ERROR response gave a three-cycle ERROR (the design review, rows 27 and 28). At commit b6d1f27, `make eco-patch`, `make eco-route` and `make eco-signoff THREADS=13 SIGNOFF_FLAGS=--record` (the target that `make signoff` now runs) built the ECO's stages in final 14's build folder and ran `signoff run signoff/isopod_hmb_eco.toml`, which gave `SIGNOFF PASS isopod_hmb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and our own checks pass on its final database (`runs/final_15.rst`). With the ECO's own goals added to its configuration, a second run on the same database at commit 4e854b3 gave `SIGNOFF PASS isopod_hmb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, the record check among them. Final 15 is not a release: its margins are thin (hold +1.4 ps at SS, the worst slew 1.5 ps under its limit), the flat timing of its hand-off views misses hold by 0.3 ps at SS on one input path, as final 14's did, and its whole sign-off has not run on a second build. A second build, one `make signoff THREADS=13` from a clean checkout of commit 45886bf into an empty build folder (`runs/final_15_clean.rst`), built every stage of final 14, its final stage and ECO round 3 with the same figures as final 15's build, and a sign-off run on it with `--only lock,bench,placement,frozen,goals` gave `SIGNOFF PARTIAL isopod_hmb_eco (not signed off): 5 passed` (frozen 5 of 5 against final 14's final database of that build, goals 8 of 8: 8 cells added, 6 removed, none moved or resized) and our own checks pass; the whole sign-off run of that build was stopped at its start and has not run, so `make signoff` from a clean checkout is not yet shown to pass. Release 1.2 (commit 812bd01, final 10) is the last release; it has neither the RTL mends after it nor ECO round 3.** The RTL in `rtl/` and the bench in `tb/` are final 14's, the RTL of commit cd585cc, and stay as they are so that `make` rebuilds final 14's database; ECO round 3's changes are `eco/rtl.patch` and `eco/tb.patch`, which `make` applies to copies under `build/eco/src` (the plan, section ECO round 3). Final 14 itself was signed off at cd585cc with 28 passed (`runs/final_14.rst`, `make signoff-frozen`), built in one build folder from a clean checkout, every stage at its pinned thread count, and every stage's stamp is current at the head. `runs/signoff.csv` holds the figures of both. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 is final 10, one `make signoff` from a clean checkout of 2970345: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
+**Status: the layout of the head is final 15, final 14's database (built at commit cd585cc) with ECO round 3, which mends two faults of the register fabric: a core reset shorter than a fabric cycle let a register write answered ERROR take effect, and a fabric reset in the second cycle of an ERROR response gave a three-cycle ERROR (the design review, rows 27 and 28). At commit b6d1f27, `make eco-patch`, `make eco-route` and `make eco-signoff THREADS=13 SIGNOFF_FLAGS=--record` (the target that `make signoff` now runs) built the ECO's stages in final 14's build folder and ran `signoff run signoff/isopod_hmb_eco.toml`, which gave `SIGNOFF PASS isopod_hmb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and our own checks pass on its final database (`runs/final_15.rst`). With the ECO's own goals added to its configuration, a second run on the same database at commit 4e854b3 gave `SIGNOFF PASS isopod_hmb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, the record check among them. Final 15 is not a release: its margins are thin (hold +1.4 ps at SS, the worst slew 1.5 ps under its limit), the flat timing of its hand-off views misses hold by 0.3 ps at SS on one input path, as final 14's did, and its whole sign-off has not run on a second build. A second build, one `make signoff THREADS=13` from a clean checkout of commit 45886bf into an empty build folder (`runs/final_15_clean.rst`), built every stage of final 14, its final stage and ECO round 3 with the same figures as final 15's build, and a sign-off run on it with `--only lock,bench,placement,frozen,goals` gave `SIGNOFF PARTIAL isopod_hmb_eco (not signed off): 5 passed` (frozen 5 of 5 against final 14's final database of that build, goals 8 of 8: 8 cells added, 6 removed, none moved or resized) and our own checks pass; a second partial run passed 20 checks more or again (slack, drc, lvs, ir and routing among them) before it was stopped with four checks unfinished, and gatesim, rtl, clocks, coverage and mutants have not run on that build. The whole sign-off run of that build has not run, so `make signoff` from a clean checkout is not yet shown to pass. Release 1.2 (commit 812bd01, final 10) is the last release; it has neither the RTL mends after it nor ECO round 3.** The RTL in `rtl/` and the bench in `tb/` are final 14's, the RTL of commit cd585cc, and stay as they are so that `make` rebuilds final 14's database; ECO round 3's changes are `eco/rtl.patch` and `eco/tb.patch`, which `make` applies to copies under `build/eco/src` (the plan, section ECO round 3). Final 14 itself was signed off at cd585cc with 28 passed (`runs/final_14.rst`, `make signoff-frozen`), built in one build folder from a clean checkout, every stage at its pinned thread count, and every stage's stamp is current at the head. `runs/signoff.csv` holds the figures of both. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 is final 10, one `make signoff` from a clean checkout of 2970345: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
 The RTL was frozen at commit 8c4f304. Four changes followed the freeze. The first fixed a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on the netlists of final 14 and final 15. The second, after release 1.2, added the read-only `REVISION` register at 0x20, whose bits come from tie cells so that a metal-only fix can change them (commit d844475, with its own row in the review table). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again, so that no other miss of the set can take it before them (the plan, Miss handling; `test=set_conflict`, where nine write misses to one set had livelocked the bank). The fourth makes the AHB slave record every address phase, also in the fabric reset, and hold a transfer of its own whose address phase ends there until the release, with `ahb_hreadyout` high in reset otherwise (`test=ahb_shared_bus`, where such transfers had been dropped and answered OKAY), and passes each reset copy of the other clock domain through a two-flop synchroniser before any logic reads it (`runs/reset_paths.rst`). The third and fourth are commits b2874a0 and 1b80c15, with rows 24 to 26 of the review table, and final 14's RTL is that of commit cd585cc, which holds both; with them the synthesis gives 76,502 cells (74,226 before) and the floorplan 53.0% utilization. A fifth change, after final 14 was signed off, is ECO round 3 (`eco/rtl.patch`): the core domain's reset synchroniser takes the fabric domain's copy of the core reset, so the AHB slave sees every core reset before the core can capture a request again, and a fabric reset in the second cycle of an ERROR response leaves that cycle to end the transfer. The patched RTL synthesises to 76,477 cells.
 
