@@ -69,7 +69,7 @@ The database files are not byte for byte final 14's: ``place.odb`` hashes to ``8
 Sign-off
 --------
 
-At the end of the chain, ``make signoff`` started ``signoff run signoff/isopod_hmb_eco.toml`` on the build. That whole run takes about 50 minutes at 13 threads (final 15's took 51); it was stopped at its start, for lack of time, and has not run on this build.
+At the end of the chain, ``make signoff`` started ``signoff run signoff/isopod_hmb_eco.toml`` on the build; that first run was stopped at its start, for lack of time. The whole run, with its verdict, is the last part of this section (Whole sign-off run); the two partial runs below came before it.
 
 On the same build folder, from the project's main checkout (whose inputs were 45886bf's; only documents differed), the frozen check, the goals and the checks that give the goals their other figures ran with their own output folder::
 
@@ -93,9 +93,52 @@ A second run on the same build, with ``--only`` every check but gatesim, rtl, cl
           electrical, parasitics, corners, slack, macros, power, drc, ir, routing
     N/A   antenna      the kit has no antenna rules
 
-Not run on this build: gatesim, rtl, clocks, coverage, mutants, sdc, constrained, exceptions, and the whole run's verdict.
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+In the same build folder, from the project's main checkout at commit 2c7eab7 (whose stage inputs are 45886bf's; only documents and records differ), ``make signoff THREADS=13`` found every stage's stamp current, built nothing, and ran ``signoff run signoff/isopod_hmb_eco.toml -j 13 --out build/signoff/isopod_hmb_eco`` (59 min) and then our own checks. From ``build/signoff_eco_run.log``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  placement    4 of 4 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  grid         7 of 7 items passed, 98 s
+    PASS  bench        16 of 16 items passed, 122 s
+    PASS  design       14 of 14 items passed, 212 s
+    PASS  coverage     3 of 3 items passed, 264 s
+    PASS  crossings    13 of 13 items passed, 403 s
+    PASS  frozen       5 of 5 items passed, 408 s
+    PASS  equiv        6 of 6 items passed, 458 s
+    PASS  mutants      2 of 2 items passed, 480 s
+    PASS  lvs          7 of 7 items passed, 632 s
+    PASS  electrical   13 of 13 items passed, 673 s
+    PASS  parasitics   3 of 3 items passed, 676 s
+    PASS  corners      11 of 11 items passed, 685 s
+    PASS  slack        45 of 45 items passed, 686 s
+    PASS  macros       19 of 19 items passed, 888 s
+    PASS  power        4 of 4 items passed, 1714 s
+    PASS  drc          3 of 3 items passed, 1750 s
+    PASS  gatesim      24 of 24 items passed, 1801 s
+    PASS  ir           2 of 2 items passed, 2003 s
+    PASS  rtl          6 of 6 items passed, 2118 s
+    PASS  routing      6 of 6 items passed, 2238 s
+    PASS  exceptions   3 of 3 items passed, 3528 s
+    PASS  clocks       16 of 16 items passed, 3530 s
+    PASS  constrained  19 of 19 items passed, 3530 s
+    PASS  sdc          21 of 21 items passed, 3532 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_hit_latency_cycles=8 bench_workload_start_ns=2385.8 bench_workload_end_ns=6833.8 bench_accesses_per_cycle=2.63 synth_cells=76458 die_area_um2=50563 core_area_um2=48599 cell_area_um2=17140 wire_length_um=1.1218e+06 power_mw=101.61 period_ns=1.111 setup_slack_ns=0.021607 hold_slack_ns=0.001407 timed_endpoints=97078 exceptions=12 excepted_endpoints=7090 max_delays_ns=6.111
+    SIGNOFF PASS isopod_hmb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures are final 15's (setup +21.6 ps, hold +1.4 ps, 101.61 mW), and the record check passes its 19 items against ``runs/signoff.csv``. Our own checks then passed on ``build/eco`` (``OWN CHECKS PASS``; make ended with status 0): the scan shift, the four-state reset simulation of the final and synthesised netlists, the SLVT share (0 of 109,947 cells), the outline (53.0% at the floorplan, 63.1% with the macros) and the bank hit paths (worst 23.2 ps, bank 1 DR; west ports 52.4 ps).
 
 What is open
 ------------
 
-- The whole sign-off run of this build, and so ``make signoff`` from a clean checkout to its verdict. In the same build folder every stage's stamp is current, so ``make signoff`` there builds nothing and runs only the sign-off and our own checks.
+- Final 15's own misses, listed in the README (thin margins, the hand-off flat hold miss, the cell count): this build has the same figures.
+- The build's databases were compared with final 14's by one hash only (``place.odb``, which differs); why was not traced.

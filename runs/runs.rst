@@ -406,5 +406,15 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to placement
      - 0 (ECO round 3 route)
      - 76,477 (synthesis), 109,947 routed
      - 30,872 (routed)
+   * - final 15 from a clean checkout (every stage at 45886bf, empty build folder; sign-off at 2c7eab7)
+     - cd585cc with eco/rtl.patch
+     - make signoff: SIGNOFF PASS, 30 passed with the frozen table, goals and record, own checks pass (runs/final_15_clean.rst)
+     - +21.6 (sign-off)
+     - 0
+     - +1.4 (sign-off, SS)
+     - -
+     - 0 (ECO round 3 route)
+     - 76,477 (synthesis), 109,947 routed
+     - 30,872 (routed)
 
 Area is cells and macros after placement. The records of each run are beside this file.

@@ -6,7 +6,7 @@ Isopod-HMB is the host memory buffer cache of a DRAM-less PCIe Gen5 x4 NVMe SSD 
 
 The picture is run final 15 (final 14's database with ECO round 3, built at commit b6d1f27), routed with fill: eight data macros in one row south of the middle, the tag macros in each bank's channel, the write-back buffer in the north-east and the two translation macros in the north-west, cells coloured by unit, the spare-cell islands and revision ties in black, and fill in grey.
 
-**Status: the layout of the head is final 15, final 14's database (built at commit cd585cc) with ECO round 3, which mends two faults of the register fabric: a core reset shorter than a fabric cycle let a register write answered ERROR take effect, and a fabric reset in the second cycle of an ERROR response gave a three-cycle ERROR (the design review, rows 27 and 28). At commit b6d1f27, `make eco-patch`, `make eco-route` and `make eco-signoff THREADS=13 SIGNOFF_FLAGS=--record` (the target that `make signoff` now runs) built the ECO's stages in final 14's build folder and ran `signoff run signoff/isopod_hmb_eco.toml`, which gave `SIGNOFF PASS isopod_hmb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and our own checks pass on its final database (`runs/final_15.rst`). With the ECO's own goals added to its configuration, a second run on the same database at commit 4e854b3 gave `SIGNOFF PASS isopod_hmb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, the record check among them. Final 15 is not a release: its margins are thin (hold +1.4 ps at SS, the worst slew 1.5 ps under its limit), the flat timing of its hand-off views misses hold by 0.3 ps at SS on one input path, as final 14's did, and its whole sign-off has not run on a second build. A second build, one `make signoff THREADS=13` from a clean checkout of commit 45886bf into an empty build folder (`runs/final_15_clean.rst`), built every stage of final 14, its final stage and ECO round 3 with the same figures as final 15's build, and a sign-off run on it with `--only lock,bench,placement,frozen,goals` gave `SIGNOFF PARTIAL isopod_hmb_eco (not signed off): 5 passed` (frozen 5 of 5 against final 14's final database of that build, goals 8 of 8: 8 cells added, 6 removed, none moved or resized) and our own checks pass; a second partial run passed 20 checks more or again (slack, drc, lvs, ir and routing among them) before it was stopped with four checks unfinished, and gatesim, rtl, clocks, coverage and mutants have not run on that build. The whole sign-off run of that build has not run, so `make signoff` from a clean checkout is not yet shown to pass. Release 1.2 (commit 812bd01, final 10) is the last release; it has neither the RTL mends after it nor ECO round 3.** The RTL in `rtl/` and the bench in `tb/` are final 14's, the RTL of commit cd585cc, and stay as they are so that `make` rebuilds final 14's database; ECO round 3's changes are `eco/rtl.patch` and `eco/tb.patch`, which `make` applies to copies under `build/eco/src` (the plan, section ECO round 3). Final 14 itself was signed off at cd585cc with 28 passed (`runs/final_14.rst`, `make signoff-frozen`), built in one build folder from a clean checkout, every stage at its pinned thread count, and every stage's stamp is current at the head. `runs/signoff.csv` holds the figures of both. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 is final 10, one `make signoff` from a clean checkout of 2970345: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
+**Status: the layout of the head is final 15, final 14's database (built at commit cd585cc) with ECO round 3, which mends two faults of the register fabric: a core reset shorter than a fabric cycle let a register write answered ERROR take effect, and a fabric reset in the second cycle of an ERROR response gave a three-cycle ERROR (the design review, rows 27 and 28). At commit b6d1f27, `make eco-patch`, `make eco-route` and `make eco-signoff THREADS=13 SIGNOFF_FLAGS=--record` (the target that `make signoff` now runs) built the ECO's stages in final 14's build folder and ran `signoff run signoff/isopod_hmb_eco.toml`, which gave `SIGNOFF PASS isopod_hmb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and our own checks pass on its final database (`runs/final_15.rst`). With the ECO's own goals added to its configuration, a second run on the same database at commit 4e854b3 gave `SIGNOFF PASS isopod_hmb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, the record check among them. Final 15 is not a release: its margins are thin (hold +1.4 ps at SS, the worst slew 1.5 ps under its limit), and the flat timing of its hand-off views misses hold by 0.3 ps at SS on one input path, as final 14's did. A second build, one `make signoff THREADS=13` from a clean checkout of commit 45886bf into an empty build folder (`runs/final_15_clean.rst`), built every stage of final 14, its final stage and ECO round 3 with the same figures as final 15's build; in that build folder `make signoff THREADS=13` at commit 2c7eab7, whose stage inputs are 45886bf's, built nothing and gave `SIGNOFF PASS isopod_hmb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` (frozen 5 of 5 against final 14's final database of that build, goals 8 of 8: 8 cells added, 6 removed, none moved or resized; record 19 of 19), and our own checks pass on it. Release 1.2 (commit 812bd01, final 10) is the last release; it has neither the RTL mends after it nor ECO round 3.** The RTL in `rtl/` and the bench in `tb/` are final 14's, the RTL of commit cd585cc, and stay as they are so that `make` rebuilds final 14's database; ECO round 3's changes are `eco/rtl.patch` and `eco/tb.patch`, which `make` applies to copies under `build/eco/src` (the plan, section ECO round 3). Final 14 itself was signed off at cd585cc with 28 passed (`runs/final_14.rst`, `make signoff-frozen`), built in one build folder from a clean checkout, every stage at its pinned thread count, and every stage's stamp is current at the head. `runs/signoff.csv` holds the figures of both. `signoff/pending` holds one row of our own: the cell count misses the requirement's about 50,000, which the locked size setting (100,000 cells, up to 1.5 times that at synthesis) does not judge. Release 1.2 is final 10, one `make signoff` from a clean checkout of 2970345: its release run gave SIGNOFF PASS with 29 passed, and its hand-off views build and pass the top-level check (below). Release 1.1 (commit 15e9725) is final 9, whose stages came from two commits (349cd9c up to ECO round 2, 1cee9cd after it; `runs/clean_build.rst`): its record run and its release run gave SIGNOFF PASS. Release 1.0 (commit 2a91fc5, final 8) stands as it was.
 
 The RTL was frozen at commit 8c4f304. Four changes followed the freeze. The first fixed a failing test (`test=parked_errors`): at a failed fill, the park queue now marks every entry of the line (commit 01cc8b7). Gate simulation passes all 24 items on the netlists of final 14 and final 15. The second, after release 1.2, added the read-only `REVISION` register at 0x20, whose bits come from tie cells so that a metal-only fix can change them (commit d844475, with its own row in the review table). The third keeps the way of an installed line out of victim choice until the requests parked on the line have been looked up again, so that no other miss of the set can take it before them (the plan, Miss handling; `test=set_conflict`, where nine write misses to one set had livelocked the bank). The fourth makes the AHB slave record every address phase, also in the fabric reset, and hold a transfer of its own whose address phase ends there until the release, with `ahb_hreadyout` high in reset otherwise (`test=ahb_shared_bus`, where such transfers had been dropped and answered OKAY), and passes each reset copy of the other clock domain through a two-flop synchroniser before any logic reads it (`runs/reset_paths.rst`). The third and fourth are commits b2874a0 and 1b80c15, with rows 24 to 26 of the review table, and final 14's RTL is that of commit cd585cc, which holds both; with them the synthesis gives 76,502 cells (74,226 before) and the floorplan 53.0% utilization. A fifth change, after final 14 was signed off, is ECO round 3 (`eco/rtl.patch`): the core domain's reset synchroniser takes the fabric domain's copy of the core reset, so the AHB slave sees every core reset before the core can capture a request again, and a fabric reset in the second cycle of an ERROR response leaves that cycle to end the transfer. The patched RTL synthesises to 76,477 cells.
 
@@ -69,12 +69,11 @@ Closed:
 - The flow from synthesis to GDS (`flow/`, `Makefile`): scan insertion and stitching, port buffers after stitching, a clock tree with cloned clock gates, leaf drivers for registers and SRAMs and a shift-balanced fabric root, a power grid up to M9 with M7 straps, global route with critical nets first and resistance-aware layers and repair rounds, each round in two fresh OpenROAD sessions, keeping its best round (`runs/route_study.rst`), hold repair on the AHB crossing as shift times it, detailed route, two ECO rounds on the routed database in the make chain (repair on the extracted parasitics, repeaters by slew for detoured nets and chains of repeaters for nets of more than four loads, and in round 2 repeaters from 240 ps on nets of more than 16 loads before the route of every wire, clock buffers for port registers clocked early, reroute of the changed nets and their neighbours with the kept wires that would stop the router with DRT-1231, retried on DRT-1231, and a route of every wire after a try that ends with violations), a swap stage that moves cells on paths under 5 ps and drivers of slew misses to LVT without touching a wire, fill, extraction and streaming. The backend stages share one timing setup file. ECO round 3 (`eco/`) copies the changed endpoints' fan-in cones from the patched RTL's netlist into final 14's routed database, removes the logic left without a load, reroutes the changed nets and signs off with its own configuration and frozen table.
 - Netlist: structure, equiv, rtl and gatesim pass on the final netlist, and the workload runs for power; power and IR drop pass.
 - Timing and electrical: setup, hold, recovery and removal, output budgets and pulse widths are met at SS, TT and FF in func and shift with no slew, capacitance or fanout miss; port skew and clock pin slew pass; every hit-path stage of every bank has positive slack (final 15, `runs/final_15.rst`; final 14, `runs/final_14.rst`; final 10, `runs/final_10.rst`; final 9, `runs/clean_build.rst`; release 1.0, `runs/final_8.rst`).
-- The layout of the head: final 15, final 14's database with ECO round 3, signed off at b6d1f27 (above); final 14 was signed off at cd585cc. One `make signoff` from a clean checkout, every stage at one commit: final 10, signed off (above). Final 9, built from an empty build folder over two commits, is signed off and released as 1.1.
+- The layout of the head: final 15, final 14's database with ECO round 3, signed off at b6d1f27 (above); final 14 was signed off at cd585cc. One `make signoff` from a clean checkout, every stage at one commit: final 10, signed off (above), and final 15's second build from a clean checkout of 45886bf, signed off with 30 passed at 2c7eab7 in the same build folder (`runs/final_15_clean.rst`). Final 9, built from an empty build folder over two commits, is signed off and released as 1.1.
 - Hand-off views and the top-level placement check, from the signed-off database: for final 15 (`make eco-handoff`) and for final 14 the views build and `make handoff-check` passes at SS, TT and FF (flat timing, see Open); for release 1.2 from final 10 (`runs/final_10.rst`), for release 1.0 from final 8 (`runs/handoff_final.rst`). From final 9's database the views build, the flat timing passes at every corner and mode, and the top check passes at every corner once the views' output pins carry no capacitance (commit 2d6882e; before it the top check read the AXI write data 40.6 ps short at SS, `runs/clean_build.rst`).
 - The floorplan and scan check (`checks/`) and our own sign-off checks (`scripts/`), each seen to fail on a bad input.
 
 Open:
-- `make signoff` from a clean checkout has not yet run to its verdict. At commit 45886bf it built every stage and ECO round 3 with final 15's figures, and the frozen check and the goals pass on that build in a partial run (`runs/final_15_clean.rst`), but the whole sign-off run of that build has not run; in the same build folder `make signoff` now builds nothing and runs only the sign-off and our own checks (about an hour).
 - The margins are thin. In final 15 hold is +1.4 ps at SS and +1.6 ps at FF, the worst slew is 318.5 ps against 320 ps, setup is +21.6 ps and core_clk port skew 10.6 ps under its bar. The worst hold path is the same input path as in final 14 (+2.3 ps at SS there), which the patch did not touch; its 0.9 ps loss at SS is not traced. In final 14 the worst slew was 318.4 ps (294.1 ps on the same net class in the first sign-off run of the same build, before ECO round 2 ran again). The hold minimum is an input path whose capture register is clocked 97 ps after the port budget's reference register, and ECO round 2's route took 6.8 ps of hold from its plan of +8.7 ps (`runs/final_14.rst`). In release 1.2 (final 10) hold was 0.2 ps at SS and setup 5.7 ps.
 - The flow does not repeat exactly. Commit 2970345 runs the clock tree stage's `optimize_mirroring` in a session of its own, where a probe had found it repeatable; run twice from the same placement, the stage now gives the same cell locations and orientations but databases that still differ in 37 bytes (the order of objects), and the global route stage on the two parts at its first repair round (-23.8 ps against -35.2 ps). The placement stage's own `optimize_mirroring` runs at the end of a long session too, and final 10's placement mirrored one cell more than final 9's from the same inputs; a later probe gave final 9's placement database byte for byte in two runs of the stage and in the mirroring step alone in two fresh sessions, so the one-cell difference of final 10 is not explained and the stage is not changed (`runs/final_10.rst`). In release 1.2 the global route stage keeps its last round rather than its best: in final 10 round 2 ended at -32.0 ps after round 1's -23.8 ps (`runs/final_10.rst`); the flow at the head keeps its best. Final 11's two builds were the same through the clock tree and parted in global route round 1 at `optimize_mirroring`, which the stage ran at the end of each round inside one long session (`runs/final_11.rst`). The stage now runs each round in two fresh sessions, the mirroring in the second, and final 12's two builds gave the same global route database and route guides, byte for byte, after the same two rounds (`runs/final_12.rst`). Final 12's second build was stopped early in detailed route, since the two routes held 42 of the machine's 47 GB; final 13, built alone later from the same design and flow, gave final 12 A's databases byte for byte through detailed route, ECO round 1 and ECO round 2's plan and first try (`runs/final_13.rst`). Whether round 2's second try repeats is not yet shown. Final 14 planned ECO round 2 twice at 1f397bb, before and after a stop, with the same figures. The build from a clean checkout of 45886bf, whose flow is final 14's, gave every figure that final 14's and final 15's records give, from placement to ECO round 3's final stage, but one: the flow's crossing-hold view read -15.49 ps after the patch against -15.51 ps (not traced); its databases were not compared byte for byte with final 14's, and its placement database differs from final 14's by hash (`runs/final_15_clean.rst`).
 - On final 15, as on final 14, the flat timing of the hand-off views (`make handoff-flat`) fails: hold misses by 0.3 ps at SS in func, on the input path `req0_offset[16]` into its west slot register, where the sign-off read +2.3 ps on final 14 and reads +1.4 ps on final 15. The hand-off SDC keeps the reference register that its own session chose near the mean clock arrival (`g_bank[2]` park queue), and the sign-off's session chose another (`g_bank[0]` MSHR file) whose early arrival is 2.6 ps later; with an input hold budget of 0 from that register, the path's margin is smaller than that difference. Every other corner and mode of the flat run passes (final 15: func TT +2.9 ps hold). A top that times the block flat with the hand-off SDC sees this miss; more hold margin on the input paths in the ECO rounds would cover it, and no build has it yet.
